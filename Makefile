@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build, test and flow targets of Frevo-TNR
+# ----------------------------------------------------------------------
+
+SHELL     := /bin/bash
+BUILD     ?= build
+NUM_PRED  ?= 3
+THREADS   ?= 8
+
+.PHONY: all
+all: place
+
+include flow/synth.mk
+include flow/pnr.mk
+include tb/bench.mk
+include model/model.mk
+include flow/ci.mk

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# frevo_tnr.toml
+# Sign-off configuration of the flat Frevo-TNR block
+# ----------------------------------------------------------------------
+
+include = "signoff/frevo_tnr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/frevo_tnr.v"
+odb   = "build/pnr/final.odb"
+gds   = "build/pnr/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# Reference window banks
+[[macro]]
+name = "fakeram_256x128"
+
+# Vector line buffer
+[[macro]]
+name = "fakeram7_256x32"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched on the placed database, and functional mode holds both test inputs low"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the two-stage reset synchronizer, and taken into the fabric domain by its own synchronizer for the CORE_RESET bit"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode takes the core reset straight from rst_n around the synchronizer, and the tester holds it released while it shifts"
+
+# Synchronizers, named by their first stage. A source is any register (synthesis
+# names each one *_reg) and never a port, so the fabric reset stays out.
+[[crossing]]
+scheme = "synchronizer"
+from   = ["*_reg"]
+to     = ["u_cfgsync.u_request_sync.stage1*"]
+reason = "commit request from the fabric domain into the core"
+
+[[crossing]]
+scheme = "synchronizer"
+from   = ["*_reg"]
+to     = ["u_cfgsync.u_acknowledge_sync.stage1*"]
+reason = "commit acknowledge from the core back to the fabric domain"
+
+[[crossing]]
+scheme = "synchronizer"
+from   = ["*_reg"]
+to     = ["u_cfgsync.u_snap_request_sync.stage1*"]
+reason = "four-phase request that announces a new status snapshot"
+
+[[crossing]]
+scheme = "synchronizer"
+from   = ["*_reg"]
+to     = ["u_cfgsync.u_snap_acknowledge_sync.stage1*"]
+reason = "acknowledge of the status snapshot request"
+
+# Held data
+[[crossing]]
+scheme = "qualified"
+from   = ["*committed_*"]
+reason = "committed parameter set, still while the request is pending and taken into the active set by clock gates that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*_reg"]
+to     = ["u_ahb.frame_count*", "u_ahb.signature*", "u_ahb.frame_mismatch*"]
+reason = "status snapshot, held for at least 256 core cycles and loaded into the register file on the synchronized request"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hreadyout", "hresp"]
+reason = "every transfer completes at once with an OKAY response"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hsize", "hburst", "hprot", "haddr[0]", "haddr[1]", "htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every access is a whole word at a word address, no register has a field above bit 27, and burst, protection and the sequential flag change nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["side_data[0]", "side_data[12]", "side_data[29]", "side_data[31]"]
+reason = "rounding a quarter-pel vector to whole pixels never reads its lowest bit, a skip block is filtered like any other, and bit 31 is reserved"
