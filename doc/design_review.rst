@@ -212,7 +212,9 @@ The table below gives the changes that the specification made to the plan.
        the blend while the search of the block two slots later wrote its copy
        buffer.
      - Serious
-     - A four-beat output FIFO, a blend that starts only with room for a whole
-       block, and a slot start that waits for the blend of the block two slots
-       back (3.4).
+     - A six-beat output FIFO, a blend that starts only with room for a whole
+       block beside the beats still in its lane pipeline, and a slot start
+       that waits for the blend of the block two slots back (3.4). With four
+       beats the workload measured 23.3 cycles a block, with five 19.3 and
+       with six 16.4.
      - Backpressure run.

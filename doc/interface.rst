@@ -143,7 +143,11 @@ Bit    Name                  Access  Meaning
 =====  ====================  ======  =====================================================
 
 A commit is refused when ``BUSY`` is 1 or when the frame size in the shadow
-registers is outside 64 to 3840 by 16 to 2160.
+registers is outside 64 to 3840 by 16 to 2160. After a fabric reset that
+dropped a request, ``BUSY`` stays 1 for up to eight ``hclk`` cycles, until the
+core's acknowledge of the dropped request has returned to idle, so that it is
+never taken for the acknowledge of a new commit. ``CORE_RESET`` reads 1 after
+power-up when the fabric leaves its reset before the core.
 
 4. Collisions
 =============
@@ -173,6 +177,8 @@ AHB write and the core's copy of the committed     The committed set changes onl
 set                                                request is in flight, so the core copies a
                                                    stable set.
 Commit while ``BUSY``                              Refused, ``COMMIT_REFUSED`` set.
+Status event and a write of 1 clearing the same    The event wins, and the bit stays set.
+sticky bit in one cycle
 AHB read of a register written by the previous     The read returns the new value.
 transfer
 Fabric reset and a request not yet taken           The request is dropped. If the core had

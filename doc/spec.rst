@@ -181,7 +181,7 @@ Unit              Function
 ``tnr_vecbuf``    Validated vectors of the block row above
 ``tnr_weight``    Per-pixel weight, four lanes
 ``tnr_blend``     Four blend lanes
-``tnr_outbuf``    Output FIFO of four beats
+``tnr_outbuf``    Output FIFO of six beats
 ``tnr_ahb``       AHB-Lite slave, register file and commit snapshot
 ``tnr_cfgsync``   Commit handshake, active parameter set, status snapshot
 ================  ==================================================================
@@ -249,7 +249,10 @@ A new slot starts in a cycle in which all of these hold:
 * The block's frame has an active parameter set (section 4.2).
 
 The blend of a block starts when its decision is complete and the output FIFO
-has room for all four of its beats, so the blend never stops in mid-block. Under
+has room for all four of its beats besides those still in the blend pipeline,
+so the blend never stops in mid-block. The FIFO holds six beats, because at
+the end of one block's blend two of its beats are still in the five-cycle lane
+pipeline, and four beats of room would then hold the next blend back. Under
 no backpressure the blend of block ``n`` starts in cycle ``3*NUM_PRED + 12`` of
 its slot and ends 16 cycles later.
 
@@ -326,7 +329,8 @@ reference stream in every case.
 
 When a frame ends, either because its last block is decided or because it is
 cut, the core publishes the frame count, the frame's vector signature and the
-mismatch bit to the fabric domain through a toggle handshake. The mismatch bit
+mismatch bit to the fabric domain through a four-phase handshake, whose two
+halves a core reset returns to idle. The mismatch bit
 reports every disagreement seen since the previous snapshot, so a late flag is
 reported with the next frame that ends. The snapshot is held in the core until
 the next frame ends. That is at least 150 cycles later, because every frame

@@ -20,7 +20,7 @@ BENCH_TB := tb/models/icg_model.sv \
             tb/tb_sink.sv \
             tb/tb_frevo_tnr.sv
 
-BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_THREADS) --threads $(BENCH_THREADS) \
+BENCH_VERILATOR := verilator --binary --timing --assert -j $(BENCH_THREADS) --threads $(BENCH_THREADS) \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
                    --top-module tb_frevo_tnr
 
