@@ -577,7 +577,7 @@ module tnr_sched #(
 
   always_ff @(posedge clk) begin
     if (blend_valid & (push_group != 2'd3)) begin
-      push_rows[32*push_group +: 32] <= blend_pixels;
+      push_rows <= {blend_pixels, push_rows[95:32]};
     end
   end
 
