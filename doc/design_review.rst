@@ -64,8 +64,10 @@ The table below gives each finding, the fix and the test or run that covers it.
      - One cycle convention (3.2). The loop closes in 15 of 16 cycles and the
        gap is exactly 8, with no register to spare in the bank read path or
        the decision.
-     - Left-hazard run (16 cycles a block), the RTL assertion on the gap, and
-       placed timing of both one-cycle paths.
+     - Left-hazard run (16 cycles a block), and placed timing of both
+       one-cycle paths. The RTL assertion on the gap checks back-to-back slots
+       only, so a loop that stretches the slot is caught by the left run and
+       by the assertion that slots start 16 cycles apart.
    * - DR-4
      - With 8 fill beats and a four-cycle round trip, four predictors reached
        12 beats a slot at best, against the 12 needed at width 3840.
@@ -105,7 +107,9 @@ The table below gives each finding, the fix and the test or run that covers it.
      - Serious
      - Frames are at most 3840 wide, and the clamp reads sums from 3968
        upwards as negative (5.3).
-     - Wide run: 3840 wide with +/-64 at the first and last block.
+     - Wide run: 3840 wide with +/-64 at the first and last block. Every run
+       also commits widths of 32 and 3872 and a height of 2168 and expects
+       them refused.
    * - DR-9
      - Without a frame marker, a commit that arrived one block late made the
        core read a 1920-wide stream as 3840 wide for good.
@@ -153,7 +157,10 @@ The table below gives the cases of the second reading. Each held for the plan.
      - Columns are released by position against the latest started block
        (5.4), and a slot waits until its columns up to ``8*bx + 72`` are
        written (5.3).
-     - Limits run: zero vectors followed by -64 with a fetcher at full speed.
+     - Limits run: zero vectors followed by -64 with a fetcher at full speed,
+       and the decoder holding each far-left block back 300 cycles so that the
+       fill runs up to the release limit. A release one double-word early
+       fails it.
    * - DR-13
      - Credits returned right after the core reset could reach a fetcher still
        in reset and be lost for good.
@@ -206,7 +213,8 @@ The table below gives the changes that the specification made to the plan.
      - Fill writes only in cycles without window reads, up to four beats a
        cycle, one for each pair (5.4). The cost is measured by the workload
        and starvation runs.
-     - Workload and starvation runs, cycles a block.
+     - Placed timing of the origin path. The change is not visible at the
+       ports (the workload figure moves from 16.346 to 16.350 cycles a block).
    * - DR-18
      - With a two-beat skid buffer, output backpressure in mid-block stopped
        the blend while the search of the block two slots later wrote its copy
@@ -217,4 +225,5 @@ The table below gives the changes that the specification made to the plan.
        that waits for the blend of the block two slots back (3.4). With four
        beats the workload measured 23.3 cycles a block, with five 19.3 and
        with six 16.4.
-     - Backpressure run.
+     - Left-hazard run (16 cycles a block) and the workload figure for the FIFO
+       depth, backpressure run for the slot wait.

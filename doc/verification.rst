@@ -120,6 +120,9 @@ its set is committed, and no word at all after a
 core reset before the new commit
 A commit is accepted when ``BUSY`` is 0, and refused   Interface Spec. 3, 4
 with ``COMMIT_REFUSED`` while the core is in reset
+Commits of a width of 32 or 3872, or of a height of    Interface Spec. 3
+2168, are refused at the start of every run, and
+leave ``PENDING`` at 0
 ``ID`` reads 0x464E5452, every access has no wait      Interface Spec. 3
 state and an OKAY response
 No transfer on any stream for 20,000 cycles, or a run  Watchdog
@@ -137,7 +140,7 @@ covers.
 ================  ================================  ===============================================  ===================
 Run               Plusargs                          Stimulus                                         Covers
 ================  ================================  ===============================================  ===================
-``workload``      ``+test=workload``                Three 512x64 frames of mixed motion with noise,  3.5, DR-4, DR-17
+``workload``      ``+test=workload``                Three 512x64 frames of mixed motion with noise,  3.5, DR-4, DR-18
                   ``+fetch_latency=2``              intra and skip blocks, one repeating set. The
                                                     fetcher answers at its largest latency. Prints
                                                     ``FIGURE cycles_per_block``, and is the
@@ -146,20 +149,24 @@ Run               Plusargs                          Stimulus                    
                   ``+seed=2``                       blocks, input gaps
 ``pan``           ``+test=pan +seed=3``             Smooth pan over two frames with a new set for    2.3, 4.1
                                                     each
-``left``          ``+test=left``                    The left predictor decides every block but the   3.3, DR-1, DR-3
-                  ``+steady_period=16``             first of each row. Asserts 16 cycles a block.
+``left``          ``+test=left``                    The left predictor decides every block but the   3.3, DR-1, DR-3,
+                  ``+steady_period=16``             first of each row. Asserts 16 cycles a block.    DR-18
                                                     Also run at ``NUM_PRED`` 2 and 4
                                                     (``make bench-np``).
 ``limits``        ``+test=limits``                  Decoded vectors at and beyond +/-64 and +/-16,   2.2, 2.4, 5.4,
                   ``+fetch_latency=0 +gaps=5``      intra, skip and rejected blocks, zero vectors    DR-12
-                  ``+seed=4``                       followed by -64, with the fetcher at full speed
+                  ``+hold_far=300 +seed=4``         followed by -64, with the fetcher at full
+                                                    speed. The decoder holds each block whose
+                                                    vector points 56 or more pixels left back for
+                                                    300 cycles, so the fill runs up to the release
+                                                    limit first.
 ``edges``         ``+test=edges +seed=5``           Vectors out of all four frame edges and at the   2.3, 5.3, DR-2
                                                     corners
 ``wide``          ``+test=wide``                    One 3840x16 frame with +/-64 at the first and    5.3, DR-8
                   ``+fetch_latency=2``              last blocks
 ``backpressure``  ``+test=backpressure +seed=6``    Workload-like data, ``out_ready`` high on half   3.4, DR-18
                                                     of the cycles at random
-``starvation``    ``+test=starvation +seed=7``      Workload-like data. The fetcher answers at its   5.6, DR-4, DR-17
+``starvation``    ``+test=starvation +seed=7``      Workload-like data. The fetcher answers at its   5.6, DR-4
                                                     largest latency and pauses for 16 to 96 cycles
                                                     every 100 to 400 cycles while it owes beats.
 ``switch``        ``+test=switch +gaps=10``         Two streams of different size and tables, an     4.2, 4.3, DR-9,

@@ -33,7 +33,7 @@ BENCH_RUNS := +test=workload,+fetch_latency=2 \
               +test=static,+gaps=10,+seed=2 \
               +test=pan,+seed=3 \
               +test=left,+steady_period=16 \
-              +test=limits,+fetch_latency=0,+gaps=5,+seed=4 \
+              +test=limits,+fetch_latency=0,+gaps=5,+hold_far=300,+seed=4 \
               +test=edges,+seed=5 \
               +test=wide,+fetch_latency=2 \
               +test=backpressure,+seed=6 \

@@ -40,6 +40,19 @@ module tb_decoder
   assign side_valid = side_offered && rst_n && side_frame < int'(frame_total);
   assign blk_valid  = blk_offered && rst_n && blk_frame < int'(frame_total);
 
+  // Far-left hold: the side word of a block whose vector points 56 or more
+  // pixels left waits hold_far cycles, so that the fill runs as far ahead
+  // as the column release lets it before that block's window is read
+  int hold_far = 0;
+  int hold_left = 0;
+  initial void'($value$plusargs("hold_far=%d", hold_far));
+
+  function automatic logic far_left(logic [31:0] word);
+    logic signed [12:0] quarter;
+    quarter = $signed({word[11], word[11:0]}) + 13'sd2;
+    return !word[28] && ((quarter >>> 2) <= -13'sd56);
+  endfunction
+
   function automatic logic offer_now();
     return gap_percent == 0 || int'($urandom_range(99)) >= gap_percent;
   endfunction
@@ -61,6 +74,10 @@ module tb_decoder
       if (side_item + 1 < int'(items(side_frame))) begin
         side_item <= side_item + 1;
         side_data <= side_word(side_frame, side_item + 1);
+        if (hold_far > 0 && far_left(side_word(side_frame, side_item + 1))) begin
+          side_offered <= 1'b0;
+          hold_left <= hold_far;
+        end
       end else begin
         side_frame <= side_frame + 1;
         side_item  <= 0;
@@ -69,7 +86,11 @@ module tb_decoder
         end
       end
     end else if (!side_offered) begin
-      side_offered <= offer_now();
+      if (hold_left > 0) begin
+        hold_left <= hold_left - 1;
+      end else begin
+        side_offered <= offer_now();
+      end
     end
   end
 

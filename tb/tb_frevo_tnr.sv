@@ -439,6 +439,19 @@ module tb_frevo_tnr;
     end
   endtask
 
+  // A frame size outside 64..3840 by 16..2160 is refused, and nothing waits
+  task automatic check_size_refusal(input logic [31:0] size, input string what);
+    logic [31:0] status;
+
+    write_register(ADDRESS_FRAME_SIZE, size);
+    write_register(ADDRESS_CONTROL, 32'h1);
+    read_register(ADDRESS_STATUS, status);
+    if (!status[STATUS_COMMIT_REFUSED] || status[STATUS_PENDING]) begin
+      fail($sformatf("commit of %s not refused (STATUS 0x%08h)", what, status));
+    end
+    write_register(ADDRESS_STATUS, 32'h1 << STATUS_COMMIT_REFUSED);
+  endtask
+
   // Register list of a frame, its commit last
   task automatic play_writes(input int frame, input int first, input int last);
     for (int index = first; index <= last; index++) begin
@@ -731,6 +744,9 @@ module tb_frevo_tnr;
 
     poll_status(STATUS_BUSY, 1'b0, "the core to leave its reset", value);
     write_register(ADDRESS_STATUS, 32'h0000_0700);
+    check_size_refusal({16'd16, 16'd3872}, "a width of 3872");
+    check_size_refusal({16'd2168, 16'd64}, "a height of 2168");
+    check_size_refusal({16'd16, 16'd32}, "a width of 32");
     play_list(0);
 
     next_check  = 0;
