@@ -309,7 +309,7 @@ module tnr_refwin
   logic [PAIRS-1:0]        write_pair;
   logic [PAIRS-1:0][319:0] pair_rows;
   logic                    last_pair_done;
-  logic                    last_pair_last_col;
+  logic                    last_pair_band_end;
   logic [1:0]              last_pair_band;
   logic [6:0]              last_pair_col;
   logic [2:0]              retire_count;
@@ -319,7 +319,7 @@ module tnr_refwin
     logic [DEPTH-1:0]        valid;
     logic [DEPTH-1:0]        current;
     logic [DEPTH-1:0]        discard;
-    logic [DEPTH-1:0]        last_col;
+    logic [DEPTH-1:0]        band_end;
     logic [DEPTH-1:0][1:0]   band;
     logic [DEPTH-1:0][6:0]   col;
     logic [DEPTH-1:0][3:0]   quad;
@@ -384,7 +384,7 @@ module tnr_refwin
           band[d] <= band_now;
           col[d] <= arrive_col;
           quad[d] <= arrive_row[5:2];
-          last_col[d] <= mode_now != ARRIVE_WAIT && col_last;
+          band_end[d] <= mode_now != ARRIVE_WAIT && row_last && col_last;
         end else if (fill_frame_start && !current[d] && !discard[d]) begin
           band[d] <= new_band;
         end
@@ -415,13 +415,13 @@ module tnr_refwin
     end
 
     // Oldest entry
-    logic         head_last_col;
+    logic         head_band_end;
     logic [1:0]   head_band;
     logic [6:0]   head_col;
     logic [3:0]   head_quad;
     logic [255:0] head_data;
 
-    assign head_last_col = last_col[head];
+    assign head_band_end = band_end[head];
     assign head_band = band[head];
     assign head_col = col[head];
     assign head_quad = quad[head];
@@ -439,7 +439,7 @@ module tnr_refwin
 
     if (p == PAIRS - 1) begin : g_last_row
       assign last_pair_done = write_pair[p] && head_quad == 4'(LAST_QUAD);
-      assign last_pair_last_col = head_last_col;
+      assign last_pair_band_end = head_band_end;
       assign last_pair_band = head_band;
       assign last_pair_col = head_col;
     end
@@ -628,7 +628,7 @@ module tnr_refwin
       end
 
       if (last_pair_done) begin
-        if (last_pair_last_col) begin
+        if (last_pair_band_end) begin
           fill_band <= last_pair_band + 2'd1;
           fill_cols_done <= '0;
         end else begin
