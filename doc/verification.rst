@@ -129,6 +129,15 @@ No transfer on any stream for 20,000 cycles, or a run  Watchdog
 longer than 64 cycles a block plus 5,000 a frame
 =====================================================  ===============================
 
+The case data are built to make small faults visible. Every quantizer level
+0 to 63 is used in filtered blocks of every run, the strength and gain tables
+take rising, falling, alternating and inverse bit patterns between the sets,
+and the thresholds set and clear every bit between the sets. Some current
+pixels are pushed 64 to 255 levels away, so that every difference class
+occurs. Near-tie scenes, in which a runner-up's SAD equals the best or lies
+one above it at every engine and offset, make a SAD that is off by one change
+the chosen vector and so the pixels and the signature.
+
 4. Runs
 =======
 

@@ -17,8 +17,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 # The model pins the thread count, so it loads ahead of NumPy
 from tnr_model import (  # noqa: E402
     BLOCK,
+    OFFSETS,
+    Core,
     ParameterSet,
     SideInfo,
+    candidate_valid,
+    decide,
     round_quarter,
     run_events,
 )
@@ -53,6 +57,7 @@ class Frame:
     sent: int = None
     core_reset: int = None
     fabric_reset: int = None
+    ties: int = 0
 
     @property
     def width(self):
@@ -227,7 +232,7 @@ class BlockPlan:
     truth: tuple = (0, 0)
     mvx: int = 0
     mvy: int = 0
-    qp: int = 30
+    qp: int = None
     intra: int = 0
     skip: int = 0
 
@@ -237,13 +242,21 @@ def plan_from_truth(rng, truth, qp=None, skip=0):
         truth=truth,
         mvx=quarter(rng, truth[0]),
         mvy=quarter(rng, truth[1]),
-        qp=int(rng.integers(12, 48)) if qp is None else qp,
+        qp=qp,
         skip=skip,
     )
 
 
+def add_impulses(rng, image, fraction):
+    # Isolated pixels far from their surround give differences up to 255
+    hit = rng.random(image.shape) < fraction
+    jump = rng.integers(64, 256, image.shape)
+    pushed = np.where(image < 128, image + jump, image - jump)
+    return np.where(hit, np.clip(pushed, 0, 255), image).astype(np.int64)
+
+
 def compose(rng, params, commit, reference, plans, noise, sent=None, extras=0,
-            core_reset=None, fabric_reset=None):
+            core_reset=None, fabric_reset=None, impulses=0.0):
     height, width = reference.shape
     blocks_wide = width // BLOCK
     current = np.zeros_like(reference)
@@ -258,12 +271,17 @@ def compose(rng, params, commit, reference, plans, noise, sent=None, extras=0,
             vx, vy = plan.truth
             current[area] = sample(reference, BLOCK * bx + vx, BLOCK * by + vy)
     current = add_noise(rng, current, noise)
+    if impulses:
+        current = add_impulses(rng, current, impulses)
 
+    # Every quantizer level in turn, so that each strength entry is used
+    levels = np.concatenate([rng.permutation(64) for _ in range(len(plans) // 64 + 1)])
     sent = len(plans) if sent is None else sent
     sides = []
     for index in range(sent):
         plan = plans[index]
-        side = SideInfo(plan.mvx, plan.mvy, plan.qp, plan.intra, plan.skip, int(index == 0))
+        qp = int(levels[index]) if plan.qp is None else plan.qp
+        side = SideInfo(plan.mvx, plan.mvy, qp, plan.intra, plan.skip, int(index == 0))
         sides.append(side.word())
     extra_blocks = []
     for _ in range(extras):
@@ -273,14 +291,35 @@ def compose(rng, params, commit, reference, plans, noise, sent=None, extras=0,
     return Frame(params, commit, reference, current, sides, extra_blocks, sent, core_reset, fabric_reset)
 
 
-def parameter_set(width, height, repeat, strength_base=4, gain_scale=1.0, thresholds=(4, 10, 24)):
-    gain = []
-    for edge in range(4):
-        for difference_class in range(4):
-            value = [22, 15, 8, 2][difference_class] + [7, 4, 1, 0][edge]
-            gain.append(min(31, int(value * gain_scale)))
-    strength = [min(31, strength_base + qp // 3) for qp in range(64)]
-    return ParameterSet(width, height, thresholds, gain, strength, repeat)
+def table(pattern, size):
+    # Across the patterns every bit of every entry is both set and clear
+    if pattern == "rising":
+        return [index % 32 for index in range(size)]
+    if pattern == "falling":
+        return [31 - index % 32 for index in range(size)]
+    if pattern == "alternating":
+        return [0b10101 if index % 2 == 0 else 0b01010 for index in range(size)]
+    if pattern == "inverse":
+        return [0b01010 if index % 2 == 0 else 0b10101 for index in range(size)]
+    raise ValueError(f"unknown table pattern {pattern}")
+
+
+def parameter_set(width, height, repeat, strength_base=4, gain_scale=1.0, thresholds=(4, 10, 24),
+                  strength=None, gain=None):
+    # Graded tables unless a pattern is named
+    if gain is None:
+        values = []
+        for edge in range(4):
+            for difference_class in range(4):
+                value = [22, 15, 8, 2][difference_class] + [7, 4, 1, 0][edge]
+                values.append(min(31, int(value * gain_scale)))
+    else:
+        values = table(gain, 16)
+    if strength is None:
+        strengths = [min(31, strength_base + qp // 3) for qp in range(64)]
+    else:
+        strengths = table(strength, 64)
+    return ParameterSet(width, height, thresholds, values, strengths, repeat)
 
 
 # ----------------------------------------------------------------------
@@ -340,15 +379,194 @@ def mixed_plans(rng, width, height, frame_index, intra=0.05, skip=0.25, wrong=0.
     return plans
 
 
-def sequence_frames(rng, width, height, count, noise, params_list, commits):
+def sequence_frames(rng, width, height, count, noise, params_list, commits, ties=None, impulses=0.0,
+                    tally=None):
     reference = texture(rng, height, width)
+    tally = TieTally() if tally is None else tally
     frames = []
     for index in range(count):
         plans = mixed_plans(rng, width, height, index)
-        frame = compose(rng, params_list[index], commits[index], reference, plans, noise)
+        frame = compose(rng, params_list[index], commits[index], reference, plans, noise, impulses=impulses)
+        if ties is not None:
+            place_ties(rng, frame, ties, tally)
         frames.append(frame)
         reference = frame.current
     return frames
+
+
+# ----------------------------------------------------------------------
+# Near ties
+# ----------------------------------------------------------------------
+
+# Decoded vectors of a tie block stay in this box, so that no window is clamped
+TIE_BOX = (6, 3)
+TIE_STEPS = np.arange(-40, 41, 2)
+TIE_ENGINES = 3
+
+
+@dataclass
+class TieTally:
+    # Scenes per (engine, offset, parity) as winner and as runner-up
+    winner: dict = field(default_factory=dict)
+    runner_up: dict = field(default_factory=dict)
+    scenes: int = 0
+    exact: int = 0
+    one_above: int = 0
+
+
+def tie_candidates(predictors, bx, by, width, height):
+    # Every valid vector at its first place in the decision order
+    first = {}
+    for engine, predictor in enumerate(predictors):
+        if predictor is None:
+            continue
+        for offset, (dx, dy) in enumerate(OFFSETS):
+            vector = (predictor[0] + dx, predictor[1] + dy)
+            if candidate_valid(vector[0], vector[1], bx, by, width, height):
+                first.setdefault(vector, (engine, offset))
+    return first
+
+
+def tune_ties(rng, blocks, targets, exact, start, free):
+    # Row 0 of blocks is the winner. A gap is a SAD less the winner's, and moves
+    # of two keep the parity of every free pixel.
+    current = start.copy()
+    for _ in range(300):
+        distance = np.abs(current[None, :] - blocks)
+        sads = distance.sum(axis=1)
+        gaps = sads[1:] - sads[0]
+        cost = np.where(exact, np.abs(gaps - targets), np.maximum(0, targets - gaps)).sum()
+        if cost == 0:
+            return current
+        values = current[:, None] + TIE_STEPS[None, :]
+        moved = np.abs(values[None, :, :] - blocks[:, :, None]) - distance[:, :, None]
+        moved_gaps = gaps[:, None, None] + moved[1:] - moved[:1]
+        costs = np.where(exact[:, None, None], np.abs(moved_gaps - targets[:, None, None]),
+                         np.maximum(0, targets[:, None, None] - moved_gaps)).sum(axis=0)
+        allowed = (values >= 0) & (values <= 255) & free[:, None]
+        costs = np.where(allowed, costs, np.iinfo(np.int64).max)
+        if costs.min() < cost:
+            choices = np.argwhere(costs == costs.min())
+        else:
+            choices = np.argwhere(allowed)
+        pixel, step = choices[rng.integers(0, len(choices))]
+        current[pixel] = values[pixel, step]
+    return None
+
+
+def reference_block(reference, bx, by, vector):
+    y = BLOCK * by + vector[1]
+    x = BLOCK * bx + vector[0]
+    return reference[y:y + BLOCK, x:x + BLOCK].reshape(-1)
+
+
+def decoded_choice(rng, avoid):
+    # A decoded vector in the box, at least 3 pixels from the vector to avoid
+    for _ in range(40):
+        vector = (int(rng.integers(-TIE_BOX[0], TIE_BOX[0] + 1)),
+                  int(rng.integers(-TIE_BOX[1], TIE_BOX[1] + 1)))
+        if avoid is None or max(abs(vector[0] - avoid[0]), abs(vector[1] - avoid[1])) >= 3:
+            return vector
+    return None
+
+
+def design_tie(rng, reference, bx, by, upper, left, tally):
+    # Engine k of NUM_PRED = 3 wins at one offset, and one or two runner-ups lie
+    # exactly at the smallest gap that the order allows: 0 after the winner, 1
+    # before it. The parity of a gap follows from the reference sums alone, so a
+    # runner-up of the wrong parity sits one higher.
+    height, width = reference.shape
+    parity = tally.scenes % 2
+    neighbours = [None, upper, left]
+    targets_tried = sorted(((engine, offset) for engine in range(TIE_ENGINES) for offset in range(9)),
+                           key=lambda item: (tally.winner.get(item + (parity,), 0), rng.random()))
+    for engine, offset in targets_tried[:8]:
+        if engine > 0 and neighbours[engine] is None:
+            continue
+        decoded = decoded_choice(rng, neighbours[engine])
+        if decoded is None:
+            continue
+        predictors = [decoded, upper, left]
+        base = predictors[engine]
+        winner = (base[0] + OFFSETS[offset][0], base[1] + OFFSETS[offset][1])
+        first = tie_candidates(predictors, bx, by, width, height)
+        if first.get(winner) != (engine, offset):
+            continue
+        others = [vector for vector in first if vector != winner]
+        if not others:
+            continue
+        others.sort(key=lambda vector: (tally.runner_up.get(first[vector] + (parity,), 0),
+                                        max(abs(vector[0] - winner[0]), abs(vector[1] - winner[1])) > 1,
+                                        rng.random()))
+        runners = others[:2] if rng.random() < 0.35 and len(others) > 1 else others[:1]
+
+        blocks = np.stack([reference_block(reference, bx, by, winner)]
+                          + [reference_block(reference, bx, by, vector) for vector in others])
+        lower = np.array([int(first[vector] < (engine, offset)) for vector in others])
+        odd_sum = (blocks[1:].sum(axis=1) - blocks[0].sum()) % 2
+        exact = np.array([vector in runners for vector in others])
+        targets = np.where(exact, lower + (lower + odd_sum) % 2, lower)
+
+        # An even scene keeps every difference from the winner even, an odd scene every
+        # difference from the runner-up odd, so that the lowest bit of a difference
+        # moves a SAD by 8
+        start = blocks[0].copy()
+        if parity:
+            runner = blocks[1 + others.index(runners[0])]
+            wrong = (start - runner) % 2 == 0
+            start = np.where(wrong, np.where(start < 255, start + 1, start - 1), start)
+
+        # A few pixels far from every candidate set the high bits of their differences
+        free = np.ones(BLOCK * BLOCK, dtype=bool)
+        for pixel in rng.choice(BLOCK * BLOCK, int(rng.integers(1, 4)), replace=False):
+            jump = 2 * int(rng.integers(40, 110))
+            start[pixel] = start[pixel] + jump if start[pixel] < 128 else start[pixel] - jump
+            free[pixel] = False
+        if start.min() < 0 or start.max() > 255:
+            continue
+
+        current = tune_ties(rng, blocks, targets, exact, start, free)
+        if current is None:
+            continue
+        pixels = current.reshape(BLOCK, BLOCK)
+        if decide(pixels, reference, bx, by, predictors, width, height) != winner:
+            raise RuntimeError(f"tie scene at ({bx}, {by}) does not pick {winner}")
+
+        tally.scenes += 1
+        key = (engine, offset, parity)
+        tally.winner[key] = tally.winner.get(key, 0) + 1
+        for vector in runners:
+            key = first[vector] + (parity,)
+            tally.runner_up[key] = tally.runner_up.get(key, 0) + 1
+        gaps = targets[exact]
+        tally.exact += int((gaps == 0).sum())
+        tally.one_above += int((gaps == 1).sum())
+        return pixels, decoded
+    return None
+
+
+def place_ties(rng, frame, area, tally):
+    # The upper and left predictors come from the model at NUM_PRED = 3, played in order
+    columns, rows = area
+    blocks_wide = frame.width // BLOCK
+    core = Core(TIE_ENGINES)
+    core.commit(frame.params)
+    core.reference(frame.reference)
+    for index in range(frame.completed):
+        bx = index % blocks_wide
+        by = index // blocks_wide
+        side = SideInfo.from_word(frame.sides[index])
+        if bx in columns and by in rows and not side.intra:
+            scene = design_tie(rng, frame.reference, bx, by, core.vectors.get((bx, by - 1)),
+                               core.vectors.get((bx - 1, by)), tally)
+            if scene is not None:
+                pixels, decoded = scene
+                frame.current[BLOCK * by:BLOCK * by + BLOCK, BLOCK * bx:BLOCK * bx + BLOCK] = pixels
+                side.mvx = quarter(rng, decoded[0])
+                side.mvy = quarter(rng, decoded[1])
+                frame.sides[index] = side.word()
+                frame.ties += 1
+        core.block(frame.sides[index], block_pixels(frame.current, index))
 
 
 # ----------------------------------------------------------------------
@@ -357,23 +575,25 @@ def sequence_frames(rng, width, height, count, noise, params_list, commits):
 
 def run_workload(rng):
     width, height = 512, 64
-    repeating = parameter_set(width, height, 1)
+    repeating = parameter_set(width, height, 1, thresholds=(5, 12, 26), strength="rising", gain="falling")
+    tally = TieTally()
     frames = sequence_frames(rng, width, height, 3, 6, [repeating] * 3,
-                             [COMMIT_AHEAD, COMMIT_NONE, COMMIT_NONE])
-    return Run("workload", FLAG_WORKLOAD, frames)
+                             [COMMIT_AHEAD, COMMIT_NONE, COMMIT_NONE],
+                             ties=(range(44, 63), range(1, 7)), impulses=0.01, tally=tally)
+    return Run("workload", FLAG_WORKLOAD, frames), tally
 
 
 def run_static(rng):
     width, height = 128, 32
     blocks = (width // BLOCK) * (height // BLOCK)
-    params = parameter_set(width, height, 1, strength_base=12)
+    params = parameter_set(width, height, 1, thresholds=(10, 19, 37), strength="falling", gain="rising")
     base = texture(rng, height, width)
     frames = []
     for index in range(2):
         reference = add_noise(rng, base, 1)
         plans = [plan_from_truth(rng, (0, 0), skip=int(rng.random() < 0.8)) for _ in range(blocks)]
         commit = COMMIT_AHEAD if index == 0 else COMMIT_NONE
-        frames.append(compose(rng, params, commit, reference, plans, 5))
+        frames.append(compose(rng, params, commit, reference, plans, 5, impulses=0.02))
     return Run("static", 0, frames)
 
 
@@ -381,7 +601,11 @@ def run_pan(rng):
     width, height = 256, 32
     blocks_wide = width // BLOCK
     blocks = blocks_wide * (height // BLOCK)
-    params = parameter_set(width, height, 0)
+    sets = [
+        parameter_set(width, height, 0, thresholds=(0x55, 0x6A, 0x95),
+                      strength="alternating", gain="alternating"),
+        parameter_set(width, height, 0, thresholds=(0x15, 0x3A, 0x6A), strength="inverse", gain="inverse"),
+    ]
     frames = []
     reference = texture(rng, height, width)
     for index, (pan, fraction) in enumerate((((3, -1), (1, -1)), ((-6, 2), (-1, 1)))):
@@ -391,7 +615,7 @@ def run_pan(rng):
             plan.mvx = 4 * pan[0] + fraction[0]
             plan.mvy = 4 * pan[1] + fraction[1]
             plans.append(plan)
-        frame = compose(rng, params, COMMIT_AHEAD, reference, plans, 4)
+        frame = compose(rng, sets[index], COMMIT_AHEAD, reference, plans, 4, impulses=0.03)
         frames.append(frame)
         reference = frame.current
     return Run("pan", 0, frames)
@@ -417,7 +641,7 @@ def left_field(rng, width, height):
 def run_left(rng):
     width, height = 256, 32
     blocks_wide = width // BLOCK
-    params = parameter_set(width, height, 0)
+    params = parameter_set(width, height, 0, thresholds=(3, 9, 30), strength="rising", gain="rising")
     reference = texture(rng, height, width, detail=30)
     field_vectors = left_field(rng, width, height)
     plans = []
@@ -515,7 +739,7 @@ def run_edges(rng):
     width, height = 128, 32
     blocks_wide = width // BLOCK
     blocks_high = height // BLOCK
-    params = parameter_set(width, height, 0)
+    params = parameter_set(width, height, 0, strength="inverse", gain="alternating")
     reference = texture(rng, height, width, detail=26)
     frames = []
 
@@ -552,6 +776,7 @@ def run_edges(rng):
             toward_y = (1 + (bx + by) % 2) * (-1 if by < blocks_high // 2 else 1)
             plan = plan_from_truth(rng, (toward_x, toward_y))
             plans.append(plan)
+    params = parameter_set(width, height, 0, thresholds=(2, 8, 20), strength="alternating", gain="inverse")
     frames.append(compose(rng, params, COMMIT_AHEAD, reference, plans, 3))
     return Run("edges", 0, frames)
 
@@ -591,15 +816,19 @@ def run_wide(rng):
 
 def run_backpressure(rng):
     width, height = 256, 32
-    repeating = parameter_set(width, height, 1)
-    frames = sequence_frames(rng, width, height, 2, 6, [repeating] * 2, [COMMIT_AHEAD, COMMIT_NONE])
+    repeating = parameter_set(width, height, 1, thresholds=(0x55, 0x6A, 0x95),
+                              strength="falling", gain="falling")
+    frames = sequence_frames(rng, width, height, 2, 6, [repeating] * 2, [COMMIT_AHEAD, COMMIT_NONE],
+                             ties=(range(20, 31), range(1, 3)), impulses=0.02)
     return Run("backpressure", FLAG_BACKPRESSURE, frames)
 
 
 def run_starvation(rng):
     width, height = 256, 32
-    repeating = parameter_set(width, height, 1)
-    frames = sequence_frames(rng, width, height, 2, 6, [repeating] * 2, [COMMIT_AHEAD, COMMIT_NONE])
+    repeating = parameter_set(width, height, 1, thresholds=(0x15, 0x3A, 0x6A),
+                              strength="rising", gain="rising")
+    frames = sequence_frames(rng, width, height, 2, 6, [repeating] * 2, [COMMIT_AHEAD, COMMIT_NONE],
+                             ties=(range(20, 31), range(1, 3)), impulses=0.02)
     return Run("starvation", FLAG_STARVATION, frames)
 
 
@@ -607,15 +836,19 @@ def run_switch(rng):
     # Stream A without repeat, stream B with repeat and thresholds out of order
     width_a, height_a = 256, 32
     width_b, height_b = 128, 48
-    set_a = parameter_set(width_a, height_a, 0, strength_base=14, gain_scale=1.2)
-    set_b = parameter_set(width_b, height_b, 1, strength_base=4, gain_scale=0.7, thresholds=(12, 6, 40))
+    set_a = parameter_set(width_a, height_a, 0, thresholds=(0xA0, 0xC8, 0xE6),
+                          strength="alternating", gain="falling")
+    set_b = parameter_set(width_b, height_b, 1, thresholds=(12, 6, 40), strength="inverse", gain="rising")
+    tally = TieTally()
     reference_a = texture(rng, height_a, width_a)
     reference_b = texture(rng, height_b, width_b)
     frames = []
 
     def next_frame(params, commit, reference, index, sent=None, extras=0):
         plans = mixed_plans(rng, params.width, params.height, index)
-        return compose(rng, params, commit, reference, plans, 5, sent=sent, extras=extras)
+        frame = compose(rng, params, commit, reference, plans, 5, sent=sent, extras=extras, impulses=0.02)
+        place_ties(rng, frame, (range(params.width // 16 + 4, params.width // 8 - 1), range(1, 3)), tally)
+        return frame
 
     frames.append(next_frame(set_a, COMMIT_AHEAD, reference_a, 0))
     frames.append(next_frame(set_b, COMMIT_AHEAD, reference_b, 1))
@@ -628,26 +861,31 @@ def run_switch(rng):
 def run_core_reset(rng):
     width, height = 256, 32
     set_first = parameter_set(width, height, 0)
-    set_second = parameter_set(width, height, 1, strength_base=16, thresholds=(2, 8, 20))
-    set_third = parameter_set(128, height, 0, strength_base=6)
+    set_second = parameter_set(width, height, 1, thresholds=(2, 8, 20),
+                               strength="falling", gain="alternating")
+    set_third = parameter_set(128, height, 0, strength="rising", gain="inverse")
+    tally = TieTally()
     frames = []
     reference = texture(rng, height, width)
     frames.append(compose(rng, set_first, COMMIT_AHEAD, reference,
                           mixed_plans(rng, width, height, 0), 5))
+    place_ties(rng, frames[-1], (range(20, 31), range(1, 3)), tally)
     frames.append(compose(rng, set_second, COMMIT_AHEAD, frames[0].current,
                           mixed_plans(rng, width, height, 1), 5, sent=41, extras=2, core_reset=40))
     reference = texture(rng, height, 128)
     frames.append(compose(rng, set_third, COMMIT_AHEAD, reference,
                           mixed_plans(rng, 128, height, 2), 5))
+    place_ties(rng, frames[-1], (range(9, 15), range(1, 3)), tally)
     return Run("core_reset", 0, frames)
 
 
 def run_fabric_reset(rng):
     width, height = 256, 32
-    repeating = parameter_set(width, height, 1)
-    single = parameter_set(width, height, 0, strength_base=5, thresholds=(6, 14, 50))
+    repeating = parameter_set(width, height, 1, thresholds=(6, 14, 50), strength="inverse", gain="falling")
+    single = parameter_set(width, height, 0, strength="alternating", gain="rising")
     frames = sequence_frames(rng, width, height, 3, 5, [repeating, repeating, single],
-                             [COMMIT_AHEAD, COMMIT_NONE, COMMIT_AHEAD])
+                             [COMMIT_AHEAD, COMMIT_NONE, COMMIT_AHEAD],
+                             ties=(range(20, 31), range(1, 3)), impulses=0.01)
     frames[1].fabric_reset = 60
     return Run("fabric_reset", 0, frames)
 
@@ -704,8 +942,23 @@ def check_vectors(name, frame_outputs, blocks_wide, expectations):
             raise RuntimeError(f"{name}: block ({bx}, {by}) chose {result.vector}, not {wanted}")
 
 
+def check_ties(run, tally):
+    # Every engine and offset wins, and runs up, in both parities
+    for engine in range(TIE_ENGINES):
+        for offset in range(9):
+            for parity in range(2):
+                key = (engine, offset, parity)
+                if not tally.winner.get(key) or not tally.runner_up.get(key):
+                    raise RuntimeError(f"{run.name}: no tie scene for engine {engine}, "
+                                       f"offset {offset}, parity {parity}")
+    if not tally.exact or not tally.one_above:
+        raise RuntimeError(f"{run.name}: tie scenes lack exact ties or gaps of one")
+
+
 def check_scenario(run, outputs, num_pred, extra):
-    if run.name == "left":
+    if run.name == "workload":
+        check_ties(run, extra)
+    elif run.name == "left":
         check_left(run, extra, outputs, num_pred)
     elif run.name == "limits":
         check_vectors(run.name, outputs[0], 48, {
@@ -891,9 +1144,10 @@ def generate(output, only=None):
         write_run(output / name, run, expectations)
 
         blocks = sum(frame.sent + len(frame.extras) for frame in run.frames)
+        ties = sum(frame.ties for frame in run.frames)
         filtered = [sum(result.vector is not None for outputs in expectations[p][0] for result in outputs)
                     for p in NUM_PREDS]
-        summary.append((name, len(run.frames), blocks, filtered))
+        summary.append((name, len(run.frames), blocks, ties, filtered))
     return summary
 
 
@@ -977,8 +1231,8 @@ def main():
 
     start = time.monotonic()
     summary = generate(arguments.output, arguments.only)
-    for name, frames, blocks, filtered in summary:
-        print(f"{name:<14} {frames} frames  {blocks:5d} blocks  filtered "
+    for name, frames, blocks, ties, filtered in summary:
+        print(f"{name:<14} {frames} frames  {blocks:5d} blocks  {ties:3d} ties  filtered "
               + "  ".join(f"P{p}={count}" for p, count in zip(NUM_PREDS, filtered)))
     print(f"generated in {time.monotonic() - start:.1f} s")
     return 0
