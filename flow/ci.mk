@@ -6,10 +6,19 @@
 SIGNOFF_CONFIG := signoff/frevo_tnr.toml
 CI_PLACED      := $(BUILD)/pnr/4_1_place_global.odb
 
-# Any failing step stops the target, and so fails CI
-.PHONY: ci
+# The function checks and the flow share no file, so they run side by side.
+# Any failing step stops its branch, and make then fails CI. Global placement
+# runs without its timing-driven mode, which takes most of that step: the
+# checks made here (constraints, taps, the floorplan) do not depend on it.
+.PHONY: ci ci-function ci-layout
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci
-	$(MAKE) place_global
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) -j $(THREADS) --out $(BUILD)/signoff/ci.early
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+ci-layout:
+	$(MAKE) place_global PLACE_TIMING_DRIVEN=0
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) -j 4 --out $(BUILD)/signoff/ci.early
 	$(MAKE) place-check
+	$(MAKE) place-check-test
