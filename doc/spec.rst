@@ -243,9 +243,10 @@ A new slot starts in a cycle in which all of these hold:
 * At least 16 cycles have passed since the previous slot started.
 * The block's four beats and its side-info word are in the input buffer.
 * Every reference column that the block may read is written (section 5.3).
-* The blend of the block two slots back has started at least two cycles
+* The blend of the block two slots back has started at least three cycles
   before. This frees that block's copy buffer before the new block's first
-  running-best write in its cycle 14.
+  running-best write in its cycle 14, with one cycle for the registered
+  check.
 * The block's frame has an active parameter set (section 4.2).
 
 The blend of a block starts when its decision is complete and the output FIFO
@@ -333,11 +334,11 @@ mismatch bit to the fabric domain through a four-phase handshake, whose two
 halves a core reset returns to idle. The mismatch bit
 reports every disagreement seen since the previous snapshot, so a late flag is
 reported with the next frame that ends. The snapshot is held in the core until
-the next frame ends. That is at least 150 cycles later, because every frame
-start waits for the 144 beats of its first three reference columns, so the
-snapshot is stable while the fabric copies it. A frame interrupted by a core
+the next one, so it is stable while the fabric copies it. A frame interrupted by a core
 reset publishes nothing and is not counted. Blocks outside a frame enter no
-signature.
+signature. The core spaces snapshots at least 256 cycles apart, and holds a
+cut frame's snapshot back when needed, because a frame cut after a few blocks
+can end sooner.
 
 5. Reference window
 ===================
@@ -413,7 +414,8 @@ Write interlock: the beat of column ``j`` of band ``g`` is written only when
 
 * the band's frame has an active parameter set (section 4.2),
 * half ``g mod 2`` is free, that is the latest block that has started a slot
-  lies in band ``g`` or ``g - 1``, and
+  lies in band ``g`` or ``g - 1`` (before the first slot after a reset both
+  halves are free, so bands 0 and 1 may be written), and
 * for ``j >= 8``, the column ``j - 8`` that it replaces is released. Column
   ``c`` of band ``g`` is released when the latest block that has started a slot
   lies in band ``g`` at ``bx >= 4*c + 13``, which puts every column of

@@ -20,5 +20,4 @@ ci-function:
 ci-layout:
 	$(MAKE) place_global PLACE_TIMING_DRIVEN=0
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) -j 4 --out $(BUILD)/signoff/ci.early
-	$(MAKE) place-check
-	$(MAKE) place-check-test
+	$(MAKE) place-check place-check-test PLACE_TIMING_DRIVEN=0

@@ -1,0 +1,40 @@
+.. ----------------------------------------------------------------------
+.. README.rst
+.. Run table of Frevo-TNR
+.. ----------------------------------------------------------------------
+
+==============
+Frevo-TNR Runs
+==============
+
+1. Table
+========
+
+Every run that decided something is listed below with its record. Slacks are
+at SS for setup and FF for hold, in func mode, with 5% OCV and 10% on the
+SRAMs, from the flow's own estimate at the stage reached (placement
+parasitics, ideal clocks). Overflow and DRC count need a global and a detailed
+route, which no run has reached yet.
+
+======  ==========  ==================  =========  =========  ===========  ========  =====  =============
+Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
+======  ==========  ==================  =========  =========  ===========  ========  =====  =============
+s1      fdbb148     synthesis           n/a        n/a        n/a          n/a       n/a    11,279 cells
+p1      before      detailed placement  -60.8 ps   -1,086 ps  -14.3 ps     n/a       n/a    25,152 (52.0%)
+        ba8123e
+p2      5386854     detailed placement  +22.4 ps   0 ps       -14.2 ps     n/a       n/a    24,976 (52.1%)
+======  ==========  ==================  =========  =========  ===========  ========  =====  =============
+
+The area column gives the cell area for synthesis and the design area
+(cells and macros) with the starting utilization for placement. Run p1 used a
+working tree whose RTL was later committed with changes, so its commit is
+given as the one it preceded.
+
+2. Records
+==========
+
+- ``s1_trial_synthesis.rst``: cell counts at ``NUM_PRED`` 2, 3 and 4, and the
+  choice of 3.
+- ``p1_p2_placement.rst``: the first placement's input path and its fix, the
+  placer's run time, and the placed timing.
+- ``layout.png``: the placed layout of run p2.
