@@ -31,14 +31,14 @@ database yet, and nothing here is signed off.
 
 | Target (requirements) | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Sustained workload | 20.0 cycles/block or fewer | 16.35 cycles/block | 45bde7d, CI run `signoff --only bench` | met in simulation |
+| Sustained workload | 20.0 cycles/block or fewer | 16.35 cycles/block | a029320, CI run on a clean checkout | met in simulation |
 | Block time with a left predictor on every block | 16 cycles | 16 cycles at `NUM_PRED` 2, 3, 4 | 45bde7d, `make bench`, `make bench-np` | met in simulation |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.8% lines, 98.6% branches; 27 of 30 and 17 of 20 | 45bde7d, sign-off function checks | met |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.8% lines, 98.6% branches; 27 of 30 and 17 of 20 | a029320, CI run on a clean checkout | met |
 | Size | about 50,000 cells, ten SRAM macros | 81,489 cells (76,701 logic), 10 macros at `NUM_PRED` 3 | fdbb148, run s1 | open: 1.6 times the target |
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS +22.4 ps, TNS 0, placed | 5386854, run p2 | open: no routed timing |
 | Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | WNS +255.8 ps, placed | 5386854, run p2 | open: no routed timing |
 | Hold at FF | met | clk -14.2 ps before the clock tree | 5386854, run p2 | open: repaired after the tree |
-| Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | constrained; `signoff --early` passes sdc, constrained, exceptions | 5386854, CI run `--early` | open: judged on the routed block |
+| Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | constrained; `signoff --early` passes sdc, constrained, exceptions on 69,925 endpoints | a029320, CI run on a clean checkout | open: judged on the routed block |
 | Outline | 1.6:1 at 52% starting utilization | 273.9 x 171.2 um, 52.13% | 5386854, run p2 | met at placement |
 | Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | 5386854, run p2 | met at placement |
 | SLVT share | 25% of instances or fewer | 0.2% | 5386854, run p2 | met at placement |
@@ -47,7 +47,7 @@ database yet, and nothing here is signed off.
 | Static IR drop | 3% per rail or less | not analysed | | open |
 | RC correlation | path delay within +/-5%, mean within 2% | not run | | open |
 | Stage margins | post-CTS slack less its margin within 30 ps of extracted | margins in `flow/margins.tcl`; not checked | | open |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; the rest needs a routed database (`signoff/pending`) | 45bde7d | open |
+| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; the rest needs a routed database (`signoff/pending`) | a029320, CI run | open |
 
 `NUM_PRED` is 3. At 2 the design comes nearest to 50,000 cells (67,720), but
 the upper predictor, the only reader of the vector line buffer, is dropped,
@@ -123,4 +123,5 @@ and the project's floorplan check. Other targets:
 | `make place-check` | The floorplan check on the placed database |
 
 `build/` holds every result. Stages are redone when the content of their
-inputs changes.
+inputs changes. On a clean checkout `make ci` took 13 minutes at commit
+a029320 (function checks and the flow side by side).
