@@ -76,6 +76,15 @@ proc report_stage {name} {
 # repair sees them free and the SDC is read again for timing repair.
 set test_inputs [get_ports {scan_en scan_mode}]
 
+# The margins leave room for the small moves of detailed placement
+proc repair_electrical {} {
+  estimate_parasitics -placement
+  unset_case_analysis $::test_inputs
+  repair_design -slew_margin 10 -cap_margin 10
+  read_sdc $::env(FUNC_SDC)
+  detailed_placement
+}
+
 # ----------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------
@@ -106,11 +115,7 @@ if {$step eq "global"} {
 # Electrical repair
 # ----------------------------------------------------------------------
 
-estimate_parasitics -placement
-unset_case_analysis $test_inputs
-repair_design
-read_sdc $::env(FUNC_SDC)
-detailed_placement
+repair_electrical
 
 # ----------------------------------------------------------------------
 # Setup repair at SS, functional mode
@@ -118,7 +123,9 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin(place)
-detailed_placement
+
+# Cloned and resized drivers can leave slew misses behind
+repair_electrical
 optimize_mirroring
 check_placement -verbose
 
