@@ -13,6 +13,7 @@ all: place
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/route.mk
 include tb/bench.mk
 include model/model.mk
 include flow/ci.mk

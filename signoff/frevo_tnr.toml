@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat Frevo-TNR block
 # ----------------------------------------------------------------------
 
-include = "signoff/frevo_tnr.limits.toml"
+include = ["signoff/frevo_tnr.limits.toml", "signoff/frevo_tnr.power.toml"]
 design  = "design.json"
 
 [files]

@@ -1,0 +1,329 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock tree, SRAM clocks and post-tree repair
+# ----------------------------------------------------------------------
+
+set pnr_dir $::env(PNR_DIR)
+set reports $pnr_dir/reports
+set flow_dir [file dirname [info script]]
+file mkdir $reports
+
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_TCL)
+
+# ----------------------------------------------------------------------
+# Corners and design
+# ----------------------------------------------------------------------
+
+define_corners ss ff
+foreach lib $libs_ss {
+  read_liberty -corner ss $lib
+}
+foreach lib $libs_ff {
+  read_liberty -corner ff $lib
+}
+
+read_db $pnr_dir/5_scan.odb
+read_sdc $::env(FUNC_SDC)
+
+source $flow_dir/rc.tcl
+source $flow_dir/margins.tcl
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# Latency of every register and SRAM clock pin, midway between early and
+# late, from the helper that the SDC sources
+proc report_insertion {file} {
+  set out [open $file w]
+  puts $out [format "%-6s %-6s %6s %9s %9s %9s %9s" clock corner sinks min_ps mean_ps max_ps skew_ps]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        dict lappend times $corner [expr {$seconds * 1e12}]
+      }
+    }
+    dict for {corner values} $times {
+      set low  [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $out [format "%-6s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $values] \
+        $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+proc worst_slack {clock corner side} {
+  set paths [find_timing_paths -path_group $clock -corner $corner -path_delay $side -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return "none"
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+proc report_stage {name} {
+  set file $::reports/$name.rpt
+  set out [open $file w]
+  foreach clock {clk hclk} {
+    puts $out [format "%-6s setup ss %8s ps   hold ff %8s ps" $clock \
+      [worst_slack $clock ss max] [worst_slack $clock ff min]]
+  }
+  close $out
+  report_tns -max >> $file
+  report_tns -min >> $file
+  report_design_area >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::reports/${name}_setup_ss.rpt
+  report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $::reports/${name}_hold_ff.rpt
+  puts [exec cat $file]
+}
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers, so their clock pins wait until the tree is built
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off"
+
+# ----------------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------------
+
+# A gate that drives a whole register group sits at the top of a deep
+# subtree, so its enable path loses that subtree's delay and the tree
+# builder pads every other branch to match. Each gate is cloned until no
+# clone drives more than gate_sinks registers or a group wider than
+# gate_span um, and each clone is placed at the centre of its group.
+set gate_sinks 24
+set gate_span  25.0
+
+# Groups of at most limit sinks and span dbu, halving the longer side
+proc bisect {sinks limit span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 0]
+    lappend ys [lindex $sink 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+            [bisect [lrange $sorted $half end] $limit $span]]
+}
+
+set block [ord::get_db_block]
+set span [expr {round($gate_span * [$block getDbUnitsPerMicron])}]
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set number 0
+  foreach group [bisect $sinks $gate_sinks $span] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$number == 0} {
+      $gate setLocation $x $y
+      incr number
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$number"]
+    set net [odb::dbNet_create $block "[$output getName]_clone_$number"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr number
+    incr clones
+  }
+}
+puts "cts: $clones clock gate clones"
+
+# The enables and scan_en now drive every clone. scan_en is held by case
+# analysis, which electrical repair would skip, and it switches in shift mode.
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+read_sdc $::env(FUNC_SDC)
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The SDC drives each clock port with a small buffer, so a large root
+# buffer stands right at the pin. Its master is kept out of the tree
+# builder's list, which would otherwise take the net as already built.
+foreach port {clk hclk} {
+  set box [[$block findBTerm $port] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set core [$block getCoreArea]
+  set y [expr {min(max($y, [$core yMin] / $dbu + 1.0), [$core yMax] / $dbu - 1.0)}]
+  insert_buffer -net $port -buffer_cell BUFx24_ASAP7_75t_SL -location [list $x $y] \
+    -buffer_name ${port}_root_buffer -net_name ${port}_root
+}
+global_connect
+detailed_placement
+
+# The platform's clock wire estimate is 51 ohm/um; the tree is routed on M5
+# and above, at 19. SLVT buffers take a sixth off the insertion delay.
+set_wire_rc -clock -layer M5
+
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+  -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
+
+# ----------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------
+
+# Whether a leaf net hangs below the named net through buffers only
+proc below_through_buffers {leaf root} {
+  set net $leaf
+  while {[$net getName] ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
+# the net that feeds the leaf buffer of the nearest register on its branch,
+# so it is clocked as late as that register
+set registers {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    lappend registers $inst
+  }
+}
+set count 0
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach register $registers {
+    lassign [$register getLocation] rx ry
+    lappend ranked [list [expr {abs($rx - $x) + abs($ry - $y)}] $register]
+  }
+  set leaf ""
+  foreach pair [lsort -integer -index 0 $ranked] {
+    set candidate [[[lindex $pair 1] findITerm CLK] getNet]
+    if {[below_through_buffers $candidate $root]} {
+      set leaf $candidate
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    error "cts: no leaf of $root for [[$iterm getInst] getName]"
+  }
+  if {[$leaf getName] eq $root} {
+    $iterm connect $leaf
+    puts "cts: [[$iterm getInst] getName] joins [$leaf getName]"
+    continue
+  }
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "cts: [[$iterm getInst] getName] on [$buffer getName] from [$parent getName]"
+  incr count
+}
+global_connect
+
+# ----------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------
+
+# Port delays now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+detailed_placement
+estimate_parasitics -placement
+report_insertion $reports/cts_insertion_before_repair.rpt
+report_stage cts_before_repair
+
+# ----------------------------------------------------------------------
+# Timing repair at SS and FF
+# ----------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin(cts)
+repair_timing -hold -hold_margin $hold_margin(cts)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Save and report
+# ----------------------------------------------------------------------
+
+global_connect
+write_db $pnr_dir/6_cts.odb
+
+estimate_parasitics -placement
+report_insertion $reports/cts_insertion.rpt
+report_stage cts

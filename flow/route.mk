@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------
+# route.mk
+# Scan, clock tree, routing and final views
+# ----------------------------------------------------------------------
+
+BUILD          ?= build
+PYTHON         ?= python3
+OPENROAD       ?= openroad
+PYTHON_EXE     ?= python3
+PNR_DIR        ?= $(BUILD)/pnr
+PLATFORM_TCL   ?= $(BUILD)/tech/platform.tcl
+FUNC_SDC       ?= constraints/func.sdc
+SHIFT_SDC      ?= constraints/shift.sdc
+ROUTE_THREADS  := 8
+SCAN_SIM_DIR   ?= $(PNR_DIR)/scan_sim
+
+ROUTE_ENV = PNR_DIR=$(PNR_DIR) THREADS=$(ROUTE_THREADS) PLATFORM_TCL=$(PLATFORM_TCL) \
+            FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PYTHON_EXE=$(PYTHON_EXE) \
+            QT_QPA_PLATFORM=offscreen
+
+# Runs one stage with its log and run time; a failed stage leaves no database
+define route_stage
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	@rm -f $@
+	@echo "pnr: $(1), log in $(PNR_DIR)/logs/$(1).log"
+	@start=$$(date +%s); \
+	$(ROUTE_ENV) $(2) > $(PNR_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/$(1).log; rm -f $@; exit 1; }; \
+	test -f $@ || { echo "pnr: $(1) wrote no $@"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(PNR_DIR)/reports/$(1).seconds
+endef
+
+.PHONY: scan cts grt route finish signoff-flow scan-sim scan-sim-test FORCE
+
+FORCE:
+
+# ----------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------
+
+# Each stamp changes only with the content of its stage's inputs
+ROUTE_COMMON = $(PLATFORM_TCL) $(FUNC_SDC) flow/rc.tcl flow/margins.tcl /opt/signoff/sdc.tcl
+
+$(PNR_DIR)/5_scan.stamp: FORCE
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/scan_stitch.py $(ROUTE_COMMON)
+
+$(PNR_DIR)/6_cts.stamp: FORCE
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/cts.tcl $(SHIFT_SDC) $(ROUTE_COMMON)
+
+$(PNR_DIR)/7_grt.stamp: FORCE
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/grt.tcl $(ROUTE_COMMON)
+
+$(PNR_DIR)/8_route.stamp: FORCE
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/route.tcl $(ROUTE_COMMON)
+
+$(PNR_DIR)/final.stamp: FORCE
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/finish.tcl $(ROUTE_COMMON)
+
+$(PNR_DIR)/final_gds.stamp: FORCE
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/stream_gds.py $(PLATFORM_TCL)
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+$(PNR_DIR)/5_scan.odb: $(PNR_DIR)/4_place.odb $(PNR_DIR)/5_scan.stamp
+	$(call route_stage,5_scan,$(OPENROAD) -python -exit -no_init flow/scan_stitch.py)
+
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_scan.odb $(PNR_DIR)/6_cts.stamp
+	$(call route_stage,6_cts,$(OPENROAD) -exit -no_init flow/cts.tcl)
+
+$(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(PNR_DIR)/7_grt.stamp
+	$(call route_stage,7_grt,$(OPENROAD) -exit -no_init flow/grt.tcl)
+
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(PNR_DIR)/8_route.stamp
+	$(call route_stage,8_route,$(OPENROAD) -exit -no_init flow/route.tcl)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/final.stamp
+	$(call route_stage,final,$(OPENROAD) -exit -no_init flow/finish.tcl)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(PNR_DIR)/final_gds.stamp
+	$(call route_stage,final_gds,$(PYTHON_EXE) flow/stream_gds.py $(PLATFORM_TCL) $(PNR_DIR)/final.def frevo_tnr $@)
+
+scan:   $(PNR_DIR)/5_scan.odb
+cts:    $(PNR_DIR)/6_cts.odb
+grt:    $(PNR_DIR)/7_grt.odb
+route:  $(PNR_DIR)/8_route.odb
+finish: $(PNR_DIR)/final.gds
+
+signoff-flow: finish
+
+# ----------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------
+
+SCAN_SIM = $(PYTHON) scripts/scan_chains.py --chains $(PNR_DIR)/scan_chains.txt \
+           --platform $(PLATFORM_TCL) --threads $(ROUTE_THREADS)
+
+scan-sim: $(PNR_DIR)/5_scan.odb
+	$(SCAN_SIM) --netlist $(PNR_DIR)/5_scan.v --work $(SCAN_SIM_DIR)/good
+
+# A chain cut in the middle must fail, and fail alone
+scan-sim-test: $(PNR_DIR)/5_scan.odb
+	@mkdir -p $(SCAN_SIM_DIR)
+	@! $(SCAN_SIM) --netlist $(PNR_DIR)/5_scan.v --work $(SCAN_SIM_DIR)/broken --break-chain 5 \
+	    > $(SCAN_SIM_DIR)/broken.log 2>&1
+	@grep -q "^SCAN FAIL: 1 chains" $(SCAN_SIM_DIR)/broken.log
+	@grep -q "^chain 5: length .* bits checked, [1-9][0-9]* errors" $(SCAN_SIM_DIR)/broken.log
+	@echo "scan-sim-test: a broken chain 5 fails the run"
