@@ -13,8 +13,8 @@ Frevo-TNR Runs
 Every run that decided something is listed below with its record. Slacks are
 at SS for setup and FF for hold, in func mode, with 5% OCV and 10% on the
 SRAMs, from the flow's own estimate at the stage reached (placement
-parasitics, ideal clocks). Overflow and DRC count need a global and a detailed
-route, which no run has reached yet.
+parasitics, ideal clocks). Run r1 gives global-route estimates with the built
+tree; no run has finished a detailed route yet.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -23,6 +23,7 @@ s1      fdbb148     synthesis           n/a        n/a        n/a          n/a  
 p1      before      detailed placement  -60.8 ps   -1,086 ps  -14.3 ps     n/a       n/a    25,152 (52.0%)
         ba8123e
 p2      5386854     detailed placement  +22.4 ps   0 ps       -14.2 ps     n/a       n/a    24,976 (52.1%)
+r1      94fa80a     global route        +10.0 ps   0 ps       +15.0 ps     0         n/a    28,204 (60%)
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -37,4 +38,6 @@ given as the one it preceded.
   choice of 3.
 - ``p1_p2_placement.rst``: the first placement's input path and its fix, the
   placer's run time, and the placed timing.
+- ``r1_first_pass.rst``: scan chains, clock tree latencies, global route,
+  and the detailed route that was stopped.
 - ``layout.png``: the placed layout of run p2.

@@ -37,13 +37,13 @@ database yet, and nothing here is signed off.
 | Size | about 50,000 cells, ten SRAM macros | 81,489 cells (76,701 logic), 10 macros at `NUM_PRED` 3 | fdbb148, run s1 | open: 1.6 times the target |
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS +22.4 ps, TNS 0, placed | 5386854, run p2 | open: no routed timing |
 | Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | WNS +255.8 ps, placed | 5386854, run p2 | open: no routed timing |
-| Hold at FF | met | clk -14.2 ps before the clock tree | 5386854, run p2 | open: repaired after the tree |
+| Hold at FF | met | clk +15.0 ps at global route, 12,043 hold buffers | 94fa80a, run r1 | open: no routed timing |
 | Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | constrained; `signoff --early` passes sdc, constrained, exceptions on 69,925 endpoints | a029320, CI run on a clean checkout | open: judged on the routed block |
 | Outline | 1.6:1 at 52% starting utilization | 273.9 x 171.2 um, 52.13% | 5386854, run p2 | met at placement |
 | Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | 5386854, run p2 | met at placement |
 | SLVT share | 25% of instances or fewer | 0.2% | 5386854, run p2 | met at placement |
-| Scan | 16 balanced chains, clock gating throughout | flops swapped to scan flops, 61 clock gates; chains not stitched | 5386854, run p2 | open |
-| Core insertion delay | 350 ps or less, macro clock pins included | no clock tree yet | | open |
+| Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,049 or 1,050 flops, one lockup latch; shift simulation passes on the stitched netlist | 94fa80a, run r1 | open: not simulated on a final netlist |
+| Core insertion delay | 350 ps or less, macro clock pins included | 363.2 ps at SS, 258.4 ps at FF, placement parasitics | 94fa80a, run r1 | open: 13 ps over at SS |
 | Static IR drop | 3% per rail or less | not analysed | | open |
 | RC correlation | path delay within +/-5%, mean within 2% | not run | | open |
 | Stage margins | post-CTS slack less its margin within 30 ps of extracted | margins in `flow/margins.tcl`; not checked | | open |
@@ -62,8 +62,11 @@ the constraints of both modes, the technology set-up, cell list, synthesis,
 floorplan, power grid, scan swap and placement stages, and CI through global
 placement with `signoff --early` and the floorplan check.
 
-Open: the design is 1.6 times the planned cell count; scan stitching, clock
-tree, routing, GDS and the full sign-off run are not done, so timing, IR drop,
+Open: the design is 1.6 times the planned cell count; scan stitching, the
+clock tree and global routing run (run r1, no overflow), but detailed routing
+was stopped unfinished in its first iteration after 4.5 hours, so GDS and the
+full sign-off run are not done, `make signoff` does not exist yet, and RTL
+freeze is not declared; so timing, IR drop,
 DRC, LVS, the RC correlation and the stage-margin check have no figure yet.
 Every open sign-off item stands in `signoff/pending` with its reason. Known
 weaknesses: the status snapshot's frame counter is 16 bits and its top bits
