@@ -17,3 +17,4 @@ include flow/route.mk
 include tb/bench.mk
 include model/model.mk
 include flow/ci.mk
+include tests/reset_x/reset_x.mk

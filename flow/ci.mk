@@ -21,3 +21,4 @@ ci-layout:
 	$(MAKE) place_global PLACE_TIMING_DRIVEN=0
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) -j 4 --out $(BUILD)/signoff/ci.early
 	$(MAKE) place-check place-check-test PLACE_TIMING_DRIVEN=0
+	$(MAKE) reset-x reset-x-test

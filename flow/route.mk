@@ -12,6 +12,7 @@ PLATFORM_TCL   ?= $(BUILD)/tech/platform.tcl
 FUNC_SDC       ?= constraints/func.sdc
 SHIFT_SDC      ?= constraints/shift.sdc
 ROUTE_THREADS  := 8
+DRT_THREADS    := 12
 SCAN_SIM_DIR   ?= $(PNR_DIR)/scan_sim
 
 ROUTE_ENV = PNR_DIR=$(PNR_DIR) THREADS=$(ROUTE_THREADS) PLATFORM_TCL=$(PLATFORM_TCL) \
@@ -55,7 +56,7 @@ $(PNR_DIR)/7_grt.stamp: FORCE
 
 $(PNR_DIR)/8_route.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) scripts/hashstamp.py $@ flow/route.tcl $(ROUTE_COMMON)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/route.tcl $(ROUTE_COMMON) =DRT_THREADS=$(DRT_THREADS)
 
 $(PNR_DIR)/final.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
@@ -78,8 +79,10 @@ $(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_scan.odb $(PNR_DIR)/6_cts.stamp
 $(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(PNR_DIR)/7_grt.stamp
 	$(call route_stage,7_grt,$(OPENROAD) -exit -no_init flow/grt.tcl)
 
+# The detailed router runs alone and takes most of the machine. Its result
+# depends on the thread count, which is therefore part of its stamp.
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(PNR_DIR)/8_route.stamp
-	$(call route_stage,8_route,$(OPENROAD) -exit -no_init flow/route.tcl)
+	$(call route_stage,8_route,THREADS=$(DRT_THREADS) $(OPENROAD) -exit -no_init flow/route.tcl)
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/final.stamp
 	$(call route_stage,final,$(OPENROAD) -exit -no_init flow/finish.tcl)
