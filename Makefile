@@ -18,3 +18,5 @@ include tb/bench.mk
 include model/model.mk
 include flow/ci.mk
 include tests/reset_x/reset_x.mk
+include flow/checks.mk
+include flow/signoff.mk

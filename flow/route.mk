@@ -14,6 +14,7 @@ SHIFT_SDC      ?= constraints/shift.sdc
 ROUTE_THREADS  := 8
 DRT_THREADS    := 12
 SCAN_SIM_DIR   ?= $(PNR_DIR)/scan_sim
+SCAN_SIM_NETLIST ?= $(PNR_DIR)/5_scan.v
 
 ROUTE_ENV = PNR_DIR=$(PNR_DIR) THREADS=$(ROUTE_THREADS) PLATFORM_TCL=$(PLATFORM_TCL) \
             FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PYTHON_EXE=$(PYTHON_EXE) \
@@ -106,7 +107,7 @@ SCAN_SIM = $(PYTHON) scripts/scan_chains.py --chains $(PNR_DIR)/scan_chains.txt 
            --platform $(PLATFORM_TCL) --threads $(ROUTE_THREADS)
 
 scan-sim: $(PNR_DIR)/5_scan.odb
-	$(SCAN_SIM) --netlist $(PNR_DIR)/5_scan.v --work $(SCAN_SIM_DIR)/good
+	$(SCAN_SIM) --netlist $(SCAN_SIM_NETLIST) --work $(SCAN_SIM_DIR)/good
 
 # A chain cut in the middle must fail, and fail alone
 scan-sim-test: $(PNR_DIR)/5_scan.odb
