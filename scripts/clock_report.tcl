@@ -16,7 +16,7 @@ source $::env(PLATFORM_TCL)
 # Corner and design
 # ----------------------------------------------------------------------
 
-# One corner's Liberty only: the clock arrival procedures key its latencies by
+# One corner's Liberty only: the clock arrival procedures key their latencies by
 # corner, and with several corners loaded their arrivals mix
 define_corners $corner
 foreach lib [set libs_$corner] {
