@@ -100,6 +100,14 @@ from   = ["*_reg"]
 to     = ["u_ahb.frame_count*", "u_ahb.signature*", "u_ahb.frame_mismatch*"]
 reason = "status snapshot, held for at least 256 core cycles and loaded into the register file on the synchronized request"
 
+# Scan output of the chain that ends in the fabric domain
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb.*_reg"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "the chain that passes from clk to hclk ends on a fabric-domain register, and scan_out is read only by the tester in scan shift, where one shift clock drives both domains"
+
 # ----------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------
@@ -108,6 +116,11 @@ reason = "status snapshot, held for at least 256 core cycles and loaded into the
 what   = "constant_output"
 names  = ["hreadyout", "hresp"]
 reason = "every transfer completes at once with an OKAY response"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch, open while the clock is low, where a scan chain passes from the core clock to the fabric clock"
 
 [[allow]]
 what   = "unread_input"
