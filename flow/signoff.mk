@@ -7,6 +7,7 @@ BUILD            ?= build
 OPENROAD         ?= openroad
 PNR_DIR          ?= $(BUILD)/pnr
 SIGNOFF_THREADS  := 8
+SIGNOFF_ARGS     ?=
 SIGNOFF_WORK     ?= $(BUILD)/signoff_checks
 SIGNOFF_NETLIST  ?= $(PNR_DIR)/final.v
 POWER_TOML       ?= signoff/frevo_tnr.power.toml
@@ -17,12 +18,13 @@ SIGNOFF_SCAN = SCAN_SIM_NETLIST=$(SIGNOFF_NETLIST) SCAN_SIM_DIR=$(SIGNOFF_WORK)/
 
 .PHONY: signoff
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # Every step runs whatever the verdict before it. The target fails with
 # the exit code of the sign-off command, or with 1 when only an own
 # check failed.
 signoff: $(PNR_DIR)/final.gds
 	@mkdir -p $(SIGNOFF_WORK)
-	@signoff run signoff/frevo_tnr.toml -j $(SIGNOFF_THREADS); \
+	@signoff run signoff/frevo_tnr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS); \
 	verdict=$$?; \
 	\
 	own=PASS; \

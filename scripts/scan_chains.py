@@ -236,8 +236,17 @@ def main():
     for model in OWN_MODELS:
         defined |= set(re.findall(r"^module\s+(\w+)", pathlib.Path(model).read_text(), re.M))
 
-    # Physical cells have no function and get empty modules
+    # Every clock gate drive and flavor behaves as the modelled one
     used = cell_types(text)
+    gates = sorted(c for c in used - defined if re.match(r"ICGx\w+_ASAP7_75t_\w+$", c))
+    gate_models = work / "gates.v"
+    gate_models.write_text("".join(
+        f"module {name} (input ENA, input SE, input CLK, output GCLK);\n"
+        f"  ICGx1_ASAP7_75t_R model (.ENA(ENA), .SE(SE), .CLK(CLK), .GCLK(GCLK));\n"
+        f"endmodule\n" for name in gates))
+    defined |= set(gates)
+
+    # Physical cells have no function and get empty modules
     stubs = sorted(c for c in used - defined if PHYSICAL.match(c))
     missing = sorted(c for c in used - defined - set(stubs) - {TOP})
     if missing:
@@ -253,7 +262,7 @@ def main():
     run(["verilator", "--binary", "--timing", "-j", str(options.threads),
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--x-assign", "unique",
          "--x-initial", "unique", "-CFLAGS", "-O1", "--Mdir", str(build), "--top-module", "tb_scan",
-         "-o", "tb_scan", str(cells), str(physical), *OWN_MODELS, str(netlist), str(bench)],
+         "-o", "tb_scan", str(cells), str(physical), str(gate_models), *OWN_MODELS, str(netlist), str(bench)],
         work / "verilator.log")
     result = subprocess.run([str(build / "tb_scan"), "+verilator+rand+reset+2"],
                             capture_output=True, text=True)
