@@ -14,7 +14,8 @@ Every run that decided something is listed below with its record. Slacks are
 at SS for setup and FF for hold, in func mode, with 5% OCV and 10% on the
 SRAMs, from the flow's own estimate at the stage reached (placement
 parasitics, ideal clocks). Run r1 gives global-route estimates with the built
-tree; no run has finished a detailed route yet.
+tree. Run r2 gives the sign-off command's figures on the extracted routed
+block, hold in functional mode and, after the slash, in shift mode.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -24,6 +25,8 @@ p1      before      detailed placement  -60.8 ps   -1,086 ps  -14.3 ps     n/a  
         ba8123e
 p2      5386854     detailed placement  +22.4 ps   0 ps       -14.2 ps     n/a       n/a    24,976 (52.1%)
 r1      94fa80a     global route        +10.0 ps   0 ps       +15.0 ps     0         n/a    28,204 (60%)
+r2      ddf1168     sign-off            -6.8 ps    -14.1 ps   met /        0         0      28,046 (59.8%)
+                                                              -153 ps
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -40,4 +43,9 @@ given as the one it preceded.
   placer's run time, and the placed timing.
 - ``r1_first_pass.rst``: scan chains, clock tree latencies, global route,
   and the detailed route that was stopped.
+- ``r2_routed.rst``: the first routed block and sign-off run, the clock gate
+  change that met the insertion limit, the hold buffers, the router's
+  iterations and the open sign-off items.
 - ``layout.png``: the placed layout of run p2.
+- ``r2_routed.png``: the routed layout of run r2, M4 to M7, from its GDS
+  (``scripts/routed_png.py``).

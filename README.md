@@ -11,43 +11,56 @@ eight 256x128 single-port SRAMs and the vectors of the block row above in two
 OpenROAD flow, which is meant to be reused by the next ASAP7 blocks.
 
 The block is **not signed off**. The repository holds the specification, the
-reference model, the full RTL and its testbench, the constraints and the flow
-through placement. Clock tree, routing, GDS and the full sign-off run are not
-done yet.
+reference model, the full RTL and its testbench, the constraints and the
+whole flow to GDS. The routed block of run r2 has no DRC, LVS or antenna
+fault in the sign-off run, but misses setup by 6.8 ps on six endpoints, hold
+in shift mode, a slew limit on clock gate enables, the VSS drop limit and the
+register match between RTL and netlist; each stands in `signoff/pending`.
 
-![Placed layout of run p2: eight banks in four facing pairs along the north edge, the vector macros on the south edge](runs/layout.png)
+![Routed layout of run r2: M4 red, M5 green, M6 blue, M7 yellow](runs/r2_routed.png)
 
-The picture is the placed layout of run p2 (commit 5386854): 273.9 x 171.2 um
-core, the eight reference banks along the north edge in four facing pairs
-with their extractors and write registers in the channels, the two vector
-macros on the south edge.
+The picture is the routed block of run r2 (commit ddf1168), drawn from its
+GDS with M4 to M7 only: 276.0 x 173.3 um, the eight reference banks along the
+north edge, the two vector macros on the south edge, M7 grid straps at
+10.8 um. The placed layout of run p2 is `runs/layout.png`.
+
+## RTL freeze
+
+The RTL is frozen at commit fdbb148, the last one that changed `rtl/` or
+`design.json`, and run r2 was built from it. From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. The first such change is called for already: the sign-off `rtl`
+check of run r2 finds registers that synthesis merged (see below).
 
 ## Targets and results
 
 Each figure names the commit and the run that made it (runs/README.rst).
-Figures from placement are the flow's own estimates with placement
-parasitics and ideal clocks; no figure comes from a routed or extracted
-database yet, and nothing here is signed off.
+Run r2 is the first routed block: its timing, clock, IR and layout figures
+come from the sign-off command on the extracted database (`make signoff`),
+and the insertion, margin and RC figures from the project's own checks in
+the same target, on the same database. Nothing here is signed off.
 
 | Target (requirements) | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Sustained workload | 20.0 cycles/block or fewer | 16.35 cycles/block | a029320, CI run on a clean checkout | met in simulation |
+| Sustained workload | 20.0 cycles/block or fewer | 16.35 cycles/block | ddf1168, run r2 | met in simulation |
 | Block time with a left predictor on every block | 16 cycles | 16 cycles at `NUM_PRED` 2, 3, 4 | 45bde7d, `make bench`, `make bench-np` | met in simulation |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.8% lines, 98.6% branches; 27 of 30 and 17 of 20 | a029320, CI run on a clean checkout | met |
-| Size | about 50,000 cells, ten SRAM macros | 81,489 cells (76,701 logic), 10 macros at `NUM_PRED` 3 | fdbb148, run s1 | open: 1.6 times the target |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS +22.4 ps, TNS 0, placed | 5386854, run p2 | open: no routed timing |
-| Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | WNS +255.8 ps, placed | 5386854, run p2 | open: no routed timing |
-| Hold at FF | met | clk +15.0 ps at global route, 12,043 hold buffers | 94fa80a, run r1 | open: no routed timing |
-| Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | constrained; `signoff --early` passes sdc, constrained, exceptions on 69,925 endpoints | a029320, CI run on a clean checkout | open: judged on the routed block |
-| Outline | 1.6:1 at 52% starting utilization | 273.9 x 171.2 um, 52.13% | 5386854, run p2 | met at placement |
-| Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | 5386854, run p2 | met at placement |
-| SLVT share | 25% of instances or fewer | 0.2% | 5386854, run p2 | met at placement |
-| Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,049 or 1,050 flops, one lockup latch; shift simulation passes on the stitched netlist | 94fa80a, run r1 | open: not simulated on a final netlist |
-| Core insertion delay | 350 ps or less, macro clock pins included | 363.2 ps at SS, 258.4 ps at FF, placement parasitics | 94fa80a, run r1 | open: 13 ps over at SS |
-| Static IR drop | 3% per rail or less | not analysed | | open |
-| RC correlation | path delay within +/-5%, mean within 2% | not run | | open |
-| Stage margins | post-CTS slack less its margin within 30 ps of extracted | margins in `flow/margins.tcl`; not checked | | open |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; the rest needs a routed database (`signoff/pending`) | a029320, CI run | open |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench, coverage and mutants pass; 99.8% lines, 98.6% branches, 27 of 30 and 17 of 20 at a029320 | ddf1168, run r2 | met |
+| Size | about 50,000 cells, ten SRAM macros | 81,489 cells (76,701 logic), 10 macros at `NUM_PRED` 3 | fdbb148, run s1; same in r2 | open: 1.6 times the target |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -6.8 ps on 6 of 35,736 endpoints, extracted | ddf1168, run r2 | open: no repair after routing |
+| Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | WNS +317.8 ps at SS, extracted (flow report) | ddf1168, run r2 | met |
+| Hold | every mode, every corner | functional mode met at SS, TT, FF; shift mode -153 ps on 443 endpoints | ddf1168, run r2 | open: shift mode |
+| Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | sign-off sdc, constrained, exceptions and clocks pass | ddf1168, run r2 | met |
+| Outline | 1.6:1 at 52% starting utilization | 276.0 x 173.3 um die, 52.13% at the start, 59.82% routed | ddf1168, run r2 | met |
+| Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | ddf1168, CI run | met |
+| SLVT share | 25% of instances or fewer | 4.94% | ddf1168, run r2 | met |
+| Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,049 or 1,050 flops, one lockup latch; shift simulation passes on the final netlist | ddf1168, run r2 | met |
+| Core insertion delay | 350 ps or less, macro clock pins included | 339.0 ps at SS, 274.9 at TT, 243.9 at FF (SRAM pins 334.6 at SS), extracted | ddf1168, run r2 | met |
+| Static IR drop | 3% per rail or less | VSS 3.77%, VDD 2.38%, both at the vector SRAMs | ddf1168, run r2 | open: VSS |
+| RC correlation | path delay within +/-5%, mean within 2% | worst 11.0%, 55 of 1,000 paths outside; mean -1.08% | ddf1168, run r2 | open: path error |
+| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 7.8 ps more optimistic; hold 26.1 ps less optimistic | ddf1168, run r2 | open: setup |
+| DRC, LVS, antennas | no error | sign-off drc, lvs, routing pass; antenna n/a (the kit has no antenna rules), check_antennas finds none | ddf1168, run r2 | met |
+| Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | ddf1168, run r2 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; rtl, ir, slack and electrical open, each in `signoff/pending` | ddf1168, run r2 | open |
 
 `NUM_PRED` is 3. At 2 the design comes nearest to 50,000 cells (67,720), but
 the upper predictor, the only reader of the vector line buffer, is dropped,
@@ -59,27 +72,37 @@ Closed: the specification and interface, the review record with a covering
 test for each finding, the bit-exact reference model, the full RTL at full
 size, the self-checking testbench with its twelve runs, coverage and mutants,
 the constraints of both modes, the technology set-up, cell list, synthesis,
-floorplan, power grid, scan swap and placement stages, and CI through global
-placement with `signoff --early` and the floorplan check.
+and every flow stage from floorplan to GDS. `make signoff` runs the sign-off
+command and the project's own checks on the final views. The routed block
+passes DRC, LVS, routing, grid, placement, equivalence, gate-level
+simulation, crossings, structure and the clock checks, and meets the
+insertion-delay limit at every corner. CI runs the function checks, global
+placement with `signoff --early`, the floorplan check and the four-state
+reset simulation.
 
-Open: the design is 1.6 times the planned cell count; scan stitching, the
-clock tree and global routing run (run r1, no overflow), but detailed routing
-was stopped unfinished in its first iteration after 4.5 hours, so GDS and the
-full sign-off run are not done, `make signoff` does not exist yet, and RTL
-freeze is not declared; so timing, IR drop,
-DRC, LVS, the RC correlation and the stage-margin check have no figure yet.
-Every open sign-off item stands in `signoff/pending` with its reason. Known
-weaknesses: the status snapshot's frame counter is 16 bits and its top bits
-are never exercised by a test; CI places without the timing-driven mode, so
-the placement that CI checks is not the one that `make place` times. Fault
-probes of the review findings (one fault put back into a copy of the RTL for
-each finding) were caught by the named runs, except the fill-arbitration
-change of DR-17, which is not visible at the ports and rests on placed timing.
-The RTL assertion on the left-loop gap checks back-to-back slots only; a loop
-that stretches the slot is caught by the left-hazard run instead. Three of
-the thirty drawn mutants survive: an inverted clock on one register-file
-clock gate, a lost reset of the vector buffer's read flag, and bit 14 of the
-frame counter.
+Open, each with its figure in `signoff/pending`: setup at SS (-6.8 ps) and
+hold in shift mode (-153 ps), because no repair has run after detailed
+routing and the flow repairs hold in functional mode only; the slew limit on
+clock gate enables; VSS drop (3.77%); the RTL-to-netlist register match,
+which fails where synthesis merged equal registers; the RC correlation's
+worst path (11.0%); the setup stage margin (7.8 ps). No ECO stage exists yet.
+The design is 1.6 times the planned cell count. Known weaknesses: hold repair
+after the tree puts a buffer on almost every scan link (16,748 in all)
+because its 20 ps margin exceeds the slack that those links have; the
+status snapshot's frame counter is 16 bits and its top bits are never
+exercised by a test; CI places without the timing-driven mode, so the
+placement that CI checks is not the one that `make place` times; the
+macro models of the four-state simulation return a fixed word rather than
+X when idle; the port-register spread is reported by the own checks for
+information only, since the limits give it no bar of its own (the sign-off
+`clocks` check judges it). Fault probes of the review findings (one fault
+put back into a copy of the RTL for each finding) were caught by the named
+runs, except the fill-arbitration change of DR-17, which is not visible at
+the ports and rests on placed timing. The RTL assertion on the left-loop gap
+checks back-to-back slots only; a loop that stretches the slot is caught by
+the left-hazard run instead. Three of the thirty drawn mutants survive: an
+inverted clock on one register-file clock gate, a lost reset of the vector
+buffer's read flag, and bit 14 of the frame counter.
 
 ## Documents
 
@@ -111,9 +134,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/frevo_tnr.toml --only lock,design,bench`, the
-flow through global placement, `signoff run --early` on the placed database
-and the project's floorplan check. Other targets:
+It runs `signoff run signoff/frevo_tnr.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement,
+`signoff run --early` on the placed database, the project's floorplan check
+and the four-state reset simulation with its failure test. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -124,7 +148,19 @@ and the project's floorplan check. Other targets:
 | `make synth` | Technology set-up, cell list and synthesis |
 | `make place` | Floorplan, power grid, scan swap, global and detailed placement |
 | `make place-check` | The floorplan check on the placed database |
+| `make grt` | Scan stitching, clock tree and global route |
+| `make route` | Detailed route (12 threads, about 40 GB; run it alone) |
+| `make finish` | Fill, final database, DEF, netlist, SPEF and GDS |
+| `make signoff` | Everything above, then the sign-off command and the own checks |
+| `make own-checks` | Insertion delay, port registers, SLVT share, RC correlation, stage margin, utilization |
+| `make scan-sim` | Scan shift simulation through every chain (`SCAN_SIM_NETLIST`) |
+| `make reset-x` | Four-state reset simulation (`RESET_X_NETLIST`) |
+
+The failure tests `place-check-test`, `scan-sim-test`, `reset-x-test` and
+`own-checks-test` each spoil an input and expect their check to fail.
 
 `build/` holds every result. Stages are redone when the content of their
-inputs changes. On a clean checkout `make ci` took 13 minutes at commit
-a029320 (function checks and the flow side by side).
+inputs changes. On a clean checkout `make ci` took 398 s at commit ddf1168
+(function checks and the flow side by side). In run r2, `make finish` took
+about 3 hours from an empty build folder, 2 h 24 min of it in detailed
+routing, and the sign-off command 29 minutes.
