@@ -128,13 +128,16 @@ The open items have these causes:
   are fed from ``scan_en`` through BUFx24 repair buffers, 28 or so pins each.
   The larger ICGx4 inputs and the routed wires put them over the limit after
   the last electrical repair at global route.
-- ``ir``: the worst VSS drop is at the vector line buffer SRAM on the south
-  edge (26.4 mV). ``scripts/power_sources.py`` starts the VSS bump grid at
-  (50, 50) um, half a pitch from the VDD grid in both directions, so no VSS
-  bump row lies within 50 um of the south edge, where both vector SRAMs sit.
-  The VDD grid starts at (25, 25) um and passes. A bump array centred on the
-  die, with each rail's rows as near the south edge as the north, is the
-  next change.
+- ``ir``: the worst VSS drop was at the vector line buffer SRAM on the south
+  edge (26.4 mV, 3.77%), VDD 2.38%. ``scripts/power_sources.py`` started the
+  VSS bump grid at (50, 50) um, half a pitch from the VDD grid in both
+  directions, so no VSS bump row lay within 50 um of the south edge, where
+  both vector SRAMs sit. It now centres the array on the core: rows 50 um
+  apart at y = 36.67, 86.67 and 136.67 um, the rails alternating every 25 um
+  along a row and each row starting on the other rail, 15 bumps a rail as
+  before. ``signoff run --only ir`` on the same database then gave VSS 3.11%
+  (21.8 mV at a clock leaf buffer by the north-west corner) and VDD 2.57%.
+  VSS is still 0.11 points over.
 
 6. Configuration changes
 ========================
