@@ -55,7 +55,7 @@ the same target, on the same database. Nothing here is signed off.
 | SLVT share | 25% of instances or fewer | 4.94% | ddf1168, run r2 | met |
 | Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,049 or 1,050 flops, one lockup latch; shift simulation passes on the final netlist | ddf1168, run r2 | met |
 | Core insertion delay | 350 ps or less, macro clock pins included | 339.0 ps at SS, 274.9 at TT, 243.9 at FF (SRAM pins 334.6 at SS), extracted | ddf1168, run r2 | met |
-| Static IR drop | 3% per rail or less | VSS 3.11% by the north-west corner, VDD 2.57% at a vector SRAM, bumps centred on the core (3.77% and 2.38% before) | COMMITSHA, run r2, `signoff --only ir` | open: VSS |
+| Static IR drop | 3% per rail or less | VSS 3.11% by the north-west corner, VDD 2.57% at a vector SRAM, bumps centred on the core (3.77% and 2.38% before) | a46eae6, run r2 database, `signoff --only ir` | open: VSS |
 | RC correlation | path delay within +/-5%, mean within 2% | worst 11.0%, 55 of 1,000 paths outside; mean -1.08% | ddf1168, run r2 | open: path error |
 | Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 7.8 ps more optimistic; hold 26.1 ps less optimistic | ddf1168, run r2 | open: setup |
 | DRC, LVS, antennas | no error | sign-off drc, lvs, routing pass; antenna n/a (the kit has no antenna rules), check_antennas finds none | ddf1168, run r2 | met |
