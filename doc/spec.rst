@@ -510,8 +510,11 @@ directly, bypassing its synchronizer, and ``scan_en`` opens every clock gate.
 8. Size
 =======
 
-The table below gives the estimate at ``NUM_PRED`` = 3 that the floorplan
-starts from. The synthesized counts are given in the README.
+The first estimate at ``NUM_PRED`` = 3 was 52,500 cells. Synthesis of the full
+RTL gives about 81,500 cells at ``NUM_PRED`` = 3, of which about 16,900 are
+flip-flops and 4,800 are buffers, and that measured size replaces the estimate.
+The table below gives the first estimate by part, and the README gives the
+synthesized counts of each run.
 
 =================================================  =======  ===========
 Part                                               Cells    Flip-flops
@@ -523,7 +526,7 @@ Fill buffer (12 beats), interlocks, bank schedule  6,000    3,200
 Input buffer, weights, blend, output               6,000    2,100
 Predictors, vector buffer control                  1,500    200
 AHB slave, register file, active set               2,500    1,000
-Total                                              52,500   10,550
+Total (first estimate)                             52,500   10,550
 =================================================  =======  ===========
 
 9. Floorplan and clocking
@@ -532,11 +535,13 @@ Total                                              52,500   10,550
 9.1 Outline
 -----------
 
-The core is a rectangle 1.6 times as wide as it is high. Its area is the cell
-area of the synthesized netlist with the scan flip-flops swapped in, plus the
-11,938 um2 of the ten macros (eight of 16.72 x 84.0 um and two of
-8.36 x 42.0 um), divided by 0.52. With 7,200 um2 of cells the core is
-36,800 um2, about 243 um by 152 um. The outline is fixed at RTL freeze.
+The core is a rectangle 1.6 times as wide as it is high, sized at RTL freeze
+for 52% starting utilization: the cell area of the synthesized netlist with
+the scan flip-flops swapped in, plus the 11,938 um2 of the ten macros (eight
+of 16.72 x 84.0 um and two of 8.36 x 42.0 um), divided by 0.52. The outline
+is then fixed at a core of 273.888 x 171.180 um inside a 1.08 um margin, a die
+of 276.048 x 173.340 um, and later synthesis changes only move the starting
+utilization, which is reported.
 
 9.2 Macros
 ----------

@@ -16,8 +16,8 @@ import openroad
 # ----------------------------------------------------------------------
 
 TOP              = "frevo_tnr"
-UTILIZATION      = 0.52
-ASPECT           = 1.6
+CORE_WIDTH       = 273.888
+CORE_HEIGHT      = 171.180
 MARGIN           = 1.08    # die to core, um
 WIDTH_STEP       = 0.432   # sites and M1 to M5 tracks
 HEIGHT_STEP      = 0.54    # two rows
@@ -143,9 +143,13 @@ if len(banks) != BANK_COUNT or len(vectors) != VECTOR_COUNT or len(macros) != BA
 # Outline
 # ----------------------------------------------------------------------
 
-core_area = (cell_area + macro_area) / UTILIZATION
-core_height = snap(math.sqrt(core_area / ASPECT), HEIGHT_STEP)
-core_width = snap(core_height * ASPECT, WIDTH_STEP)
+# The outline is fixed at RTL freeze, so a synthesis change cannot move it
+# and the starting utilization is only reported
+core_width = CORE_WIDTH
+core_height = CORE_HEIGHT
+for size, step in ((core_width, WIDTH_STEP), (core_height, HEIGHT_STEP)):
+    if abs(size / step - round(size / step)) > 1e-6:
+        sys.exit(f"floorplan: core size {size} um is not a multiple of {step} um")
 die_width = core_width + 2 * MARGIN
 die_height = core_height + 2 * MARGIN
 

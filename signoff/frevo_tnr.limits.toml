@@ -127,3 +127,11 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max    = 20.0
+
+# Outline, fixed at RTL freeze: 1.6:1 at 52% starting utilization of the
+# scan-swapped netlist; die 276.048 x 173.340 um (core 273.888 x 171.180 um
+# inside a 1.08 um margin)
+[[goal]]
+figure = "die_area_um2"
+min    = 47849.0
+max    = 47851.0
