@@ -40,6 +40,12 @@ yosys proc
 setattr -mod -set keep 1 {*}[lmap macro $macros {string cat = $macro}] =ICG*
 set macro_count [llength [tee -q -s result.string select -list {*}[lmap macro $macros {string cat t: $macro}]]]
 
+# Registers that always hold equal values stay apart, so that every RTL
+# register keeps its namesake for the sign-off rtl check. A bank pair's two
+# address sets then sit each beside its own bank's pins across the channel,
+# and an engine's phase register drives its own engine only.
+setattr -set keep 1 t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$sdffce t:\$adff t:\$adffe
+
 # Asynchronous reset is allowed only in the reset synchronizer, because no
 # scan flop has one.
 set reset_synchronizer tnr_rst_sync*
@@ -58,14 +64,41 @@ foreach module [tee -q -s result.string select -list-mod =*] {
 # Generic synthesis
 # ----------------------------------------------------------------------
 
-# The adder map stays empty: FAx1 chains were slow at SS, and the
+# The steps of Yosys's synth script, with don't-care bits kept, no state
+# machine recoding and no registers drawn into memory read ports. Otherwise
+# a register bit whose next state is a constant becomes that constant, equal
+# bits of one register are merged and a read address register is rebuilt
+# under a new name, which changes the power-up state or leaves the RTL's
+# registers without a namesake. The adder map stays empty: FAx1 chains were slow at SS, and the
 # Kogge-Stone carry unit maps faster through ABC.
-set synth_args [list -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -top $top -run :fine {*}$synth_args
-synth -top $top -run fine:check {*}$synth_args
+set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $extra_map
+opt -fast -keepdc
+hierarchy -check
+check
+
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -keepdc
 
 set instantiated [tee -q -s result.string select -list t:*_ASAP7_75t_*]
 
@@ -103,7 +136,7 @@ foreach cell $dont_use_synth {
 }
 set async_bits [llength [tee -q -s result.string select -list t:\$_DFF_???_ t:\$_DFFE_????_ t:\$_DFFSR* t:\$_ALDFF*]]
 dfflibmap {*}$lib_args {*}$flop_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 # Logic, mapped for delay by default
