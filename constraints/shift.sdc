@@ -82,3 +82,15 @@ set_output_delay {*}$hclk_outside -min 0    $ahb_out
 # rst_n stays asynchronous in shift, and is bounded as in functional mode
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------
+# Functional capture
+# ----------------------------------------------------------------------
+
+# scan_en selects the scan input of every mux-scan flop, so no functional D
+# pin captures while the tester shifts. Hold from the fabric clock into the D
+# pins of the core-clock scan flops is cut for that reason alone, and setup
+# stays timed. make shift-proof shows on the netlist that the SE pin of each
+# of these flops is driven from scan_en through buffers and inverters only.
+set core_scan_flops [get_cells -filter "ref_name =~ SDFH*" [all_registers -clock clk -edge_triggered -cells]]
+set_false_path -hold -from [get_clocks hclk] -to [get_pins -filter "lib_pin_name == D" -of_objects $core_scan_flops]
