@@ -66,16 +66,17 @@ The table below gives each finding, the fix and the test or run that covers it.
        the decision.
      - Left-hazard run (16 cycles a block), and placed timing of both
        one-cycle paths. The RTL assertion on the gap checks back-to-back slots
-       only, so a loop that stretches the slot is caught by the left run and
-       by the assertion that slots start 16 cycles apart.
+       only. The check that ``make bench`` binds into the scheduler holds
+       every slot to a gap of 8 cycles plus the slot's own wait.
    * - DR-4
      - With 8 fill beats and a four-cycle round trip, four predictors reached
        12 beats a slot at best, against the 12 needed at width 3840.
      - Minor
      - The fetcher answers a credit within two cycles, and the fill buffer
        holds 12 beats (5.4 to 5.6).
-     - Workload run (cycles a block) and the starvation run with the fetcher
-       at its largest latency.
+     - Workload run (cycles a block), the starvation run with the fetcher
+       at its largest latency, and the bounded starvation run, whose pauses
+       stay within two cycles and must keep 16 cycles a block.
    * - DR-5
      - The size limit of 100,000 cells lets synthesis pass up to 150,000
        against a plan of about 50,000.

@@ -29,22 +29,25 @@ The scan inputs are held at 0.
 The testbench reads ``NUM_PRED`` from the define ``TNR_NUM_PRED``, which the
 design's package reads as well, and takes 3 when it is not defined. It uses the
 expected files of that ``NUM_PRED``. It overrides no parameter, reads no
-signal inside the design and writes no file.
+signal inside the design and writes no file. The one exception is the
+left-loop gap check of section 9, which ``make bench`` binds into the
+scheduler and which the sign-off bench leaves out.
 
 The table below lists the files of the testbench.
 
-==========================  ====================================================
-File                        Contents
-==========================  ====================================================
-``tb/tb_frevo_tnr.sv``      Top level: clocks, resets, host sequence, checks
-``tb/tb_case_pkg.sv``       Case data, register map, beat and fill layouts
-``tb/tb_decoder.sv``        Decoder model
-``tb/tb_fetcher.sv``        Fetcher model
-``tb/tb_sink.sv``           Output sink and pixel checker
-``tb/tb_ahb_master.sv``     AHB-Lite master
-``tb/models/*.sv``          Models of the clock gate and the two SRAM macros
-``tb/bench.mk``             Build and runs under Verilator
-==========================  ====================================================
+==============================  ====================================================
+File                            Contents
+==============================  ====================================================
+``tb/tb_frevo_tnr.sv``          Top level: clocks, resets, host sequence, checks
+``tb/tb_case_pkg.sv``           Case data, register map, beat and fill layouts
+``tb/tb_decoder.sv``            Decoder model
+``tb/tb_fetcher.sv``            Fetcher model
+``tb/tb_sink.sv``               Output sink and pixel checker
+``tb/tb_ahb_master.sv``         AHB-Lite master
+``tb/models/*.sv``              Models of the clock gate and the two SRAM macros
+``tb/tb_left_loop_check.sv``    Left-loop gap check, bound into the scheduler
+``tb/bench.mk``                 Build and runs under Verilator
+==============================  ====================================================
 
 2. Models
 =========
@@ -69,13 +72,16 @@ Fetcher        Counts credits from its reset and answers each with one beat,
                beats of every frame from the reference frame in the order of
                the Block Specification, section 5.4, always whole frames, and
                fills rows outside the frame with random values. Its release
-               can follow the core's by ``+fetch_release`` cycles.
+               can follow the core's by ``+fetch_release`` cycles. In the
+               starvation runs it pauses while it owes beats (section 4).
 Sink           Drives ``out_ready`` high, or at random in the backpressure
                run, and compares every beat taken with the expected beat.
 AHB master     Pipelined single transfers of 32 bits with no wait state
                expected. It plays the register lists of the case files, polls
                ``STATUS``, ``FRAME_COUNT`` and ``VECTOR_SIGNATURE``, and
-               places a transfer in a chosen ``hclk`` cycle.
+               places a transfer in a chosen ``hclk`` cycle. Write data
+               arrive at the falling edge of ``hclk``, at the end of the
+               1.25 ns input budget, and hold the inverted word before it.
 =============  ================================================================
 
 The host plays a frame's register list, which ends with the commit, at the
@@ -130,13 +136,13 @@ longer than 64 cycles a block plus 5,000 a frame
 =====================================================  ===============================
 
 The case data are built to make small faults visible. Every quantizer level
-0 to 63 is used in filtered blocks of every run, the strength and gain tables
-take rising, falling, alternating and inverse bit patterns between the sets,
-and the thresholds set and clear every bit between the sets. Some current
-pixels are pushed 64 to 255 levels away, so that every difference class
-occurs. Near-tie scenes, in which a runner-up's SAD equals the best or lies
-one above it at every engine and offset, make a SAD that is off by one change
-the chosen vector and so the pixels and the signature.
+0 to 63 is used in filtered blocks of every run but the counter run, the
+strength and gain tables take rising, falling, alternating and inverse bit
+patterns between the sets, and the thresholds set and clear every bit between
+the sets. Some current pixels are pushed 64 to 255 levels away, so that every
+difference class occurs. Near-tie scenes, in which a runner-up's SAD equals
+the best or lies one above it at every engine and offset, make a SAD that is
+off by one change the chosen vector and so the pixels and the signature.
 
 4. Runs
 =======
@@ -188,6 +194,26 @@ Run               Plusargs                          Stimulus                    
 ``fabric_reset``  ``+test=fabric_reset +gaps=5``    Fabric reset in mid-frame with blocks and fill   7.2, DR-6
                   ``+seed=10``                      flowing, see section 6
 ================  ================================  ===============================================  ===================
+
+The sign-off bench takes twelve runs at most, so the runs in the table below
+are run besides them. The bounded starvation run is also an extra bench of the
+sign-off configuration, so its coverage and its mutants count there. The
+counter run takes about two minutes and is run by ``make bench-counter`` alone.
+
+=======================  ================================  ==========================================  ==========
+Run                      Plusargs                          Stimulus and check                          Covers
+=======================  ================================  ==========================================  ==========
+``starvation``, bounded  ``+test=starvation``              Starvation data. The fetcher answers at     5.5, 5.6,
+                         ``+bounded_pauses``               latency 0 and pauses for 16 to 96 cycles    DR-4
+                         ``+steady_period=16``             every 100 to 400 cycles, but lets each
+                         ``+seed=11``                      beat go two cycles after its credit, so a
+                                                           pause stretches the round trip from two
+                                                           cycles to four. Asserts 16 cycles a block.
+``counter``              ``+test=counter +laps=16400``     One 64x16 frame with a repeating set,       4.4
+                                                           played 16,400 times. ``FRAME_COUNT`` is
+                                                           checked after every frame, up to 16,400,
+                                                           so bit 14 is set and read back.
+=======================  ================================  ==========================================  ==========
 
 5. Figures
 ==========
@@ -264,6 +290,11 @@ Plusarg                Meaning
 ``+fetch_release=N``   Fetcher release after the core's, cycles, 0
 ``+steady_period=N``   Asserted block period in cycles, none when absent
 ``+timeout_cycles=N``  Watchdog limit in cycles
+``+bounded_pauses``    Starvation pauses end for each beat two cycles after its
+                       credit, and the fetcher latency is 0 unless given
+``+laps=N``            The case's frames are played N times over, 1. Later laps
+                       commit no set, so the case's set must repeat, and a case
+                       with resets, extra blocks or late commits is refused.
 =====================  ==========================================================
 
 The run flags of the case manifest select the workload figure, the
@@ -273,24 +304,40 @@ backpressure of the sink and the starvation of the fetcher.
 ==========
 
 ``make bench`` builds the testbench with Verilator 5 (``--binary --timing``,
-two threads) into ``build/bench/default`` and runs every run of section 4.
-``make bench-np`` builds the design with ``TNR_NUM_PRED`` set to 2 and to 4
-and runs the left run on each. A run passes when the last line that the
-testbench prints is ``BENCH PASS``. Each target prints one line a run with the
-verdict, the time and the figure, and fails when any run fails. The logs are
-kept beside the executable.
+two threads) into ``build/bench/default`` and runs the twelve runs of section
+4 and then the bounded starvation run. ``make bench-counter`` builds the
+testbench on one thread, which runs the long counter run faster, into
+``build/bench/counter`` and runs the counter run. ``make bench-np`` builds the
+design with ``TNR_NUM_PRED`` set to 2 and to 4 and runs the left run on each.
+All these builds bind the left-loop gap check of section 9 into the design. A
+run passes when the last line that the testbench prints is ``BENCH PASS``.
+Each target prints one line a run with the verdict, the time and the figure,
+and fails when any run fails. The logs are kept beside the executable, and
+those of the bounded starvation run in its folder ``extra``.
 
 9. Limits
 =========
 
 The gap of eight cycles between a block's last SAD sample and its successor's
 first left row is internal and is not seen at the ports. The left run checks
-its consequence, 16 cycles a block.
+its consequence, 16 cycles a block. ``tb/tb_left_loop_check.sv`` checks the gap
+itself in every slot of every run of ``make bench`` and ``make bench-np``. A
+slot that starts later than 16 cycles after its predecessor stretches the gap
+by its wait, so the gap less that wait must be 8 cycles or fewer, whether the
+slots are back to back or not. The check is bound into the scheduler, so the
+sign-off bench, which must not reach inside the design, does not hold it.
 
 The starvation run pauses the fetcher for longer than the two cycles that the
 Interface Specification, section 2.4, allows. Only correct data is required of
 it, because the read interlock alone keeps the window consistent, and its
-block rate is not judged.
+block rate is not judged. The bounded starvation run pauses only within those
+two cycles, and there 16 cycles a block must hold.
+
+Frames of fewer than 64 blocks end less than 1,000 cycles apart, so the
+status pair may change while it is read. Only the counter run has them, and
+there every frame has the same signature and ``FRAME_COUNT`` only rises. Bit
+15 of ``FRAME_COUNT`` and its wrap are not reached, which would take twice and
+four times as long.
 
 The time at which ``BUSY`` falls after a core reset is not specified to the
 cycle, so the first commit after a core reset is timed on ``BUSY``, not on the

@@ -14,7 +14,9 @@ CI_PLACED      := $(BUILD)/pnr/4_1_place_global.odb
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
+# make bench adds the left-loop gap check, which the sign-off bench cannot hold
 ci-function:
+	$(MAKE) bench
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 ci-layout:

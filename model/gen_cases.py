@@ -97,6 +97,10 @@ def check_run(run):
         raise ValueError(f"{run.name}: a run holds 1 to 16 frames")
     if frames[0].commit != COMMIT_AHEAD:
         raise ValueError(f"{run.name}: the first frame must commit")
+
+    # Only the counter run repeats one frame, with the same status each time,
+    # so only there may the next frame end while the status is being read
+    least_blocks = 16 if run.name == "counter" else 64
     for index, frame in enumerate(frames):
         if frame.reference.shape != frame.current.shape:
             raise ValueError(f"{run.name}: frame {index} reference and current differ in size")
@@ -106,8 +110,8 @@ def check_run(run):
             raise ValueError(f"{run.name}: frame {index} side-info count")
         if not 1 <= frame.sent <= frame.total:
             raise ValueError(f"{run.name}: frame {index} sends {frame.sent} blocks")
-        if frame.core_reset is None and frame.sent < 64:
-            raise ValueError(f"{run.name}: frame {index} ends after fewer than 64 blocks")
+        if frame.core_reset is None and frame.sent < least_blocks:
+            raise ValueError(f"{run.name}: frame {index} ends after fewer than {least_blocks} blocks")
         if frame.core_reset is not None and frame.core_reset != frame.sent - 1:
             raise ValueError(f"{run.name}: frame {index} core reset must fall in its last block sent")
         if frame.fabric_reset is not None and frame.fabric_reset >= frame.completed:
@@ -890,6 +894,16 @@ def run_fabric_reset(rng):
     return Run("fabric_reset", 0, frames)
 
 
+def run_counter(rng):
+    # The smallest frame, replayed by the testbench until FRAME_COUNT has
+    # passed bit 14
+    width, height = 64, 16
+    repeating = parameter_set(width, height, 1, thresholds=(0x2A, 0x55, 0xAA),
+                              strength="alternating", gain="inverse")
+    frames = sequence_frames(rng, width, height, 1, 6, [repeating], [COMMIT_AHEAD], impulses=0.02)
+    return Run("counter", 0, frames)
+
+
 RUNS = [
     ("workload", run_workload),
     ("static", run_static),
@@ -903,6 +917,7 @@ RUNS = [
     ("switch", run_switch),
     ("core_reset", run_core_reset),
     ("fabric_reset", run_fabric_reset),
+    ("counter", run_counter),
 ]
 
 

@@ -35,8 +35,12 @@ QUIET          = re.compile(r"sorry: (constant selects in always_\*|ifnone with 
 KIT_SKIPPED    = {"dff.v"}
 
 # The kit's macro models do not parse in Icarus (an edge-sensitive path in
-# their specify block), so the macros always come from tb/models
+# their specify block), so the macros always come from tb/models. With
+# FOUR_STATE defined they return X after a cycle without a read, as the
+# kit's models do, rather than the fixed word that the two-state testbench
+# uses.
 MACRO_MODELS   = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv"]
+MODEL_DEFINES  = ["FOUR_STATE"]
 ICG_MODEL      = "tb/models/icg_model.sv"
 
 BROKEN_FILE    = "rtl/tnr_outbuf.sv"
@@ -183,7 +187,7 @@ def main():
         if subprocess.run(["which", tool], capture_output=True).returncode != 0:
             fail(f"{tool} not found (apt package iverilog)")
 
-    defines = [f"TNR_NUM_PRED={args.num_pred}"]
+    defines = [f"TNR_NUM_PRED={args.num_pred}"] + MODEL_DEFINES
     results = []
 
     # RTL
@@ -211,7 +215,7 @@ def main():
         mapped = regular_netlist(path, folder / "netlist.v")
         print(f"{name}: {path}, {mapped} L and SL cells read as R, kit models from {platform}")
         sources = [str(folder / "netlist.v")] + cells + MACRO_MODELS
-        results.append((name,) + simulate(name, folder, sources, []))
+        results.append((name,) + simulate(name, folder, sources, MODEL_DEFINES))
 
     # Summary
     print("")

@@ -20,9 +20,13 @@ BENCH_TB := tb/models/icg_model.sv \
             tb/tb_sink.sv \
             tb/tb_frevo_tnr.sv
 
-BENCH_VERILATOR := verilator --binary --timing --assert -j $(BENCH_THREADS) --threads $(BENCH_THREADS) \
-                   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
-                   --top-module tb_frevo_tnr
+# Checks bound into the design, outside the sign-off bench, which must not
+# reach inside the design
+BENCH_BOUND := tb/tb_left_loop_check.sv
+
+BENCH_OPTIONS   := --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                   --timescale 1ns/1ps --top-module tb_frevo_tnr
+BENCH_VERILATOR := verilator $(BENCH_OPTIONS) --threads $(BENCH_THREADS)
 
 # ----------------------------------------------------------------------
 # Runs
@@ -44,20 +48,31 @@ BENCH_RUNS := +test=workload,+fetch_latency=2 \
 
 BENCH_LEFT := +test=left,+steady_period=16
 
-# A run passes when its last line from the testbench is BENCH PASS
+# Runs beyond the twelve of the sign-off bench. In the bounded starvation run
+# the fetcher pauses only within the two cycles that the fetch interface
+# allows, so the block period must hold. The counter run replays one 64x16
+# frame until FRAME_COUNT has passed bit 14, which takes about two minutes, so
+# make bench leaves it out.
+BENCH_EXTRA   := +test=starvation,+bounded_pauses,+steady_period=16,+seed=11
+BENCH_COUNTER := +test=counter,+laps=16400
+
+# A run passes when its last line from the testbench is BENCH PASS. The
+# logs go beside the executable, or into the folder given third.
 define bench_loop
 failed=0; \
-rm -f $(1)/summary.txt; \
+logs=$(or $(3),$(1)); \
+mkdir -p $$logs; \
+rm -f $$logs/summary.txt; \
 for run in $(2); do \
     args=$$(echo "$$run" | tr ',' ' '); \
     name=$$(echo "$$run" | sed 's/^+test=\([^,]*\).*/\1/'); \
     start=$$(date +%s.%N); \
-    $(1)/tb $$args +period_ns=1 > $(1)/$$name.log 2>&1; \
+    $(1)/tb $$args +period_ns=1 > $$logs/$$name.log 2>&1; \
     seconds=$$(awk -v s=$$start -v f=$$(date +%s.%N) 'BEGIN { printf "%.1f", f - s }'); \
-    last=$$(grep -v '^- ' $(1)/$$name.log | tail -n 1); \
-    figure=$$(grep '^FIGURE cycles_per_block' $(1)/$$name.log | cut -d ' ' -f 3); \
+    last=$$(grep -v '^- ' $$logs/$$name.log | tail -n 1); \
+    figure=$$(grep '^FIGURE cycles_per_block' $$logs/$$name.log | cut -d ' ' -f 3); \
     if [ "$$last" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
-    printf '%-8s %-14s %-5s %6s s  %s\n' "$(notdir $(1))" "$$name" "$$verdict" "$$seconds" "$$figure" | tee -a $(1)/summary.txt; \
+    printf '%-8s %-14s %-5s %6s s  %s\n' "$$(basename $$logs)" "$$name" "$$verdict" "$$seconds" "$$figure" | tee -a $$logs/summary.txt; \
 done; \
 test $$failed = 0
 endef
@@ -66,22 +81,34 @@ endef
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: bench bench-build bench-np
+.PHONY: bench bench-build bench-np bench-counter
 
 bench-build: $(BENCH_BUILD)/default/tb
 
-$(BENCH_BUILD)/default/tb: $(BENCH_RTL) $(BENCH_TB)
+$(BENCH_BUILD)/default/tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_BOUND)
 	mkdir -p $(BENCH_BUILD)/default
-	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/default -o tb $(BENCH_RTL) $(BENCH_TB) \
+	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/default -o tb $(BENCH_RTL) $(BENCH_TB) $(BENCH_BOUND) \
 	    > $(BENCH_BUILD)/default/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/default/build.log; exit 1)
 
 bench: $(BENCH_BUILD)/default/tb
-	@$(call bench_loop,$(BENCH_BUILD)/default,$(BENCH_RUNS))
+	@result=0; \
+	( $(call bench_loop,$(BENCH_BUILD)/default,$(BENCH_RUNS)) ) || result=1; \
+	( $(call bench_loop,$(BENCH_BUILD)/default,$(BENCH_EXTRA),$(BENCH_BUILD)/default/extra) ) || result=1; \
+	exit $$result
+
+# The long counter run is faster on one thread than on two
+$(BENCH_BUILD)/counter/tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_BOUND)
+	mkdir -p $(BENCH_BUILD)/counter
+	verilator $(BENCH_OPTIONS) -Mdir $(BENCH_BUILD)/counter -o tb $(BENCH_RTL) $(BENCH_TB) $(BENCH_BOUND) \
+	    > $(BENCH_BUILD)/counter/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/counter/build.log; exit 1)
+
+bench-counter: $(BENCH_BUILD)/counter/tb
+	@$(call bench_loop,$(BENCH_BUILD)/counter,$(BENCH_COUNTER))
 
 # The design takes NUM_PRED from the define, and the testbench reads it too
-$(BENCH_BUILD)/np%/tb: $(BENCH_RTL) $(BENCH_TB)
+$(BENCH_BUILD)/np%/tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_BOUND)
 	mkdir -p $(BENCH_BUILD)/np$*
-	$(BENCH_VERILATOR) +define+TNR_NUM_PRED=$* -Mdir $(BENCH_BUILD)/np$* -o tb $(BENCH_RTL) $(BENCH_TB) \
+	$(BENCH_VERILATOR) +define+TNR_NUM_PRED=$* -Mdir $(BENCH_BUILD)/np$* -o tb $(BENCH_RTL) $(BENCH_TB) $(BENCH_BOUND) \
 	    > $(BENCH_BUILD)/np$*/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/np$*/build.log; exit 1)
 
 bench-np: $(BENCH_BUILD)/np2/tb $(BENCH_BUILD)/np4/tb

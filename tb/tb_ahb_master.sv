@@ -104,11 +104,18 @@ module tb_ahb_master (
         hwrite = 1'b0;
       end
 
+      // Write data arrive at the end of their 1.25 ns input budget, at the
+      // falling edge, and hold the inverted word until then. A register
+      // that took them before the rising edge would store the wrong word.
       if (previous_valid && previous_write) begin
-        hwdata = queue_data[i-1];
+        hwdata = ~queue_data[i-1];
       end
 
       wait_ready();
+
+      if (previous_valid && previous_write) begin
+        hwdata <= queue_data[i-1];
+      end
 
       if (previous_valid) begin
         check_response(previous_address);

@@ -12,6 +12,7 @@ package tb_case_pkg;
   // ====================================================================
 
   localparam int MAX_FRAMES = 8;
+  localparam int MAX_PLAYED = 40000;
   localparam int MAX_LINES  = 4096;
   localparam int MAX_ITEMS  = 1024;
   localparam int MAX_EXTRA  = 16;
@@ -80,17 +81,19 @@ package tb_case_pkg;
 
   string       folder;
   int          num_pred;
+  int unsigned case_frames;
   int unsigned frame_total;
   int unsigned run_flags;
 
-  int unsigned width        [MAX_FRAMES];
-  int unsigned height       [MAX_FRAMES];
-  int unsigned sent         [MAX_FRAMES];
-  int unsigned extras       [MAX_FRAMES];
-  int unsigned commit       [MAX_FRAMES];
-  int unsigned writes       [MAX_FRAMES];
-  int unsigned core_reset   [MAX_FRAMES];
-  int unsigned fabric_reset [MAX_FRAMES];
+  // Frames as played, the case's frames once for each lap
+  int unsigned width        [MAX_PLAYED];
+  int unsigned height       [MAX_PLAYED];
+  int unsigned sent         [MAX_PLAYED];
+  int unsigned extras       [MAX_PLAYED];
+  int unsigned commit       [MAX_PLAYED];
+  int unsigned writes       [MAX_PLAYED];
+  int unsigned core_reset   [MAX_PLAYED];
+  int unsigned fabric_reset [MAX_PLAYED];
 
   logic [31:0]  manifest_words [2 + 8 * MAX_FRAMES];
   logic [31:0]  status_words   [4 * MAX_FRAMES];
@@ -122,7 +125,7 @@ package tb_case_pkg;
     return 0;
   endfunction
 
-  function automatic int load(input string case_folder, input int predictors);
+  function automatic int load(input string case_folder, input int predictors, input int laps);
     int problems;
 
     folder   = case_folder;
@@ -133,10 +136,11 @@ package tb_case_pkg;
       return 1;
     end
     $readmemh({folder, "/manifest.hex"}, manifest_words);
-    frame_total = manifest_words[0];
+    case_frames = manifest_words[0];
+    frame_total = case_frames;
     run_flags   = manifest_words[1];
-    if (frame_total == 0 || frame_total > MAX_FRAMES) begin
-      $display("BENCH ERROR: %s holds %0d frames, the testbench takes 1 to %0d", folder, frame_total, MAX_FRAMES);
+    if (case_frames == 0 || case_frames > MAX_FRAMES) begin
+      $display("BENCH ERROR: %s holds %0d frames, the testbench takes 1 to %0d", folder, case_frames, MAX_FRAMES);
       return 1;
     end
 
@@ -192,7 +196,46 @@ package tb_case_pkg;
       end
     end
 
+    if (problems == 0 && laps > 1) begin
+      problems += repeat_laps(laps);
+    end
     return problems;
+  endfunction
+
+  // Later laps commit nothing, so the last set must repeat. A reset, an
+  // extra block or a late commit would change the frame count of a lap.
+  function automatic int repeat_laps(input int laps);
+    if (laps * int'(case_frames) > MAX_PLAYED) begin
+      $display("BENCH ERROR: %0d laps of %0d frames, the testbench plays at most %0d frames",
+               laps, case_frames, MAX_PLAYED);
+      return 1;
+    end
+    for (int frame = 0; frame < int'(case_frames); frame++) begin
+      if (core_reset[frame] != NONE || fabric_reset[frame] != NONE || extras[frame] != 0
+          || commit[frame] == COMMIT_LATE || (frame > 0 && commit[frame] != COMMIT_NONE)
+          || sent[frame] != blocks_wide(frame) * height[frame] / 8) begin
+        $display("BENCH ERROR: frame %0d of %s cannot be replayed in laps", frame, folder);
+        return 1;
+      end
+    end
+
+    frame_total = case_frames * laps;
+    for (int frame = int'(case_frames); frame < int'(frame_total); frame++) begin
+      width[frame]        = width[frame % case_frames];
+      height[frame]       = height[frame % case_frames];
+      sent[frame]         = sent[frame % case_frames];
+      extras[frame]       = 0;
+      commit[frame]       = COMMIT_NONE;
+      writes[frame]       = 0;
+      core_reset[frame]   = NONE;
+      fabric_reset[frame] = NONE;
+    end
+    return 0;
+  endfunction
+
+  // Frame of the case that a played frame repeats
+  function automatic int case_frame(input int frame);
+    return frame % int'(case_frames);
   endfunction
 
   // ====================================================================
@@ -221,11 +264,11 @@ package tb_case_pkg;
   endfunction
 
   function automatic logic [31:0] side_word(input int frame, input int item);
-    return side_words[frame * MAX_ITEMS + item];
+    return side_words[case_frame(frame) * MAX_ITEMS + item];
   endfunction
 
   function automatic logic [31:0] vector_word(input int frame, input int item);
-    return vector_words[frame * MAX_ITEMS + item];
+    return vector_words[case_frame(frame) * MAX_ITEMS + item];
   endfunction
 
   // Beat b holds rows 2b and 2b+1, each the half of one image line
@@ -236,7 +279,7 @@ package tb_case_pkg;
     logic [63:0] rows [2];
 
     if (item >= int'(sent[frame])) begin
-      return extra_beats[frame * 4 * MAX_EXTRA + 4 * (item - int'(sent[frame])) + beat];
+      return extra_beats[case_frame(frame) * 4 * MAX_EXTRA + 4 * (item - int'(sent[frame])) + beat];
     end
 
     bx = item % int'(blocks_wide(frame));
@@ -244,16 +287,16 @@ package tb_case_pkg;
     for (int half = 0; half < 2; half++) begin
       line = (8 * by + 2 * beat + half) * int'(width[frame] / 16) + bx / 2;
       if (bx % 2 == 0) begin
-        rows[half] = current_lines[frame * MAX_LINES + line][63:0];
+        rows[half] = current_lines[case_frame(frame) * MAX_LINES + line][63:0];
       end else begin
-        rows[half] = current_lines[frame * MAX_LINES + line][127:64];
+        rows[half] = current_lines[case_frame(frame) * MAX_LINES + line][127:64];
       end
     end
     return {rows[1], rows[0]};
   endfunction
 
   function automatic logic [127:0] expected_beat(input int frame, input int item, input int beat);
-    return expected_beats[frame * 4 * MAX_ITEMS + 4 * item + beat];
+    return expected_beats[case_frame(frame) * 4 * MAX_ITEMS + 4 * item + beat];
   endfunction
 
   // ====================================================================
@@ -291,7 +334,7 @@ package tb_case_pkg;
     column   = (index / 48) % columns;
     band_row = index % 48;
     y        = 8 * by - 20 + band_row;
-    line     = frame * MAX_LINES + y * int'(width[frame] / 16) + 2 * column;
+    line     = case_frame(frame) * MAX_LINES + y * int'(width[frame] / 16) + 2 * column;
     return {reference_lines[line + 1], reference_lines[line]};
   endfunction
 
@@ -300,27 +343,30 @@ package tb_case_pkg;
   // ====================================================================
 
   function automatic logic status_valid(input int frame);
-    return status_words[4 * frame] != 0;
+    return status_words[4 * case_frame(frame)] != 0;
   endfunction
 
+  // Each lap adds its frames to the 16-bit count
   function automatic logic [31:0] status_frame_count(input int frame);
-    return status_words[4 * frame + 1];
+    logic [31:0] count;
+    count = status_words[4 * case_frame(frame) + 1] + (frame - case_frame(frame));
+    return {16'd0, count[15:0]};
   endfunction
 
   function automatic logic [31:0] status_signature(input int frame);
-    return status_words[4 * frame + 2];
+    return status_words[4 * case_frame(frame) + 2];
   endfunction
 
   function automatic logic status_mismatch(input int frame);
-    return status_words[4 * frame + 3] != 0;
+    return status_words[4 * case_frame(frame) + 3] != 0;
   endfunction
 
   function automatic logic [11:0] write_address(input int frame, input int index);
-    return register_words[frame * 2 * MAX_WRITES + 2 * index][11:0];
+    return register_words[case_frame(frame) * 2 * MAX_WRITES + 2 * index][11:0];
   endfunction
 
   function automatic logic [31:0] write_data(input int frame, input int index);
-    return register_words[frame * 2 * MAX_WRITES + 2 * index + 1];
+    return register_words[case_frame(frame) * 2 * MAX_WRITES + 2 * index + 1];
   endfunction
 
 endpackage

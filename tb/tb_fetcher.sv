@@ -17,8 +17,9 @@ module tb_fetcher
   // Latency from credit to beat, 0 to 2, or -1 for a random one
   input  int           latency,
 
-  // Pauses that hold credits past the latency bound
+  // Pauses that hold credits, past the latency bound unless bounded
   input  logic         pauses,
+  input  logic         bounded,
 
   input  logic         ref_credit,
   output logic         ref_valid,
@@ -37,6 +38,7 @@ module tb_fetcher
   longint      due_cycles [$];
   longint      credit_cycles [$];
   logic        head_due;
+  logic        head_late;
   logic        queue_empty;
   int          latency_now;
   int          index;
@@ -45,9 +47,10 @@ module tb_fetcher
   int          run_left;
   logic        take_now;
 
-  // A credit with latency 0 is answered in its own cycle
-  assign take_now  = queue_empty && ref_credit && latency_now == 0;
-  assign ref_valid = rst_n && beat_left && pause_left == 0 && (head_due || take_now);
+  // A credit with latency 0 is answered in its own cycle. A bounded pause
+  // lets a beat go only once it is two cycles after its credit.
+  assign take_now  = queue_empty && ref_credit && latency_now == 0 && pause_left == 0;
+  assign ref_valid = rst_n && beat_left && (pause_left == 0 ? (head_due || take_now) : (bounded && head_late));
 
   initial begin
     errors        = 0;
@@ -80,6 +83,7 @@ module tb_fetcher
       frame       <= restart_frame;
       index       <= 0;
       head_due    <= 1'b0;
+      head_late   <= 1'b0;
       queue_empty <= 1'b1;
       latency_now <= draw_latency();
       pause_left  <= 0;
@@ -98,7 +102,7 @@ module tb_fetcher
       if (ref_valid) begin
         if (!take_now) begin
           void'(due_cycles.pop_front());
-          if (!pauses && cycle - credit_cycles[0] > 2) begin
+          if ((!pauses || bounded) && cycle - credit_cycles[0] > 2) begin
             $display("BENCH ERROR %0t ns: fetcher model sent a beat %0d cycles after its credit",
                      $realtime, cycle - credit_cycles[0]);
             errors++;
@@ -139,6 +143,7 @@ module tb_fetcher
       latency_now <= draw_latency();
       queue_empty <= due_cycles.size() == 0;
       head_due    <= due_cycles.size() > 0 && due_cycles[0] <= cycle + 1;
+      head_late   <= credit_cycles.size() > 0 && credit_cycles[0] + 2 <= cycle + 1;
 
       if (pause_left > 0 && due_cycles.size() > 0) begin
         paused_cycles <= paused_cycles + 1;

@@ -34,8 +34,10 @@ module tb_frevo_tnr;
   int     ready_percent;
   int     fetch_latency;
   logic   fetch_pauses;
+  logic   fetch_bounded;
   int     fetch_release;
   int     steady_period;
+  int     laps;
   longint timeout_cycles;
   real    clk_period_ns;
   real    hclk_period_ns;
@@ -203,6 +205,7 @@ module tb_frevo_tnr;
     .restart_frame (fetcher_restart_frame),
     .latency       (fetch_latency),
     .pauses        (fetch_pauses),
+    .bounded       (fetch_bounded),
     .ref_credit    (ref_credit),
     .ref_valid     (ref_valid),
     .ref_data      (ref_data),
@@ -266,9 +269,9 @@ module tb_frevo_tnr;
   // Stream events
   // ====================================================================
 
-  int   blocks_accepted [MAX_FRAMES];
-  logic commit_played   [MAX_FRAMES];
-  logic late_due        [MAX_FRAMES];
+  int   blocks_accepted [MAX_PLAYED];
+  logic commit_played   [MAX_PLAYED];
+  logic late_due        [MAX_PLAYED];
   int   late_cycles;
 
   logic first_after_reset;
@@ -875,7 +878,7 @@ module tb_frevo_tnr;
     out_waits             = 0;
     credit_cycles         = 0;
     fill_beats_seen       = 0;
-    for (int frame = 0; frame < MAX_FRAMES; frame++) begin
+    for (int frame = 0; frame < MAX_PLAYED; frame++) begin
       blocks_accepted[frame] = 0;
       commit_played[frame]   = 1'b0;
       late_due[frame]        = 1'b0;
@@ -899,8 +902,10 @@ module tb_frevo_tnr;
     void'($value$plusargs("fetch_release=%d", fetch_release));
     steady_period = 0;
     void'($value$plusargs("steady_period=%d", steady_period));
+    laps = 1;
+    void'($value$plusargs("laps=%d", laps));
 
-    if (load($sformatf("%s/%s", case_root, test_name), NUM_PRED) != 0) begin
+    if (load($sformatf("%s/%s", case_root, test_name), NUM_PRED, laps) != 0) begin
       $display("BENCH FAIL");
       $finish;
     end
@@ -911,10 +916,20 @@ module tb_frevo_tnr;
     end
     void'($value$plusargs("ready=%d", ready_percent));
 
-    fetch_pauses = 1'b0;
+    // Bounded pauses start from latency 0 unless told otherwise, so that
+    // each pause stretches the round trip from two cycles to four
+    fetch_pauses  = 1'b0;
+    fetch_bounded = 1'b0;
     if ((run_flags & FLAG_STARVATION) != 0) begin
-      fetch_latency = 2;
-      fetch_pauses  = 1'b1;
+      fetch_pauses = 1'b1;
+      if ($test$plusargs("bounded_pauses")) begin
+        fetch_bounded = 1'b1;
+        if (fetch_latency < 0) begin
+          fetch_latency = 0;
+        end
+      end else begin
+        fetch_latency = 2;
+      end
     end
 
     timeout_cycles = 0;
@@ -923,10 +938,10 @@ module tb_frevo_tnr;
     end
     void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
 
-    $display("BENCH NOTE: run %s, %0d frames, NUM_PRED %0d, seed %0d, gaps %0d%%, out_ready %0d%%", test_name,
-             frame_total, NUM_PRED, seed, gap_percent, ready_percent);
-    $display("BENCH NOTE: fetch latency %0d (-1 for random), pauses %0d, fetcher release %0d cycles after the core",
-             fetch_latency, fetch_pauses, fetch_release);
+    $display("BENCH NOTE: run %s, %0d frames in %0d laps, NUM_PRED %0d, seed %0d, gaps %0d%%, out_ready %0d%%",
+             test_name, frame_total, laps, NUM_PRED, seed, gap_percent, ready_percent);
+    $display("BENCH NOTE: fetch latency %0d (-1 for random), pauses %0d, bounded %0d, fetcher release %0d cycles after the core",
+             fetch_latency, fetch_pauses, fetch_bounded, fetch_release);
 
     fork
       host();

@@ -113,7 +113,8 @@ module tb_sink
         if (out_data !== expected_beat(frame, item, beat)) begin
           report_beat(expected_beat(frame, item, beat), out_data);
         end
-        if (beat == 0) begin
+        // Block times are kept for the frames of the case, not of later laps
+        if (beat == 0 && frame < MAX_FRAMES) begin
           first_beat_cycle[frame * MAX_ITEMS + item] <= cycle;
         end
 

@@ -13,8 +13,13 @@ module fakeram7_256x32 (
 );
 
   // The kit model drives X after an idle cycle. Verilator has two states,
-  // so this pattern stands for X and makes a read of idle data visible.
+  // so there this pattern stands for X and makes a read of idle data
+  // visible. The four-state reset simulation defines FOUR_STATE and gets X.
+`ifdef FOUR_STATE
+  localparam logic [31:0] POISON = 'x;
+`else
   localparam logic [31:0] POISON = 32'hDEAD_BEEF;
+`endif
 
   logic [31:0] memory [256];
 

@@ -13,8 +13,13 @@ module fakeram_256x128 (
 );
 
   // The kit model drives X after an idle cycle. Verilator has two states,
-  // so this pattern stands for X and makes a read of idle data visible.
+  // so there this pattern stands for X and makes a read of idle data
+  // visible. The four-state reset simulation defines FOUR_STATE and gets X.
+`ifdef FOUR_STATE
+  localparam logic [127:0] POISON = 'x;
+`else
   localparam logic [127:0] POISON = {4{32'hDEAD_BEEF}};
+`endif
 
   logic [127:0] memory [256];
 
