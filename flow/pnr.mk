@@ -55,7 +55,7 @@ $(PNR_DIR)/3_scan_swap.stamp: $(PLATFORM_TCL) FORCE
 
 $(PNR_DIR)/4_place.stamp: $(PLATFORM_TCL) $(FUNC_SDC) FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) scripts/hashstamp.py $@ flow/place.tcl flow/rc.tcl flow/margins.tcl $(PLATFORM_TCL) \
+	@$(PYTHON) scripts/hashstamp.py $@ flow/place.tcl flow/rc.tcl flow/rc_table.tcl flow/margins.tcl $(PLATFORM_TCL) \
 	    $(FUNC_SDC) /opt/signoff/sdc.tcl =PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
 
 # ----------------------------------------------------------------------

@@ -27,8 +27,15 @@ read_db $database
 # The SDC places its port delays at the mean arrival when it is read, so
 # the parasitics come first, as in sign-off. The placement estimate serves
 # only for work on databases that are not routed.
+# The RC table generator times its candidate clock wires in place of the flow's
+set rc_table [file dirname [info script]]/../flow/rc.tcl
+if {[info exists ::env(CHECK_RC_TABLE)]} {
+  set rc_table $::env(CHECK_RC_TABLE)
+}
 if {$parasitics eq "placement"} {
-  source [file dirname [info script]]/../flow/rc.tcl
+  source $rc_table
+  # Clock nets take the clock wire estimate only once the clocks exist
+  read_sdc $::env(FUNC_SDC)
   estimate_parasitics -placement
   set source "estimate placement"
 } else {

@@ -14,6 +14,12 @@ if {$estimate ni {global_routing placement}} {
   error "rc_correlation: estimate must be global_routing or placement, not $estimate"
 }
 
+# The RC table generator times its candidate tables in place of the flow's
+set rc_table [file dirname [info script]]/../flow/rc.tcl
+if {[info exists ::env(CHECK_RC_TABLE)]} {
+  set rc_table $::env(CHECK_RC_TABLE)
+}
+
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_TCL)
 
@@ -30,7 +36,9 @@ read_db $database
 # A placement estimate as the reference serves only to try the script on
 # a database that is not routed
 if {$parasitics eq "placement"} {
-  source [file dirname [info script]]/../flow/rc.tcl
+  source $rc_table
+  # Clock nets take the clock wire estimate only once the clocks exist
+  read_sdc $::env(FUNC_SDC)
   estimate_parasitics -placement
   set reference "estimate placement"
 } else {
@@ -98,7 +106,7 @@ if {[llength $ranked] < $count} {
 # Same paths with the estimate
 # ----------------------------------------------------------------------
 
-source [file dirname [info script]]/../flow/rc.tcl
+source $rc_table
 if {$estimate eq "global_routing" && ![grt::have_routes]} {
   error "rc_correlation: $database holds no global routes for the estimate"
 }
@@ -114,6 +122,7 @@ puts $out [format "%-10s %s" database $database]
 puts $out [format "%-10s %s" reference $reference]
 puts $out [format "%-10s %s" unannotated $unannotated]
 puts $out [format "%-10s %s" estimate $estimate]
+puts $out [format "%-10s %s" rc_table $rc_table]
 puts $out [format "%-10s %d" endpoints $count]
 puts $out ""
 puts $out "# Data path delay of the worst setup endpoints at ss, ps"
