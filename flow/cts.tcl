@@ -191,6 +191,91 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $clones clock gate clones"
 
+# ----------------------------------------------------------------------
+# Scan enable to the clock gates
+# ----------------------------------------------------------------------
+
+# Electrical repair hung about thirty x4 gates on one BUFx24, whose slew
+# passed on the estimate and failed once extracted. The gates' SE pins get a
+# planned level of their own instead: groups of at most se_sinks gates within
+# se_span um, each driven by one buffer at its centre. Repair then builds
+# the levels above from scan_en.
+set se_sinks 8
+set se_span  30.0
+set se_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+# Whether a net is scan_en, or hangs below it through buffers only
+proc on_scan_enable {net} {
+  while {[$net getName] ne "scan_en"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+set se_pins {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    set iterm [$gate findITerm SE]
+    if {![on_scan_enable [$iterm getNet]]} {
+      error "cts: SE of [$gate getName] is not driven from scan_en through buffers"
+    }
+    lassign [$gate getLocation] x y
+    lappend se_pins [list $x $y $iterm]
+  }
+}
+
+set old_nets {}
+set se_buffers 0
+set se_span_dbu [expr {round($se_span * [$block getDbUnitsPerMicron])}]
+foreach group [bisect $se_pins $se_sinks $se_span_dbu] {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    incr sum_x [lindex $sink 0]
+    incr sum_y [lindex $sink 1]
+  }
+  set source [[lindex $group 0 2] getNet]
+  set buffer [odb::dbInst_create $block $se_master scan_en_gate_buffer_$se_buffers]
+  set net [odb::dbNet_create $block scan_en_gate_$se_buffers]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach sink $group {
+    set iterm [lindex $sink 2]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  incr se_buffers
+}
+
+# Buffers of the old enable tree that are left without loads
+set removed 0
+while {[llength $old_nets]} {
+  set next {}
+  foreach net [lsort -unique $old_nets] {
+    if {[$net getName] eq "scan_en" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    lappend next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set old_nets $next
+}
+puts "cts: [llength $se_pins] gate SE pins on $se_buffers buffers, $removed unloaded buffers removed"
+
 # The enables and scan_en now drive every clone. scan_en is held by case
 # analysis, which electrical repair would skip, and it switches in shift mode.
 detailed_placement
@@ -218,10 +303,6 @@ foreach port {clk hclk} {
 }
 global_connect
 detailed_placement
-
-# The platform's clock wire estimate is 51 ohm/um; the tree is routed on M5
-# and above, at 19. SLVT buffers take a sixth off the insertion delay.
-set_wire_rc -clock -layer M5
 
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
@@ -305,6 +386,14 @@ global_connect
 
 # Port delays now count from the registers' mean clock arrival
 set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+# Electrical repair of the nets that the tree and the SRAM leaves changed,
+# with the test inputs free, as they switch in shift mode
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 10
 read_sdc $::env(FUNC_SDC)
 
 detailed_placement

@@ -5,7 +5,6 @@
 
 set pnr_dir $::env(PNR_DIR)
 set reports $pnr_dir/reports
-set flow_dir [file dirname [info script]]
 file mkdir $reports
 
 set_thread_count $::env(THREADS)
@@ -22,10 +21,7 @@ foreach corner {ss ff tt} {
   }
 }
 
-read_db $pnr_dir/8_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-source $flow_dir/rc.tcl
+read_db $pnr_dir/9_eco.odb
 
 # ----------------------------------------------------------------------
 # Fill
@@ -55,11 +51,16 @@ write_verilog -remove_cells [concat $fillers [list $tap_cell]] $pnr_dir/final.v
 # Extracted timing
 # ----------------------------------------------------------------------
 
+# No estimate table is loaded here, since OpenRCX would take its layer
+# resistances from it. The SDC follows the parasitics, so that its port
+# delays count from the extracted clock arrivals.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $pnr_dir/final.spef
 foreach corner {ss ff tt} {
   read_spef -corner $corner $pnr_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 
 proc worst_slack {clock corner side} {
   set paths [find_timing_paths -path_group $clock -corner $corner -path_delay $side -group_path_count 1]

@@ -13,6 +13,7 @@ FUNC_SDC       ?= constraints/func.sdc
 SHIFT_SDC      ?= constraints/shift.sdc
 ROUTE_THREADS  := 8
 DRT_THREADS    := 12
+ECO_THREADS    := 8
 SCAN_SIM_DIR   ?= $(PNR_DIR)/scan_sim
 SCAN_SIM_NETLIST ?= $(PNR_DIR)/5_scan.v
 
@@ -32,7 +33,7 @@ define route_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(PNR_DIR)/reports/$(1).seconds
 endef
 
-.PHONY: scan cts grt route finish signoff-flow scan-sim scan-sim-test FORCE
+.PHONY: scan cts grt route eco finish signoff-flow scan-sim scan-sim-test FORCE
 
 FORCE:
 
@@ -41,7 +42,7 @@ FORCE:
 # ----------------------------------------------------------------------
 
 # Each stamp changes only with the content of its stage's inputs
-ROUTE_COMMON = $(PLATFORM_TCL) $(FUNC_SDC) flow/rc.tcl flow/margins.tcl /opt/signoff/sdc.tcl
+ROUTE_COMMON = $(PLATFORM_TCL) $(FUNC_SDC) flow/rc.tcl flow/rc_table.tcl flow/margins.tcl /opt/signoff/sdc.tcl
 
 $(PNR_DIR)/5_scan.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
@@ -49,7 +50,7 @@ $(PNR_DIR)/5_scan.stamp: FORCE
 
 $(PNR_DIR)/6_cts.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) scripts/hashstamp.py $@ flow/cts.tcl $(SHIFT_SDC) $(ROUTE_COMMON)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/cts.tcl $(ROUTE_COMMON)
 
 $(PNR_DIR)/7_grt.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
@@ -58,6 +59,11 @@ $(PNR_DIR)/7_grt.stamp: FORCE
 $(PNR_DIR)/8_route.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
 	@$(PYTHON) scripts/hashstamp.py $@ flow/route.tcl $(ROUTE_COMMON) =DRT_THREADS=$(DRT_THREADS)
+
+$(PNR_DIR)/9_eco.stamp: FORCE
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(ROUTE_COMMON) \
+	    =ECO_THREADS=$(ECO_THREADS) =DRT_THREADS=$(DRT_THREADS)
 
 $(PNR_DIR)/final.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
@@ -85,7 +91,11 @@ $(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(PNR_DIR)/7_grt.stamp
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(PNR_DIR)/8_route.stamp
 	$(call route_stage,8_route,THREADS=$(DRT_THREADS) $(OPENROAD) -exit -no_init flow/route.tcl)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/final.stamp
+# Repair on extracted parasitics, with an incremental route
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/9_eco.stamp
+	$(call route_stage,9_eco,THREADS=$(ECO_THREADS) ECO_ROUTE_THREADS=$(DRT_THREADS) $(OPENROAD) -exit -no_init flow/eco.tcl)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/final.stamp
 	$(call route_stage,final,$(OPENROAD) -exit -no_init flow/finish.tcl)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(PNR_DIR)/final_gds.stamp
@@ -95,6 +105,7 @@ scan:   $(PNR_DIR)/5_scan.odb
 cts:    $(PNR_DIR)/6_cts.odb
 grt:    $(PNR_DIR)/7_grt.odb
 route:  $(PNR_DIR)/8_route.odb
+eco:    $(PNR_DIR)/9_eco.odb
 finish: $(PNR_DIR)/final.gds
 
 signoff-flow: finish
@@ -109,11 +120,22 @@ SCAN_SIM = $(PYTHON) scripts/scan_chains.py --chains $(PNR_DIR)/scan_chains.txt 
 scan-sim: $(PNR_DIR)/5_scan.odb
 	$(SCAN_SIM) --netlist $(SCAN_SIM_NETLIST) --work $(SCAN_SIM_DIR)/good
 
-# A chain cut in the middle must fail, and fail alone
-scan-sim-test: $(PNR_DIR)/5_scan.odb
+# A chain cut in the middle must fail, and fail alone. The routed netlist is
+# spoiled first, then the stitched one, whose chains are the same flops
+# without the hold buffers of the later stages.
+SCAN_SIM_TEST_NETLISTS ?= $(PNR_DIR)/final.v $(PNR_DIR)/5_scan.v
+
+scan-sim-test: $(PNR_DIR)/final.odb
 	@mkdir -p $(SCAN_SIM_DIR)
-	@! $(SCAN_SIM) --netlist $(PNR_DIR)/5_scan.v --work $(SCAN_SIM_DIR)/broken --break-chain 5 \
-	    > $(SCAN_SIM_DIR)/broken.log 2>&1
-	@grep -q "^SCAN FAIL: 1 chains" $(SCAN_SIM_DIR)/broken.log
-	@grep -q "^chain 5: length .* bits checked, [1-9][0-9]* errors" $(SCAN_SIM_DIR)/broken.log
-	@echo "scan-sim-test: a broken chain 5 fails the run"
+	@for netlist in $(SCAN_SIM_TEST_NETLISTS); do \
+	    name=$$(basename $$netlist .v); \
+	    log=$(SCAN_SIM_DIR)/broken_$$name.log; \
+	    if $(SCAN_SIM) --netlist $$netlist --work $(SCAN_SIM_DIR)/broken_$$name --break-chain 5 > $$log 2>&1; then \
+	        echo "scan-sim-test: $$netlist passed with chain 5 broken"; exit 1; \
+	    fi; \
+	    grep -q "^SCAN FAIL: 1 chains" $$log \
+	        || { tail -n 5 $$log; echo "scan-sim-test: $$netlist did not fail on one chain"; exit 1; }; \
+	    grep -q "^chain 5: length .* bits checked, [1-9][0-9]* errors" $$log \
+	        || { tail -n 5 $$log; echo "scan-sim-test: $$netlist did not fail on chain 5"; exit 1; }; \
+	    echo "scan-sim-test: a broken chain 5 fails the run on $$netlist"; \
+	done

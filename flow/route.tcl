@@ -21,9 +21,13 @@ if {![grt::have_routes]} {
 
 # Signals stay below the M8 and M9 grid
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# A report after every iteration, the first one included, for the map of
+# where the router starts
+set_debug_level DRT report 1
 detailed_route \
   -output_drc $reports/route_drc.rpt \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
   -droute_end_iter 64 \
   -verbose 1
 

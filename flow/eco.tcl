@@ -1,0 +1,264 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Last repair on the extracted routed block
+# ----------------------------------------------------------------------
+
+set pnr_dir $::env(PNR_DIR)
+set reports $pnr_dir/reports
+set flow_dir [file dirname [info script]]
+file mkdir $reports
+
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_TCL)
+
+# ----------------------------------------------------------------------
+# Parasitics of the routed block
+# ----------------------------------------------------------------------
+
+# Extraction rewrites the wires that it measures, and reads the layer
+# values that rc.tcl sets for estimates. It runs in a session of its own,
+# before and after repair alike, so this session keeps the router's wires.
+set ::env(EXTRACT_ODB)  $pnr_dir/8_route.odb
+set ::env(EXTRACT_SPEF) $pnr_dir/8_route.spef
+exec [info nameofexecutable] -exit -no_init $flow_dir/extract.tcl >@ stdout 2>@ stderr
+
+# ----------------------------------------------------------------------
+# Corners and design
+# ----------------------------------------------------------------------
+
+define_corners ss ff
+foreach corner {ss ff} {
+  foreach lib [set libs_$corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $pnr_dir/8_route.odb
+foreach corner {ss ff} {
+  read_spef -corner $corner $pnr_dir/8_route.spef
+}
+
+# Port delays count from the extracted clock arrivals
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+# Wire values for the buffers and sizes that repair chooses
+source $flow_dir/rc.tcl
+source $flow_dir/margins.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------
+
+proc worst_slack {clock corner side} {
+  set paths [find_timing_paths -path_group $clock -corner $corner -path_delay $side -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return "none"
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+proc failing_endpoints {corner side} {
+  llength [find_timing_paths -corner $corner -path_delay $side -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# Scan inputs are timed for hold in this mode too: the test inputs' case
+# analysis does not disable the flops' SI checks. A path is read before
+# the next search, which frees it.
+proc figures {} {
+  set scan_paths [find_timing_paths -to [get_pins */SI] -corner ff -path_delay min -sort_by_slack]
+  set scan_hold [format %.1f [get_property [lindex $scan_paths 0] slack]]
+  return [dict create \
+    "clk setup ss ps"         [worst_slack clk ss max] \
+    "clk hold ff ps"          [worst_slack clk ff min] \
+    "hclk setup ss ps"        [worst_slack hclk ss max] \
+    "hclk hold ff ps"         [worst_slack hclk ff min] \
+    "scan SI hold ff ps"      $scan_hold \
+    "setup endpoints ss < 0"  [failing_endpoints ss max] \
+    "hold endpoints ff < 0"   [failing_endpoints ff min] \
+    "max slew violators"      [sta::max_slew_violation_count] \
+    "max cap violators"       [sta::max_capacitance_violation_count]]
+}
+
+# Cell name, master and location, so that a change of any shows
+proc pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set before [figures]
+report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_before_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $reports/eco_before_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.rpt
+
+set needed 0
+foreach key {"clk setup ss ps" "clk hold ff ps" "hclk setup ss ps" "hclk hold ff ps"} {
+  set slack [dict get $before $key]
+  if {$slack ne "none" && $slack < 0} {
+    set needed 1
+  }
+}
+foreach key {"max slew violators" "max cap violators"} {
+  if {[dict get $before $key] > 0} {
+    set needed 1
+  }
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [pin_list $net]
+  }
+}
+
+set added     0
+set resized   0
+set moved     0
+set rerouted  0
+set drc_count 0
+
+if {$needed} {
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+  global_route -start_incremental
+
+  # Nets changed by repair have no parasitics until extracted again, so the
+  # margins are wider than at global route. scan_en is released as there.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+  repair_timing -setup -setup_margin $setup_margin(route)
+  repair_timing -hold -hold_margin $hold_margin(route)
+
+  # Only new and resized cells are legalised
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $cells_before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+    if {$location ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+
+  # Wires of every net whose pins changed or moved go, so that both
+  # routers take it up again
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pin_list $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: $added cells added, $resized resized, $moved moved, $rerouted nets to reroute"
+
+  # Every routed wire counts against the global router's capacity, so it
+  # may report overflow that the detailed router clears
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+  global_connect
+
+  # The detailed router runs in a session of its own, which holds no timing
+  # data: beside this one it needed more memory than the machine has.
+  write_db $pnr_dir/9_eco_repair.odb
+  exec [info nameofexecutable] -exit -no_init $flow_dir/eco_route.tcl >@ stdout 2>@ stderr
+  set channel [open $reports/eco_route.txt]
+  lassign [read $channel] drc_count attempts unreachable
+  close $channel
+  incr rerouted $unreachable
+}
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+# The routed database comes from the router's session; without repair this
+# one is the routed block unchanged
+if {!$needed} {
+  write_db $pnr_dir/9_eco.odb
+}
+
+# ----------------------------------------------------------------------
+# Extracted timing after repair
+# ----------------------------------------------------------------------
+
+if {$needed} {
+  set ::env(EXTRACT_ODB)  $pnr_dir/9_eco.odb
+  set ::env(EXTRACT_SPEF) $pnr_dir/9_eco.spef
+  exec [info nameofexecutable] -exit -no_init $flow_dir/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {ss ff} {
+    read_spef -corner $corner $pnr_dir/9_eco.spef
+  }
+  read_sdc $::env(FUNC_SDC)
+  set after [figures]
+} else {
+  set after $before
+}
+report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $reports/eco_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
+
+set out [open $reports/eco.rpt w]
+puts $out "ECO on 8_route.odb with OpenRCX parasitics, margins setup $setup_margin(route) ps, hold $hold_margin(route) ps"
+puts $out ""
+puts $out [format "%-24s %10s %10s" figure before after]
+dict for {key value} $before {
+  puts $out [format "%-24s %10s %10s" $key $value [dict get $after $key]]
+}
+puts $out ""
+if {$needed} {
+  puts $out [format "%-24s %10d" "cells added" $added]
+  puts $out [format "%-24s %10d" "cells resized" $resized]
+  puts $out [format "%-24s %10d" "cells moved" $moved]
+  puts $out [format "%-24s %10d" "nets rerouted" $rerouted]
+  puts $out [format "%-24s %10d" "route DRC violations" $drc_count]
+  puts $out [format "%-24s %10d" "route restarts DRT-1231" $attempts]
+} else {
+  puts $out "no repair needed"
+}
+close $out
+puts [exec cat $reports/eco.rpt]
