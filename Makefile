@@ -19,4 +19,8 @@ include model/model.mk
 include flow/ci.mk
 include tests/reset_x/reset_x.mk
 include flow/checks.mk
+include flow/rc.mk
+include flow/shift.mk
+include flow/records.mk
+include flow/views.mk
 include flow/signoff.mk

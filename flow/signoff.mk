@@ -22,7 +22,7 @@ SIGNOFF_SCAN = SCAN_SIM_NETLIST=$(SIGNOFF_NETLIST) SCAN_SIM_DIR=$(SIGNOFF_WORK)/
 # Every step runs whatever the verdict before it. The target fails with
 # the exit code of the sign-off command, or with 1 when only an own
 # check failed.
-signoff: $(PNR_DIR)/final.gds
+signoff: $(PNR_DIR)/final.gds views-build
 	@mkdir -p $(SIGNOFF_WORK)
 	@signoff run signoff/frevo_tnr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS); \
 	verdict=$$?; \

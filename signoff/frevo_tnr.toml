@@ -131,3 +131,34 @@ reason = "every access is a whole word at a word address, no register has a fiel
 what   = "unread_input"
 names  = ["side_data[0]", "side_data[12]", "side_data[29]", "side_data[31]"]
 reason = "rounding a quarter-pel vector to whole pixels never reads its lowest bit, a skip block is filtered like any other, and bit 31 is reserved"
+
+# ----------------------------------------------------------------------
+# Extra bench runs
+# ----------------------------------------------------------------------
+
+# The bench holds twelve runs, so this one runs as an extra bench of the same
+# testbench. The fetcher pauses within the two cycles that the fetch
+# interface allows, and the block period must stay at 16 cycles.
+[[extra_bench]]
+top      = "tb_frevo_tnr"
+files    = ["tb/models/icg_model.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv",
+            "tb/tb_case_pkg.sv", "tb/tb_ahb_master.sv", "tb/tb_decoder.sv", "tb/tb_fetcher.sv",
+            "tb/tb_sink.sv", "tb/tb_frevo_tnr.sv"]
+plusargs = ["+test=starvation +bounded_pauses +steady_period=16 +seed=11"]
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The committed views must equal a fresh build from the final database
+[[rebuilt]]
+committed = "views/frevo_tnr.lef"
+built     = "build/views/frevo_tnr.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/frevo_tnr.sdc"
+built     = "build/views/frevo_tnr.sdc"

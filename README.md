@@ -88,21 +88,24 @@ which fails where synthesis merged equal registers; the RC correlation's
 worst path (11.0%); the setup stage margin (7.8 ps). No ECO stage exists yet.
 The design is 1.6 times the planned cell count. Known weaknesses: hold repair
 after the tree puts a buffer on almost every scan link (16,748 in all)
-because its 20 ps margin exceeds the slack that those links have; the
-status snapshot's frame counter is 16 bits and its top bits are never
-exercised by a test; CI places without the timing-driven mode, so the
+because its 20 ps margin exceeds the slack that those links have; bit 14
+of the status snapshot's 16-bit frame counter is reached only by
+`make bench-counter` (about two minutes, outside CI), and bit 15 and the wrap
+never; CI places without the timing-driven mode, so the
 placement that CI checks is not the one that `make place` times; the
-macro models of the four-state simulation return a fixed word rather than
-X when idle; the port-register spread is reported by the own checks for
+port-register spread is reported by the own checks for
 information only, since the limits give it no bar of its own (the sign-off
 `clocks` check judges it). Fault probes of the review findings (one fault
 put back into a copy of the RTL for each finding) were caught by the named
 runs, except the fill-arbitration change of DR-17, which is not visible at
-the ports and rests on placed timing. The RTL assertion on the left-loop gap
-checks back-to-back slots only; a loop that stretches the slot is caught by
-the left-hazard run instead. Three of the thirty drawn mutants survive: an
-inverted clock on one register-file clock gate, a lost reset of the vector
-buffer's read flag, and bit 14 of the frame counter.
+the ports and rests on placed timing. The left-loop gap is checked in every
+slot, back to back or not, by a check that `make bench` binds into the
+scheduler; the sign-off bench must not reach inside the design and does not
+hold it. Of the thirty drawn mutants, the sign-off check leaves two: a lost
+reset of the vector buffer's read flag, which no input can show because the
+synchronized core reset always lasts at least two clock edges and the flag
+only matters in the first, and bit 14 of the frame counter, which the
+counter run of `make bench-counter` kills.
 
 ## Documents
 
@@ -134,14 +137,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/frevo_tnr.toml --only
+It runs `make bench`, `signoff run signoff/frevo_tnr.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement,
 `signoff run --early` on the placed database, the project's floorplan check
 and the four-state reset simulation with its failure test. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | All twelve testbench runs under Verilator |
+| `make bench` | The twelve testbench runs and the bounded starvation run under Verilator, with the left-loop gap check bound in |
+| `make bench-counter` | The counter run, 16,400 frames, until `FRAME_COUNT` has passed bit 14 (about two minutes) |
 | `make bench-np` | The left-hazard run at `NUM_PRED` 2 and 4 |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model-check` | The reference model's own checks |
@@ -150,6 +154,7 @@ and the four-state reset simulation with its failure test. Other targets:
 | `make place-check` | The floorplan check on the placed database |
 | `make grt` | Scan stitching, clock tree and global route |
 | `make route` | Detailed route (12 threads, about 40 GB; run it alone) |
+| `make eco` | Last setup, hold, slew and capacitance repair on extracted parasitics, then incremental route (8 threads; run it alone) |
 | `make finish` | Fill, final database, DEF, netlist, SPEF and GDS |
 | `make signoff` | Everything above, then the sign-off command and the own checks |
 | `make own-checks` | Insertion delay, port registers, SLVT share, RC correlation, stage margin, utilization |
