@@ -33,8 +33,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -of
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
 
 # Mesh, no signal above M7
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.000 -pitch 10.80 -offset 2.000
+# M8 and M9 are at the deck's largest width and its wide-metal spacing, since
+# their drop between bumps dominated at 1.6 um on a 10.8 um pitch. The pitch
+# divides the bump steps (25 um in a row, 50 um between rows), so all bumps of
+# a rail move by the same amount onto their crossings and stay 50 um apart.
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.125 -pitch 6.25  -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.125 -pitch 6.25  -offset 2.000
 
 # Vias
 # The default via arrays on V6 to V8 stand closer than the rule deck allows
