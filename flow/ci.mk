@@ -17,10 +17,10 @@ ci:
 # make bench adds the left-loop gap check, which the sign-off bench cannot hold
 ci-function:
 	$(MAKE) bench
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 ci-layout:
 	$(MAKE) place_global PLACE_TIMING_DRIVEN=0
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) -j 4 --out $(BUILD)/signoff/ci.early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(CI_PLACED) -j 4 --out $(BUILD)/signoff/ci.early
 	$(MAKE) place-check place-check-test PLACE_TIMING_DRIVEN=0
 	$(MAKE) reset-x reset-x-test

@@ -141,7 +141,7 @@ set block [ord::get_db_block]
 set span [expr {round($gate_span * [$block getDbUnitsPerMicron])}]
 set clones 0
 
-# Synthesis maps every gate to ICGx1 RVT. An x4 SLVT gate shortens the gated
+# The RTL places every gate as ICGx1 RVT. An x4 SLVT gate shortens the gated
 # branches, so the tree builder pads the ungated registers less.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach gate [$block getInsts] {

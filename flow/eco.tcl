@@ -15,9 +15,9 @@ source $::env(PLATFORM_TCL)
 # Parasitics of the routed block
 # ----------------------------------------------------------------------
 
-# Extraction rewrites the wires that it measures, and reads the layer
-# values that rc.tcl sets for estimates. It runs in a session of its own,
-# before and after repair alike, so this session keeps the router's wires.
+# Extraction rewrites the wires that it measures, and would take its layer
+# resistances from the estimate table that this session loads. It runs in
+# a session of its own, before and after repair alike.
 set ::env(EXTRACT_ODB)  $pnr_dir/8_route.odb
 set ::env(EXTRACT_SPEF) $pnr_dir/8_route.spef
 exec [info nameofexecutable] -exit -no_init $flow_dir/extract.tcl >@ stdout 2>@ stderr

@@ -24,7 +24,7 @@ SIGNOFF_SCAN = SCAN_SIM_NETLIST=$(SIGNOFF_NETLIST) SCAN_SIM_DIR=$(SIGNOFF_WORK)/
 # check failed.
 signoff: $(PNR_DIR)/final.gds views-build
 	@mkdir -p $(SIGNOFF_WORK)
-	@signoff run signoff/frevo_tnr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS); \
+	@signoff run signoff/frevo_tnr.toml -D build=$(BUILD) --out $(BUILD)/signoff/frevo_tnr -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS); \
 	verdict=$$?; \
 	\
 	own=PASS; \

@@ -6,10 +6,14 @@
 include = ["signoff/frevo_tnr.limits.toml", "signoff/frevo_tnr.power.toml"]
 design  = "design.json"
 
+# The build folder, which make passes as -D build=$(BUILD)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/frevo_tnr.v"
-odb   = "build/pnr/final.odb"
-gds   = "build/pnr/final.gds"
+synth = "$build/synth/frevo_tnr.v"
+odb   = "$build/pnr/final.odb"
+gds   = "$build/pnr/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -153,12 +157,12 @@ plusargs = ["+test=starvation +bounded_pauses +steady_period=16 +seed=11"]
 # The committed views must equal a fresh build from the final database
 [[rebuilt]]
 committed = "views/frevo_tnr.lef"
-built     = "build/views/frevo_tnr.lef"
+built     = "$build/views/frevo_tnr.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built     = "build/views/*.lib"
+built     = "$build/views/*.lib"
 
 [[rebuilt]]
 committed = "views/frevo_tnr.sdc"
-built     = "build/views/frevo_tnr.sdc"
+built     = "$build/views/frevo_tnr.sdc"
