@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat Frevo-TNR block
 # ----------------------------------------------------------------------
 
-include = ["signoff/frevo_tnr.limits.toml", "signoff/frevo_tnr.power.toml"]
+include = ["signoff/frevo_tnr.limits.toml", "signoff/frevo_tnr.power.toml", "signoff/frevo_tnr.faults.toml"]
 design  = "design.json"
 
 # The build folder, which make passes as -D build=$(BUILD)
