@@ -110,7 +110,9 @@ foreach key {"clk setup ss ps" "clk hold ff ps" "hclk setup ss ps" "hclk hold ff
     set needed 1
   }
 }
-foreach key {"max slew violators" "max cap violators"} {
+# The slacks above are rounded to 0.1 ps, so a miss of less than 0.05 ps
+# shows only in the endpoint counts
+foreach key {"setup endpoints ss < 0" "hold endpoints ff < 0" "max slew violators" "max cap violators"} {
   if {[dict get $before $key] > 0} {
     set needed 1
   }

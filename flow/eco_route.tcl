@@ -18,12 +18,13 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that repair never touched. That net's wire is then taken up as well and
-# the route started again.
+# the route started again. tee runs its command as a list of words, with no
+# substitution, so the command is built with list.
 file delete $reports/eco_drc.rpt
 set attempts 0
 set unreachable 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $reports/eco_drc.rpt \
-                                          -droute_end_iter 64 -verbose 1}} message]} {
+set route_command [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+while {[catch {tee -variable route_log $route_command} message]} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $route_log]
   if {$message ne "DRT-1231" || [llength $pins] == 0 || [incr attempts] > 3} {
     error "eco_route: detailed route failed: $message"
