@@ -10,7 +10,7 @@ PNR_DIR        ?= $(BUILD)/pnr
 PLATFORM_TCL   ?= $(BUILD)/tech/platform.tcl
 FUNC_SDC       ?= constraints/func.sdc
 VIEWS_DIR      ?= $(BUILD)/views
-VIEWS_RUN      ?= r2
+VIEWS_RUN      ?= r3
 VIEWS_THREADS  := 3
 VIEWS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 

@@ -14,8 +14,9 @@ Every run that decided something is listed below with its record. Slacks are
 at SS for setup and FF for hold, in func mode, with 5% OCV and 10% on the
 SRAMs, from the flow's own estimate at the stage reached (placement
 parasitics, ideal clocks). Run r1 gives global-route estimates with the built
-tree. Run r2 gives the sign-off command's figures on the extracted routed
-block, hold in functional mode and, after the slash, in shift mode.
+tree. Runs r2 and r3 give the sign-off command's figures on the extracted routed
+block, hold in functional mode and, after the slash, in shift mode; r3's are
+those of the routed block before its ECO stage.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -27,6 +28,8 @@ p2      5386854     detailed placement  +22.4 ps   0 ps       -14.2 ps     n/a  
 r1      94fa80a     global route        +10.0 ps   0 ps       +15.0 ps     0         n/a    28,204 (60%)
 r2      ddf1168     sign-off            -6.8 ps    -14.1 ps   met /        0         0      28,046 (59.8%)
                                                               -153 ps
+r3      66af5d7     sign-off before     -32.6 ps   -107.5 ps  -5.1 ps /    0         0      27,229 (57.7%)
+                    the ECO stage                             -5.1 ps
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -46,6 +49,13 @@ given as the one it preceded.
 - ``r2_routed.rst``: the first routed block and sign-off run, the clock gate
   change that met the insertion limit, the hold buffers, the router's
   iterations and the open sign-off items.
+- ``r3_closure.rst``: the rebuild with the closure changes (registers kept
+  by synthesis, measured margins, the fitted RC table, the scan enable level,
+  the shift exception, the strengthened grid), the router's first-iteration
+  map, and the sign-off of the routed block before its ECO stage.
+- ``r3_placement.png``, ``r3_congestion.png``, ``r3_drc_first.png``,
+  ``r3_ir_vdd.png``, ``r3_ir_vss.png`` and ``r3_paths.txt``: the pictures and
+  path excerpts of run r3 (``make records``, ``scripts/ir_map.py``).
 - ``layout.png``: the placed layout of run p2.
 - ``r2_routed.png``: the routed layout of run r2, M4 to M7, from its GDS
   (``scripts/routed_png.py``).

@@ -1,0 +1,426 @@
+.. ----------------------------------------------------------------------
+.. flow.rst
+.. ASAP7 OpenROAD flow of Frevo-TNR
+.. ----------------------------------------------------------------------
+
+====================
+Frevo-TNR ASAP7 Flow
+====================
+
+1. Flow
+=======
+
+The flow takes ``frevo_tnr`` from SystemVerilog to GDS, hand-off views and
+sign-off on the ASAP7 kit, as Yosys and OpenROAD stages under make with Python
+on OpenDB for the floorplan, scan chains and bump feed points. The technology
+set-up, cell list, RC table and stage margins are meant for the next ASAP7
+blocks, and the floorplan, power grid, constraints and sign-off configuration
+belong to this block (section 8).
+
+Run r3 (stages of commit 66af5d7) is the first run of the present flow: the
+RC table fitted on run r2, the margins measured on it, a planned scan enable
+level for the clock gates and register keeping in synthesis. It was signed off
+on its routed block before the ECO stage, which has not yet run on a full
+block. A figure of run r2 describes the flow before these changes. The
+correlation figures (section 7) give both runs.
+
+2. Technology set-up
+====================
+
+``make tech`` generates the set-up at build time from the installed platform in
+``$FLOW_HOME/platforms/asap7``. ``flow/cells.py`` writes the cell lists
+(section 3), then ``flow/tech.py`` reads the platform's ``config.mk`` and
+writes into ``build/tech`` the Liberty of RVT, LVT and SLVT at SS, TT and FF
+(unzipped), the SRAM Liberty, which is typical only and serves every corner,
+the technology, cell and SRAM LEFs, ``platform.tcl`` for every Tcl and Python
+stage and ``platform.mk`` for make. The main values of ``platform.tcl`` are
+given in the table below.
+
+======================  =================================================================
+Setting                 Value
+======================  =================================================================
+Corners                 SS 0.63 V 100 C, TT 0.70 V 0 C, FF 0.77 V 25 C
+Site                    ``asap7sc7p5t``
+Signal layers           M1 to M7, routed from M2 (``min_signal_layer``)
+Clock layers            M4 to M7 (``min_clock_layer``)
+Grid layers             M8 and M9, never given to a router
+Synthesis Liberty       LVT, then RVT, at SS
+Cells placed by name    ``TIEHIx1``, ``TIELOx1``, ``BUFx2``, ``TAPCELL`` (LVT), fillers
+Referenced, not copied  Cell GDS, OpenRCX rules, track script, KLayout technology and DRC
+======================  =================================================================
+
+``flow/tech.py`` stops when the technology LEF lacks a routing layer of M1 to
+M9. Placement, routing and ECO keep signals on M2 to M7 and clocks on M4 to M7,
+and the floorplan check (``scripts/check_floorplan.py``) fails when a flow
+script lets a signal onto the grid layers.
+
+3. Cell list
+============
+
+``flow/cells.py`` reads every Liberty of the platform at SS, checks that TT and
+FF hold the same cells, and puts each cell into the first class that takes it.
+A removed or named-only class goes into ``dont_use.txt`` and
+``dont_use_synth.txt``, a flow-only class into ``dont_use_synth.txt`` alone.
+The table below gives the classes and counts of
+``build/tech/cells_report.txt``, which also names every cell.
+
+==================================  ==========  =====  =============================================
+Class                               Scope       Cells  Reason
+==================================  ==========  =====  =============================================
+SRAM flavour                        not loaded  202    Memory periphery, no LEF or GDS read
+Multi-bit flops                     not loaded  27     Placeholder Liberty, no layout, no scan twin
+Tap, filler, decap                  physical    30     No function, placed by name
+Ties                                flow only   6      Placed by ``hilomap`` after mapping
+Hold delay cells (``HB*``)          flow only   12     Slow by design, for hold repair only
+Fractional drive (``xp``, ``x1p``)  removed     177    Weak at SS, dense pins crowd M1 and M2
+Asynchronous set or reset flops     named only  3      Reset synchronizer only, no scan twin
+Falling-edge flops                  removed     24     Registers and lockup latches use rising edges
+Flops without scan twin             removed     3      ``DFFHQx4`` has Q, ``SDFHx4`` has QN
+Lockup latches (``DLLx1``)          flow only   3      Inserted by scan stitching
+Latches                             removed     15     No other latch in the design
+Clock gates (``ICG*``)              flow only   30     From the ``tnr_icg`` wrapper only
+Scan flops (``SDFH*``)              flow only   12     Swapped in on the database
+SLVT                                flow only   107    Held to 25% of instances
+Free                                -           214    107 LVT and 107 RVT
+==================================  ==========  =====  =============================================
+
+``dont_use.txt`` holds 222 cells and ``dont_use_synth.txt`` 392. The plain
+flops ``DFFHQNx1`` to ``x3`` have the scan twins ``SDFHx1`` to ``x3`` in each
+flavour (``scan_twins.txt``), and synthesis maps every flop but those of the
+reset synchronizer onto the LVT and RVT ones.
+
+SLVT is kept out of synthesis. Repair may add it, and the clock tree stage uses
+it for its gates and buffers (section 4.6). The 25% cap is not enforced during
+repair but measured on ``final.odb`` by ``scripts/vt_share.py`` in the own
+checks, which fail above 0.25. Run r2 had 4.94% (its record, section 7). The
+locked limits file holds no SLVT figure. The cap stands in
+``scripts/own_checks.py``, in the default of ``scripts/vt_share.py`` and in
+``slvt_share_limit`` of ``platform.tcl``, which no script reads.
+
+4. Stages
+=========
+
+4.1 Order, stamps and threads
+-----------------------------
+
+The stages run in the order of the table below. From the floorplan on, each
+writes its database and log into ``build/pnr``, and a failed stage leaves no
+database.
+
+==================  ================  ======================================  =============================  =======
+Stage               Target            Script                                  Writes                         Threads
+==================  ================  ======================================  =============================  =======
+Technology set-up   ``tech``          ``flow/cells.py``, ``flow/tech.py``     ``build/tech``                 1
+Synthesis           ``synth``         ``flow/synth.tcl``                      ``build/synth``                4
+Floorplan           ``floorplan``     ``flow/floorplan.py``                   ``1_floorplan.odb``            4
+Power grid          ``pdn``           ``flow/pdn.tcl``                        ``2_pdn.odb``                  4
+Scan swap           ``scan_swap``     ``flow/scan_swap.py``                   ``3_scan_swap.odb``            4
+Global placement    ``place_global``  ``flow/place.tcl``                      ``4_1_place_global.odb``       4
+Detailed placement  ``place``         ``flow/place.tcl``                      ``4_place.odb``                4
+Scan stitching      ``scan``          ``flow/scan_stitch.py``                 ``5_scan.odb``, ``5_scan.v``   8
+Clock tree          ``cts``           ``flow/cts.tcl``                        ``6_cts.odb``                  8
+Global route        ``grt``           ``flow/grt.tcl``                        ``7_grt.odb``                  8
+Detailed route      ``route``         ``flow/route.tcl``                      ``8_route.odb``                12
+ECO                 ``eco``           ``flow/eco.tcl``, ``flow/extract.tcl``  ``9_eco.odb``                  8
+Finish              ``finish``        ``flow/finish.tcl``                     ``final.odb``, ``final.spef``  8
+GDS                 ``finish``        ``flow/stream_gds.py``                  ``final.gds``                  1
+Views               ``views``         ``flow/views.tcl``                      ``build/views``, ``views/``    3
+Sign-off            ``signoff``       ``signoff``, ``scripts/own_checks.py``  ``build/signoff_checks``       8, 3
+==================  ================  ======================================  =============================  =======
+
+A stage is redone when the content of its inputs changes, never on dates alone.
+``scripts/hashstamp.py`` writes a stamp as a SHA-256 over the path and content
+of every file (or file below a folder) and every ``=TEXT`` given, and rewrites
+it only when that digest changes. The platform stamp hashes the platform's
+``config.mk``, ``lib`` and ``lef``, and synthesis its script, ``design.json``,
+the RTL, ``platform.tcl``, ``NUM_PRED``, ``ABC_SCRIPT`` and the Yosys version.
+Each later stage hashes its script and ``platform.tcl``, from placement on also
+``constraints/func.sdc``, ``flow/rc.tcl``, ``flow/rc_table.tcl``,
+``flow/margins.tcl`` and ``/opt/signoff/sdc.tcl``, and the detailed route and
+ECO their thread count, on which their result depends. The views follow make's
+dates.
+
+4.2 Synthesis
+-------------
+
+Yosys reads the RTL of ``design.json`` with ``read_slang`` at ``NUM_PRED`` and
+synthesizes flat at SS. The SRAMs and clock gates are kept, and every register
+gets the keep attribute, so that registers holding equal values stay apart and
+each RTL register keeps its namesake. The steps of Yosys's own script run one
+by one with ``-keepdc``, without state machine recoding and without drawing
+registers into memory read ports. Adders use the platform's Kogge-Stone carry
+unit, flops map onto scan-twinned cells, and ABC maps the logic for delay
+(``ABC_SCRIPT=area`` for area). The run stops on asynchronous reset or a latch
+outside ``tnr_rst_sync``, a falling-edge register, a lost macro, a kept-out
+cell that the RTL does not instantiate, or a miscount of asynchronous flops.
+
+4.3 Floorplan and power grid
+----------------------------
+
+The outline is fixed at RTL freeze, a core of 273.888 x 171.180 um inside a
+1.08 um margin, and the starting utilization is only reported. The eight banks
+stand along the north edge in four facing pairs with an 18.36 um channel,
+address pins south, and the two vector SRAMs back to back at the middle of the
+south edge. Each macro moves by less than a track pitch so that its M4 pins lie
+on M4 tracks, and gets a 2 um halo and placement blockage. Rows are cut around
+the macros, taps stand every 25 um, and pins are spread by port group on M4 at
+the west and east edges and on M5 at the north and south edges.
+
+The grid has M1 and M2 rails, M5 straps at 2.7 um pitch, M6 at 5.4 um, M7 at
+10.8 um, and an M8 and M9 mesh of 2 um straps at 6.25 um, a pitch that divides
+the bump steps. Each SRAM, found by query, gets M5 straps over its M4 supply
+pins. The V6 to V8 arrays take a wider cut pitch, since the default ones stand
+closer than the rule deck allows. ``scripts/power_sources.py`` reads
+``2_pdn.odb`` and writes the bump file ``signoff/frevo_tnr.power.toml``, rows
+50 um apart with the rails alternating every 25 um, each bump on an M9 and M8
+crossing of its net.
+
+4.4 Scan swap and stitching
+---------------------------
+
+Before placement, ``flow/scan_swap.py`` replaces every plain flop by its scan
+twin, ties SE to ``scan_en`` and loops SI to the flop's own QN. After
+placement, ``flow/scan_stitch.py`` builds 16 chains whose lengths differ by one
+flop at most. The clock with the most flops fills the chains from the south in
+walks of 4.32 um columns, the other clock is packed into the northern chains,
+and a ``DLLx1`` lockup latch joins the two clocks. A synchronizer's first stage
+never ends a chain. Each chain gets a port buffer at both ends, and
+``scan_chains.txt`` is written for the scan shift simulation.
+
+4.5 Placement
+-------------
+
+Global placement removes the synthesis buffers, buffers every port and places
+at density 0.60, routability-driven and, unless ``PLACE_TIMING_DRIVEN=0``,
+timing-driven. Detailed placement repairs slew and capacitance (10% margins),
+setup at SS with the place margin, then slew and capacitance again, on ideal
+clocks. The SDC holds ``scan_en`` and ``scan_mode`` by case analysis, which
+electrical repair would skip, so every electrical repair of the flow frees
+them, and the SDC is read again for timing repair.
+
+4.6 Clock tree
+--------------
+
+The SRAM clock pins are taken off their nets first, because the tree builder
+would clock them on a macro tree of their own, well before the registers. Every
+clock gate is made an ``ICGx4`` SLVT cell and cloned until no clone drives more
+than 24 registers or spans more than 25 um, each clone at the centre of its
+group. The gates' SE pins get a planned level (at most 8 gates within 30 um on
+one ``BUFx4`` RVT). A ``BUFx24`` SLVT root buffer stands at the ``clk`` and
+``hclk`` pins, and the tree is built from ``BUFx12`` and ``BUFx16f`` SLVT. Each
+SRAM clock pin then gets a leaf buffer of its own, fed from the net above the
+leaf buffer of the nearest register on its branch. Electrical repair (20% slew
+margin) and setup and hold repair with the clock tree margins follow, with the
+SDC read again on the built tree.
+
+4.7 Routing
+-----------
+
+Global routing takes 50% of the capacity of M2, 30% of M3 and 20% of M4 to M7
+off for pin access and rails. On propagated clocks and the global-route
+estimate it repairs slew and capacitance (10% margins), then setup and hold
+with the global-route margins, and routes again incrementally after each
+repair. ``detailed_route`` runs at most 64 iterations with 12 threads and about
+40 GB, so it runs alone. Run r2 converged in six iterations at a peak of 40.2 GB
+(the record of run r2, section 4).
+
+4.8 ECO
+-------
+
+``flow/eco.tcl`` extracts ``8_route.odb`` with OpenRCX in a session of its own
+(``flow/extract.tcl``), because extraction rewrites the wires it measures. When
+a worst slack is negative or a slew or capacitance limit is missed, it repairs
+slew and capacitance (20% margins), then setup and hold with the route margins,
+legalizes only new and resized cells, removes the wires of every net whose pins
+changed and routes again. A router stop on a pin without an access point
+(DRT-1231) takes that net up too, at most three times. The result is extracted
+again, and ``eco.rpt`` gives every figure before and after. The ECO repairs
+functional mode only.
+
+4.9 Finish, GDS and views
+-------------------------
+
+Finish places fillers only, since decaps placed after routing can break spacing
+to wires, writes ``final.odb``, ``final.def`` and ``final.v``, then extracts
+``final.spef`` and reports SS, TT and FF. ``flow/stream_gds.py`` merges the DEF
+with the cells' GDS in KLayout, and the SRAMs, which have no layout in the
+platform, stay empty. The views are described in the Frevo-TNR Integration
+Notes.
+
+4.10 Sign-off and own checks
+----------------------------
+
+``make signoff`` runs ``signoff run signoff/frevo_tnr.toml``, the own checks
+(``scripts/own_checks.py``), the scan shift and four-state reset simulations on
+``final.v``, and compares the bump file with a fresh one from ``2_pdn.odb``.
+Every step runs whatever the verdict before it. The own checks measure the core
+insertion delay of registers, gated registers and SRAM clock pins at every
+corner, the port register spread (information only), the RC correlation, the
+stage margin, the starting utilization and the SLVT share.
+``make own-checks-test`` spoils one input of each. ``make shift-proof`` proves
+the shift-mode exceptions on the final netlist, outside ``make signoff``.
+
+5. RC table
+===========
+
+Every stage from placement on, the own checks and the margin measurements take
+one table, ``flow/rc_table.tcl``, through ``flow/rc.tcl``. ``make rc-fit`` runs
+``scripts/rc_fit.py`` on ``final.odb`` and ``final.spef`` of ``RC_FIT_RUN``
+(now r2) and writes ``build/rcfit/rc_table.tcl``. That file replaces the
+committed table only by hand, because every stage after placement changes with
+it, and ``make rc-fit-check`` fails when the two differ.
+
+The base is a non-negative least-squares fit of the extracted totals of 57,496
+routed nets of run r2, capacitance on the wire length per layer and resistance
+on the length per layer and the vias per cut. M1, M8 and M9 carry no routed
+signal wire and keep the resistance of the extraction rules, and V7 and V8 the
+platform's. The calibration then scales the base on the data path delay of the
+1,000 worst setup endpoints at SS, global-route estimate against extraction,
+timed by ``scripts/rc_correlation.tcl`` as in the own check. Its factors are a
+resistance factor for each of M2-M3, M4-M5 and M6-M7 and one capacitance
+factor. Each is tried alone, a grid (R 1.00 to 1.60, C 0.85 to 1.05, steps of
+0.025) is searched on a linear model of each path, and the best point is timed
+and the search refined once on it. The choice goes by a mean within 2%, then
+the fewest paths outside 5%, then the worst path. The table below gives the
+figures of the table's header, and section 7 the path errors before and after
+calibration.
+
+==============================================================  ==========================
+Figure                                                          Value
+==============================================================  ==========================
+Base capacitance of the nets, sum, rms, 95th percentile         +0.49%, 17.69%, 33.50%
+Base resistance of the nets, sum, rms, 95th percentile          +0.06%, 0.25%, 0.58%
+Chosen factors R M2-M3, R M4-M5, R M6-M7, C M2-M7               1.300, 1.600, 1.575, 0.925
+Signal wire before routing, sum error of R and C (56,381 nets)  -27.23%, +2.38%
+==============================================================  ==========================
+
+The signal wire estimate before routing is fitted on the Steiner length of the
+placement estimate and not calibrated. The clock wire does not take its fit,
+because the clock tree stage times each sink's branch rather than a net's
+total. It keeps the values on which the insertion delay was calibrated in run
+r2, whose clock tree stage estimated 348.8 ps at SS against 339.0 ps extracted.
+
+6. Stage margins
+================
+
+``flow/margins.tcl`` holds the setup and hold margin of every stage, which
+repair adds to the SDC's uncertainty. Each comes from the worst slack of the
+stage's estimate against the extracted routed block of run r2, with the present
+RC table. ``scripts/stage_slacks.tcl`` timed the stage databases of run r2
+again (``STAGE_PARASITICS`` of ``placement``, ``global_routing`` or a SPEF). It
+has no make target. The table below gives the worst slacks of
+``flow/margins.tcl`` and the margins set from them, in ps.
+
+=====  =======================  ==============  =============  ============  ===========
+Stage  Estimate                 Setup slack SS  Hold slack FF  Setup margin  Hold margin
+=====  =======================  ==============  =============  ============  ===========
+place  placement, ideal clocks  +5.1            -14.2          15            0
+cts    placement                -5.6            -1.5           15            0
+grt    global route             +1.1            -2.5           10            0
+route  extracted                -6.8            +2.1           5             5
+=====  =======================  ==============  =============  ============  ===========
+
+Setup takes the estimate's optimism against extraction, rounded up to the next
+5 ps, which gives 15 ps at placement (11.9 ps optimistic) and 10 ps at global
+route (7.9 ps). The clock tree margin must lie within 1.2 to 31.2 ps, the
+window of the stage-margin check, and 15 ps lies inside it. Hold takes no
+margin where the estimate is pessimistic, which it is at every stage before
+routing. The route margins cover the ECO's OpenRCX parasitics against the
+sign-off command's own extraction, and no measured difference is given for
+them. Placement repairs no hold, and no stage reads the floorplan margins.
+
+The own check judges the clock tree stage. The worst post-CTS slack of both
+clocks (``reports/cts.rpt``) less its margin must be no better than the
+extracted worst slack and within 30 ps of it.
+
+7. Correlation figures
+======================
+
+The table below gives the correlation figures of run r2 and the file of each
+("pending" is ``signoff/pending``). The RC rows give the worst path error, the
+paths outside 5% and the mean error on the 1,000 worst setup endpoints. Each
+row will be replaced by the final run's figure in
+``build/checks/own_checks.txt`` (``rc_global_routing_*`` and ``margin_*``).
+
+===========================================  ==========  ==================  =========================  ==============
+Figure                                       Limit       Run r2              Source                     Run r3
+===========================================  ==========  ==================  =========================  ==============
+RC, table of run r2                          5%, 0, 2%   11.0%, 55, -1.08%   record of run r2, pending  not used
+RC, base fit                                 5%, 0, 2%   -8.41%, 89, -2.12%  ``flow/rc_table.tcl``      not used
+RC, calibrated table                         5%, 0, 2%   +4.67%, 0, -0.65%   ``flow/rc_table.tcl``      18.47%, 33, -0.11%
+Clock insertion at SS, estimated, extracted  -           348.8, 339.0 ps     ``flow/rc_table.tcl``      339.3, 345.8 ps
+Stage margin, setup and hold                 0 to 30 ps  -7.8, 26.1 ps       record of run r2           -34.3, -0.8 ps
+Post-CTS worst slack, setup and hold         -           -5.6, -1.5 ps       ``flow/margins.tcl``       +16.6, -4.6 ps
+Extracted worst slack, setup and hold        -           -6.8, +2.1 ps       ``flow/margins.tcl``       -32.7, -5.4 ps
+===========================================  ==========  ==================  =========================  ==============
+
+The first row was measured by the own checks of run r2 with the estimate of
+that time (``flow/rc.tcl`` of commit 4dfd6f0), and the stage margins of run r2
+with 15 ps setup and 20 ps hold at the clock tree. The base and calibrated rows
+were measured on the database that the table was fitted on, so they show the
+fit, not a prediction. Run r3, the first run built with the table and the
+present margins, misses both targets on its routed block before the ECO stage
+(the record of run r3, section 8): the calibration did not carry over to a
+new placement, and hold buffers on setup-critical paths cost 34 ps of setup
+that the post-CTS estimate does not see. The r2 column of the last two rows
+gives the re-timed slacks behind the present margins.
+
+8. Block and flow settings
+==========================
+
+The block's settings are not yet gathered in one settings file. They stand in
+the stage scripts beside the flow's, as the table below lists file by file.
+
+==============================  ==================================================  ============================
+File                            Block's settings                                    Flow's settings
+==============================  ==================================================  ============================
+``design.json``, ``Makefile``   Top, RTL files, ``NUM_PRED``                        ``THREADS``, ``BUILD``
+``flow/synth.tcl``              ``-G NUM_PRED``, ``tnr_rst_sync``                   Steps, keep rules, mapping
+``flow/tech.py``                SRAM masters (``MACROS``)                           Layers, corners, named cells
+``flow/floorplan.py``           Top, outline, macros, channel, halo, pins           Tracks, rows, taps
+``flow/pdn.tcl``                Strap widths and pitches                            Rails, SRAM straps, vias
+``flow/scan_*.py``              ``scan_en``, 16 chains, port names                  Swap, walk, lockup latches
+``flow/cts.tcl``                Clock and test inputs, group sizes                  Gate clones, SRAM leaves
+Other stage scripts             Clock and test input names                          Repairs, layer reserves
+``flow/margins.tcl``            Every margin, measured on this block                The form of the file
+``flow/rc_table.tcl``           Fitted on run r2 of this block                      Meant for every ASAP7 block
+``flow/*.mk``                   ``frevo_tnr`` names, ``VIEWS_RUN``, ``RC_FIT_RUN``  Stamps, threads, targets
+``constraints/``, ``signoff/``  Everything, the bump file included                  -
+``scripts/power_sources.py``    Bump pitch and pattern                              Strap crossing search
+``scripts/check_floorplan.py``  Utilization, aspect, macros, pin sides              Layer checks
+``scripts/own_checks.py``       350 ps on ``clk``, 52% utilization                  RC, margin, SLVT limits
+==============================  ==================================================  ============================
+
+A second ASAP7 block must today change the block's column of this table: its
+``design.json`` and synthesis names, ``MACROS`` for other SRAMs, the whole
+floorplan, the strap pitches once its drop is analysed, the chain count and
+port names, the clock and test input names of every stage script and of
+``scripts/stage_slacks.tcl``, its SDCs, sign-off configuration and bump file,
+the ``frevo_tnr`` names in the make files, and the constants of the floorplan
+check and the own checks. It then measures its own margins on its first routed
+run, whose RC correlation decides whether the table is fitted again.
+
+9. Known limits
+===============
+
+The open items of ``signoff/pending``, all of run r2, and the open list of the
+README bear on the flow as follows:
+
+- Hold in shift mode misses by 153 ps on 443 endpoints. Every hold repair, the
+  ECO's included, reads the functional SDC only.
+- Four items of run r2 have a change in the present flow that has not yet
+  run. The ECO stage is meant for setup (6.8 ps on six endpoints), the planned
+  SE level for the slew on the clock gates' SE pins, register keeping for the
+  RTL-to-netlist register match, and the clock tree's hold margin, now 0 ps
+  instead of 20, for the 16,748 hold buffers on almost every scan link.
+- VSS drop is 3.11% against 3%, with the bump array centred on the core.
+- The RC correlation (11.0%, 55 paths) and the setup stage margin (7.8 ps
+  optimistic) failed with the old table and margins. The present ones rest on
+  run r2 alone, and the M4-M5 factor (1.600) lies on the edge of its grid.
+- CI places without the timing-driven mode, so the placement that CI checks is
+  not the one that ``make place`` times.
+- The SRAM Liberty is typical only, with 10% derating in the SDC, and the SRAMs
+  are empty in the GDS. The extraction rules hold one corner, so one SPEF
+  serves all three.
+- No stamp hashes the kit's GDS, its extraction rules or the adder map that
+  synthesis reads, so a change of these redoes no stage.

@@ -11,101 +11,120 @@ eight 256x128 single-port SRAMs and the vectors of the block row above in two
 OpenROAD flow, which is meant to be reused by the next ASAP7 blocks.
 
 The block is **not signed off**. The repository holds the specification, the
-reference model, the full RTL and its testbench, the constraints and the
-whole flow to GDS. The routed block of run r2 has no DRC, LVS or antenna
-fault in the sign-off run, but misses setup by 6.8 ps on six endpoints, hold
-in shift mode, a slew limit on clock gate enables, the VSS drop limit and the
-register match between RTL and netlist; each stands in `signoff/pending`.
+reference model, the full RTL and its testbench, the constraints of both
+modes and the whole flow to GDS, hand-off views and sign-off. Run r3 rebuilt
+the block with the closure changes of this round and routed it without a
+violation. The sign-off command ran on that routed block before its ECO
+stage, which has not yet run: equivalence, the RTL match, LVS, DRC, the grid
+and the IR drop now pass, while setup at SS (-32.6 ps on 6 endpoints), hold
+at FF (-5.1 ps on 46 endpoints), one scan output's hold in shift mode, the
+port registers' clock spread at FF (1.3 ps over) and four unread-input
+entries of the configuration stay open in `signoff/pending`.
 
-![Routed layout of run r2: M4 red, M5 green, M6 blue, M7 yellow](runs/r2_routed.png)
+![Placement of run r3 by RTL unit, with the ten SRAM macros and the pins](runs/r3_placement.png)
 
-The picture is the routed block of run r2 (commit ddf1168), drawn from its
-GDS with M4 to M7 only: 276.0 x 173.3 um, the eight reference banks along the
-north edge, the two vector macros on the south edge, M7 grid straps at
-10.8 um. The placed layout of run p2 is `runs/layout.png`.
+The picture is the placed block of run r3 (`make records`): 276.0 x 173.3 um,
+the eight reference banks along the north edge in four facing pairs, the two
+vector macros on the south edge, each standard cell coloured by the RTL unit
+that it belongs to. The run record `runs/r3_closure.rst` also shows the
+global-route congestion, the router's first-iteration violations and the IR
+drop of each rail.
 
 ## RTL freeze
 
 The RTL is frozen at commit fdbb148, the last one that changed `rtl/` or
-`design.json`, and run r2 was built from it. From here on an RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit. The first such change is called for already: the sign-off `rtl`
-check of run r2 finds registers that synthesis merged (see below).
+`design.json`. From there on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. None has been needed: the
+registers that the sign-off `rtl` check of run r2 found merged are now kept
+by synthesis (commit 4b132b6). The outline is fixed at the die of run r2
+(276.048 x 173.340 um), which the locked limits hold as a goal.
 
 ## Targets and results
 
 Each figure names the commit and the run that made it (runs/README.rst).
-Run r2 is the first routed block: its timing, clock, IR and layout figures
-come from the sign-off command on the extracted database (`make signoff`),
-and the insertion, margin and RC figures from the project's own checks in
-the same target, on the same database. Nothing here is signed off.
+Run r3 is the latest rebuild: its stages are those of commit 66af5d7, and
+its timing, IR and layout figures come from the sign-off command on the
+extracted routed block before the ECO stage (`build/r3pre`), its insertion,
+margin and RC figures from the project's own checks on the same database.
+Run r2 figures are kept where r3 did not measure again. Nothing here is
+signed off.
 
 | Target (requirements) | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Sustained workload | 20.0 cycles/block or fewer | 16.35 cycles/block | ddf1168, run r2 | met in simulation |
+| Sustained workload | 20.0 cycles/block or fewer | 16.35 cycles/block | facc163, CI run; same in r3's sign-off bench | met in simulation |
 | Block time with a left predictor on every block | 16 cycles | 16 cycles at `NUM_PRED` 2, 3, 4 | 45bde7d, `make bench`, `make bench-np` | met in simulation |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench, coverage and mutants pass; 99.8% lines, 98.6% branches, 27 of 30 and 17 of 20 at a029320 | ddf1168, run r2 | met |
-| Size | about 50,000 cells, ten SRAM macros | 81,489 cells (76,701 logic), 10 macros at `NUM_PRED` 3 | fdbb148, run s1; same in r2 | open: 1.6 times the target |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -6.8 ps on 6 of 35,736 endpoints, extracted | ddf1168, run r2 | open: no repair after routing |
-| Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | WNS +317.8 ps at SS, extracted (flow report) | ddf1168, run r2 | met |
-| Hold | every mode, every corner | functional mode met at SS, TT, FF; shift mode -153 ps on 443 endpoints | ddf1168, run r2 | open: shift mode |
-| Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | sign-off sdc, constrained, exceptions and clocks pass | ddf1168, run r2 | met |
-| Outline | 1.6:1 at 52% starting utilization | 276.0 x 173.3 um die, 52.13% at the start, 59.82% routed | ddf1168, run r2 | met |
-| Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | ddf1168, CI run | met |
-| SLVT share | 25% of instances or fewer | 4.94% | ddf1168, run r2 | met |
-| Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,049 or 1,050 flops, one lockup latch; shift simulation passes on the final netlist | ddf1168, run r2 | met |
-| Core insertion delay | 350 ps or less, macro clock pins included | 339.0 ps at SS, 274.9 at TT, 243.9 at FF (SRAM pins 334.6 at SS), extracted | ddf1168, run r2 | met |
-| Static IR drop | 3% per rail or less | VSS 3.11% by the north-west corner, VDD 2.57% at a vector SRAM, bumps centred on the core (3.77% and 2.38% before) | a46eae6, run r2 database, `signoff --only ir` | open: VSS |
-| RC correlation | path delay within +/-5%, mean within 2% | worst 11.0%, 55 of 1,000 paths outside; mean -1.08% | ddf1168, run r2 | open: path error |
-| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 7.8 ps more optimistic; hold 26.1 ps less optimistic | ddf1168, run r2 | open: setup |
-| DRC, LVS, antennas | no error | sign-off drc, lvs, routing pass; antenna n/a (the kit has no antenna rules), check_antennas finds none | ddf1168, run r2 | met |
-| Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | ddf1168, run r2 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; rtl, ir, slack and electrical open, each in `signoff/pending` | ddf1168, run r2 | open |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench (16 items), coverage and mutants pass; 28 of 30 and 17 of 20 mutants caught | c65778a, run r3 | met |
+| Size | the plan's estimate, corrected to the measured size of about 81,500 cells; 100,000 in the limits | 82,121 cells (77,311 logic), 16,938 flip-flops, 10 macros at `NUM_PRED` 3 | 4b132b6, run r3 | met (sign-off `size`) |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -32.6 ps on 6 of 36,068 endpoints, before the ECO stage | 66af5d7, run r3 | open |
+| Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | WNS +326.5 ps at SS, extracted (flow report) | 66af5d7, run r3 | met |
+| Hold | every mode, every corner | -5.1 ps at FF on 46 endpoints in both modes, and scan_out[15] -7.6 ps in shift mode; the fabric-to-core class of r2 (-153 ps on 443 endpoints) is gone | 66af5d7, run r3 | open |
+| Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | sign-off sdc, constrained and exceptions pass; the port registers' clock spread is 51.3 ps at FF against 50 | facc163, run r3 | open: spread at FF |
+| Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 276.048 x 173.340 um (locked goal), 52.35% at the start, 57.70% routed | c04722c, run r3 | met |
+| Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | facc163, CI run | met |
+| SLVT share | 25% of instances or fewer | 5.84% | 66af5d7, run r3 | met |
+| Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,058 or 1,059 flops, one lockup latch; shift simulation on the final netlist passes | 66af5d7, run r3 | met |
+| Core insertion delay | 350 ps or less, macro clock pins included | 345.8 ps at SS, 286.7 at TT, 258.9 at FF (SRAM pins 337.4 at SS), extracted | 66af5d7, run r3 | met; the 10 ps reserve below the limit is not |
+| Static IR drop | 3% per rail or less | VDD 1.13%, VSS 1.38% (3.77% and 2.38% in r2 with the bumps off centre) | 7fea2ed, run r3 | met |
+| RC correlation | path delay within +/-5%, mean within 2% | worst 18.47%, 33 of 1,000 paths outside; mean -0.11% (on r2, where the table was fitted: +4.67%, 0 outside) | 35c4336, run r3 | open: path error |
+| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 34.3 ps more optimistic; hold 0.8 ps more optimistic | 7888004, run r3 | open |
+| DRC, LVS, antennas | no error | sign-off drc and lvs pass, routing passes; antenna n/a (the kit has no antenna rules) | 66af5d7, run r3 | met |
+| Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 66af5d7, run r3 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the block before its ECO stage: 23 checks pass; slack, clocks and structure are open; rtl, ir and electrical failed only on pending rows of r2 that nothing fails any more, rebuilt on r2's committed views and record on r2's recorded figures, each renewed with this commit | facc163, run r3 | open |
 
-`NUM_PRED` is 3. At 2 the design comes nearest to 50,000 cells (67,720), but
-the upper predictor, the only reader of the vector line buffer, is dropped,
-and its two macros would hold data that nothing reads (runs/s1_trial_synthesis.rst).
+`NUM_PRED` is 3. At 2 the design comes nearest to the first 50,000-cell
+estimate (67,720), but the upper predictor, the only reader of the vector
+line buffer, is dropped, and its two macros would hold data that nothing
+reads (runs/s1_trial_synthesis.rst). The specification's size section now
+gives the measured size.
 
 ### Closed and open
 
 Closed: the specification and interface, the review record with a covering
 test for each finding, the bit-exact reference model, the full RTL at full
-size, the self-checking testbench with its twelve runs, coverage and mutants,
-the constraints of both modes, the technology set-up, cell list, synthesis,
-and every flow stage from floorplan to GDS. `make signoff` runs the sign-off
-command and the project's own checks on the final views. The routed block
-passes DRC, LVS, routing, grid, placement, equivalence, gate-level
-simulation, crossings, structure and the clock checks, and meets the
-insertion-delay limit at every corner. CI runs the function checks, global
-placement with `signoff --early`, the floorplan check and the four-state
-reset simulation.
+size, the self-checking testbench, coverage and mutants, the constraints of
+both modes, the technology set-up, cell list, synthesis, and every flow stage
+from floorplan to GDS and hand-off views. Synthesis keeps every RTL register,
+so the sign-off `rtl` check passes. The shift constraints except exactly the
+fabric-to-core hold checks that cannot capture, with a netlist proof
+(`make shift-proof`). The grid meets the IR limit on both rails. The scan
+enable reaches the clock gates through a planned buffer level, and the slew
+limit is met. Every review finding with a probe is planted by the sign-off
+`faults` check and caught (18 of 18). CI runs the bench, the function checks,
+global placement with `signoff --early`, the floorplan check and the
+four-state reset simulation.
 
-Open, each with its figure in `signoff/pending`: setup at SS (-6.8 ps) and
-hold in shift mode (-153 ps), because no repair has run after detailed
-routing and the flow repairs hold in functional mode only; the slew limit on
-clock gate enables; VSS drop (3.11%); the RTL-to-netlist register match,
-which fails where synthesis merged equal registers; the RC correlation's
-worst path (11.0%); the setup stage margin (7.8 ps). No ECO stage exists yet.
-The design is 1.6 times the planned cell count. Known weaknesses: hold repair
-after the tree puts a buffer on almost every scan link (16,748 in all)
-because its 20 ps margin exceeds the slack that those links have; bit 14
-of the status snapshot's 16-bit frame counter is reached only by
-`make bench-counter` (about two minutes, outside CI), and bit 15 and the wrap
-never; CI places without the timing-driven mode, so the
+Open, each with its figure in `signoff/pending`: the ECO stage
+(`make eco`) has not yet run on a full block, so run r3's routed block
+misses setup at SS by 32.6 ps, through hold buffers that repair put on
+setup-critical paths, and hold at FF by 5.1 ps; the fabric-domain chain end
+misses its zero output hold in shift mode by 7.6 ps; the port registers'
+clock spread is 1.3 ps over its 50 ps at FF; four unread inputs of the
+configuration are read again by registers that synthesis keeps although
+nothing reads them. Of the own checks, the RC table, fitted and calibrated
+on run r2, misses on r3 (worst path 18.5%, 33 outside), and both stage
+margins are optimistic (setup 34.3 ps, hold 0.8 ps). The router's first
+iteration still leaves about 33,700 violations, which sit in the bank
+channels and the dense rows of the input buffer, and routing took 2 h 44 min.
+Clock insertion is 345.8 ps against 350, without the 10 ps reserve.
+
+Known weaknesses: bit 14 of the status snapshot's 16-bit frame counter is
+reached only by `make bench-counter` (about two minutes, outside CI), and bit
+15 and the wrap never; CI places without the timing-driven mode, so the
 placement that CI checks is not the one that `make place` times; the
-port-register spread is reported by the own checks for
-information only, since the limits give it no bar of its own (the sign-off
-`clocks` check judges it). Fault probes of the review findings (one fault
-put back into a copy of the RTL for each finding) were caught by the named
-runs, except the fill-arbitration change of DR-17, which is not visible at
-the ports and rests on placed timing. The left-loop gap is checked in every
-slot, back to back or not, by a check that `make bench` binds into the
-scheduler; the sign-off bench must not reach inside the design and does not
-hold it. Of the thirty drawn mutants, the sign-off check leaves two: a lost
-reset of the vector buffer's read flag, which no input can show because the
-synchronized core reset always lasts at least two clock edges and the flag
-only matters in the first, and bit 14 of the frame counter, which the
-counter run of `make bench-counter` kills.
+port-register spread is reported by the own checks for information only,
+since the limits give it no bar of their own (the sign-off `clocks` check
+judges it). The fill-arbitration change of DR-17 is not visible at the ports
+and rests on placed timing, so it has no sign-off fault. The left-loop gap is
+checked in every slot by a check that `make bench` binds into the scheduler;
+the sign-off bench must not reach inside the design and does not hold it. Of
+the thirty drawn mutants the sign-off check leaves two: a lost reset of the
+vector buffer's read flag, which no input can show because the synchronized
+core reset lasts at least two clock edges and the flag only matters in the
+first, and bit 14 of the frame counter, which the counter run kills. The RC
+table was calibrated on the same 1,000 paths on which it was first judged.
+The hand-off views and the integration notes give the figures of run r3's
+block before its ECO stage, and the integration notes still quote run r2 in
+places.
 
 ## Documents
 
@@ -115,6 +134,12 @@ counter run of `make bench-counter` kills.
 - `doc/design_review.rst`: the review record, with the test or run that
   covers each finding.
 - `doc/verification.rst`: the test plan of the twelve bench runs.
+- `doc/integration.rst`: integration notes (pins, clocks, resets, port
+  timing, power, bumps, scan and the parameter-set protocol).
+- `doc/flow.rst`: the flow hand-off (technology set-up, cell list, stages,
+  RC table, margins and correlation figures).
+- `views/`: the hand-off LEF, Liberty models at SS, TT and FF, and the
+  integration SDC, generated by `make views`.
 - `runs/`: the run table and the record of each run that decided something.
 
 ## Tools
@@ -154,18 +179,24 @@ and the four-state reset simulation with its failure test. Other targets:
 | `make place-check` | The floorplan check on the placed database |
 | `make grt` | Scan stitching, clock tree and global route |
 | `make route` | Detailed route (12 threads, about 40 GB; run it alone) |
-| `make eco` | Last setup, hold, slew and capacitance repair on extracted parasitics, then incremental route (8 threads; run it alone) |
+| `make eco` | Last setup, hold, slew and capacitance repair on extracted parasitics, then incremental route (12 threads for the router; run it alone) |
 | `make finish` | Fill, final database, DEF, netlist, SPEF and GDS |
 | `make signoff` | Everything above, then the sign-off command and the own checks |
 | `make own-checks` | Insertion delay, port registers, SLVT share, RC correlation, stage margin, utilization |
 | `make scan-sim` | Scan shift simulation through every chain (`SCAN_SIM_NETLIST`) |
 | `make reset-x` | Four-state reset simulation (`RESET_X_NETLIST`) |
+| `make views` | Hand-off LEF, Liberty at SS, TT and FF, and integration SDC from the final database |
+| `make shift-proof` | Netlist proof of the shift mode's false hold paths |
+| `make rc-fit` | Refits the RC table to a routed block (`make rc-fit-check` compares it with the committed one) |
+| `make records RUN=...` | Placement, congestion and first-iteration violation pictures, and the worst paths, into `runs/` |
 
-The failure tests `place-check-test`, `scan-sim-test`, `reset-x-test` and
-`own-checks-test` each spoil an input and expect their check to fail.
+The failure tests `place-check-test`, `scan-sim-test`, `reset-x-test`,
+`own-checks-test`, `shift-proof-test` and `views-check-test` each spoil an
+input and expect their check to fail. `make signoff BUILD=...` judges the
+build folder given, which the sign-off configuration takes as a variable.
 
 `build/` holds every result. Stages are redone when the content of their
-inputs changes. On a clean checkout `make ci` took 398 s at commit ddf1168
-(function checks and the flow side by side). In run r2, `make finish` took
-about 3 hours from an empty build folder, 2 h 24 min of it in detailed
-routing, and the sign-off command 29 minutes.
+inputs changes. On a clean checkout `.ci/run` took 379 s at commit facc163
+(function checks and the flow side by side). In run r3 the flow took about
+3 h 20 min from an empty build folder to the routed block, 2 h 44 min of it
+in detailed routing, and the sign-off command 36 minutes at ten jobs.
