@@ -62,7 +62,7 @@ signed off.
 | Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 276.048 x 173.340 um (locked goal), 52.35% at the start, 57.70% routed | c04722c, run r3 | met |
 | Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | facc163, CI run | met |
 | SLVT share | 25% of instances or fewer | 5.84% | 66af5d7, run r3 | met |
-| Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,058 or 1,059 flops, one lockup latch; shift simulation on the final netlist passes | 66af5d7, run r3 | met |
+| Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,058 or 1,059 cells, the lockup latch among them; shift simulation on the final netlist passes | 66af5d7, run r3 | met |
 | Core insertion delay | 350 ps or less, macro clock pins included | 345.8 ps at SS, 286.7 at TT, 258.9 at FF (SRAM pins 337.4 at SS), extracted | 66af5d7, run r3 | met; the 10 ps reserve below the limit is not |
 | Static IR drop | 3% per rail or less | VDD 1.13%, VSS 1.38% (3.77% and 2.38% in r2 with the bumps off centre) | 7fea2ed, run r3 | met |
 | RC correlation | path delay within +/-5%, mean within 2% | worst 18.47%, 33 of 1,000 paths outside; mean -0.11% (on r2, where the table was fitted: +4.67%, 0 outside) | 35c4336, run r3 | open: path error |
