@@ -4,13 +4,20 @@
 # ----------------------------------------------------------------------
 
 SHELL     := /bin/bash
-BUILD     ?= build
 NUM_PRED  ?= 3
 THREADS   ?= 8
+
+# The block's own settings: design, floorplan, grid, test ports,
+# constraints and sign-off. Another block gives its file as BLOCK.
+BLOCK     ?= blocks/frevo_tnr.mk
+include $(BLOCK)
+
+BUILD     ?= build
 
 .PHONY: all
 all: place
 
+include flow/settings.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/route.mk

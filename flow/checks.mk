@@ -7,7 +7,6 @@ BUILD           ?= build
 PYTHON          ?= python3
 PNR_DIR         ?= $(BUILD)/pnr
 PLATFORM_TCL    ?= $(BUILD)/tech/platform.tcl
-FUNC_SDC        ?= constraints/func.sdc
 CHECKS_DIR      ?= $(BUILD)/checks
 CHECKS_ODB      ?= $(PNR_DIR)/final.odb
 CHECKS_SPEF     ?= $(PNR_DIR)/final.spef
@@ -65,7 +64,7 @@ own-checks-test:
 	@! $(OWN_CHECKS) --evaluate-only --out $(CHECKS_TEST)/utilization > $(CHECKS_TEST)/utilization.log 2>&1
 	@grep -q "^utilization_start_pct [0-9.]* 52+-1 FAIL$$" $(CHECKS_TEST)/utilization/own_checks.txt
 
-	@cp flow/margins.tcl $(CHECKS_TEST)/margin/margins.tcl
+	@cp $(MARGINS) $(CHECKS_TEST)/margin/margins.tcl
 	@$(PYTHON) tests/own_checks/doctor.py $(CHECKS_TEST)/margin/margins.tcl "cts" 1 -45
 	@! $(OWN_CHECKS) --evaluate-only --out $(CHECKS_TEST)/margin --margins $(CHECKS_TEST)/margin/margins.tcl \
 	    > $(CHECKS_TEST)/margin.log 2>&1

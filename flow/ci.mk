@@ -3,7 +3,6 @@
 # Continuous integration target of Frevo-TNR
 # ----------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/frevo_tnr.toml
 CI_PLACED      := $(BUILD)/pnr/4_1_place_global.odb
 
 # The function checks and the flow share no file, so they run side by side.

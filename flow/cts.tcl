@@ -27,7 +27,7 @@ read_db $pnr_dir/5_scan.odb
 read_sdc $::env(FUNC_SDC)
 
 source $flow_dir/rc.tcl
-source $flow_dir/margins.tcl
+source $::env(MARGINS)
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------
@@ -69,7 +69,7 @@ proc worst_slack {clock corner side} {
 proc report_stage {name} {
   set file $::reports/$name.rpt
   set out [open $file w]
-  foreach clock {clk hclk} {
+  foreach clock $::env(CLOCKS) {
     puts $out [format "%-6s setup ss %8s ps   hold ff %8s ps" $clock \
       [worst_slack $clock ss max] [worst_slack $clock ff min]]
   }
@@ -204,9 +204,9 @@ set se_sinks 8
 set se_span  30.0
 set se_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
-# Whether a net is scan_en, or hangs below it through buffers only
+# Whether a net is the scan enable, or hangs below it through buffers only
 proc on_scan_enable {net} {
-  while {[$net getName] ne "scan_en"} {
+  while {[$net getName] ne $::env(SCAN_ENABLE)} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return 0
@@ -231,7 +231,11 @@ foreach gate [$block getInsts] {
 set old_nets {}
 set se_buffers 0
 set se_span_dbu [expr {round($se_span * [$block getDbUnitsPerMicron])}]
-foreach group [bisect $se_pins $se_sinks $se_span_dbu] {
+set se_groups {}
+if {[llength $se_pins]} {
+  set se_groups [bisect $se_pins $se_sinks $se_span_dbu]
+}
+foreach group $se_groups {
   set sum_x 0
   set sum_y 0
   foreach sink $group {
@@ -259,7 +263,7 @@ set removed 0
 while {[llength $old_nets]} {
   set next {}
   foreach net [lsort -unique $old_nets] {
-    if {[$net getName] eq "scan_en" || [llength [$net getITerms]] != 1} {
+    if {[$net getName] eq $::env(SCAN_ENABLE) || [llength [$net getITerms]] != 1} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -276,11 +280,18 @@ while {[llength $old_nets]} {
 }
 puts "cts: [llength $se_pins] gate SE pins on $se_buffers buffers, $removed unloaded buffers removed"
 
-# The enables and scan_en now drive every clone. scan_en is held by case
-# analysis, which electrical repair would skip, and it switches in shift mode.
+# The test inputs are held by case analysis, which electrical repair would
+# skip, and they switch in shift mode
+proc free_test_inputs {} {
+  if {[llength $::env(TEST_INPUTS)]} {
+    unset_case_analysis [get_ports $::env(TEST_INPUTS)]
+  }
+}
+
+# The enables and the scan enable now drive every clone
 detailed_placement
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
+free_test_inputs
 repair_design
 read_sdc $::env(FUNC_SDC)
 
@@ -291,7 +302,7 @@ read_sdc $::env(FUNC_SDC)
 # The SDC drives each clock port with a small buffer, so a large root
 # buffer stands right at the pin. Its master is kept out of the tree
 # builder's list, which would otherwise take the net as already built.
-foreach port {clk hclk} {
+foreach port $::env(CLOCKS) {
   set box [[$block findBTerm $port] getBBox]
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -392,7 +403,7 @@ read_sdc $::env(FUNC_SDC)
 # with the test inputs free, as they switch in shift mode
 detailed_placement
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
+free_test_inputs
 repair_design -slew_margin 20 -cap_margin 10
 read_sdc $::env(FUNC_SDC)
 

@@ -44,7 +44,7 @@ read_sdc $::env(FUNC_SDC)
 
 # Wire values for the buffers and sizes that repair chooses
 source $flow_dir/rc.tcl
-source $flow_dir/margins.tcl
+source $::env(MARGINS)
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -69,18 +69,20 @@ proc failing_endpoints {corner side} {
 # analysis does not disable the flops' SI checks. A path is read before
 # the next search, which frees it.
 proc figures {} {
-  set scan_paths [find_timing_paths -to [get_pins */SI] -corner ff -path_delay min -sort_by_slack]
-  set scan_hold [format %.1f [get_property [lindex $scan_paths 0] slack]]
-  return [dict create \
-    "clk setup ss ps"         [worst_slack clk ss max] \
-    "clk hold ff ps"          [worst_slack clk ff min] \
-    "hclk setup ss ps"        [worst_slack hclk ss max] \
-    "hclk hold ff ps"         [worst_slack hclk ff min] \
-    "scan SI hold ff ps"      $scan_hold \
+  set found [dict create]
+  foreach clock $::env(CLOCKS) {
+    dict set found "$clock setup ss ps" [worst_slack $clock ss max]
+    dict set found "$clock hold ff ps"  [worst_slack $clock ff min]
+  }
+  if {$::env(SCAN_CHAINS) > 0} {
+    set scan_paths [find_timing_paths -to [get_pins */SI] -corner ff -path_delay min -sort_by_slack]
+    dict set found "scan SI hold ff ps" [format %.1f [get_property [lindex $scan_paths 0] slack]]
+  }
+  return [dict merge $found [dict create \
     "setup endpoints ss < 0"  [failing_endpoints ss max] \
     "hold endpoints ff < 0"   [failing_endpoints ff min] \
     "max slew violators"      [sta::max_slew_violation_count] \
-    "max cap violators"       [sta::max_capacitance_violation_count]]
+    "max cap violators"       [sta::max_capacitance_violation_count]]]
 }
 
 # Cell name, master and location, so that a change of any shows
@@ -104,10 +106,12 @@ report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $report
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.rpt
 
 set needed 0
-foreach key {"clk setup ss ps" "clk hold ff ps" "hclk setup ss ps" "hclk hold ff ps"} {
-  set slack [dict get $before $key]
-  if {$slack ne "none" && $slack < 0} {
-    set needed 1
+foreach clock $::env(CLOCKS) {
+  foreach side {"setup ss" "hold ff"} {
+    set slack [dict get $before "$clock $side ps"]
+    if {$slack ne "none" && $slack < 0} {
+      set needed 1
+    }
   }
 }
 # The slacks above are rounded to 0.1 ps, so a miss of less than 0.05 ps
@@ -145,9 +149,14 @@ if {$needed} {
 
   # Nets changed by repair have no parasitics until extracted again, so the
   # margins are wider than at global route. scan_en is released as there.
-  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set test_inputs $::env(TEST_INPUTS)
+  if {[llength $test_inputs]} {
+    unset_case_analysis [get_ports $test_inputs]
+  }
   repair_design -slew_margin 20 -cap_margin 20
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  if {[llength $test_inputs]} {
+    set_case_analysis 0 [get_ports $test_inputs]
+  }
 
   repair_timing -setup -setup_margin $setup_margin(route)
   repair_timing -hold -hold_margin $hold_margin(route)

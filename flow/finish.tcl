@@ -72,7 +72,7 @@ proc worst_slack {clock corner side} {
 
 set file $reports/final.rpt
 set out [open $file w]
-foreach clock {clk hclk} {
+foreach clock $::env(CLOCKS) {
   foreach corner {ss ff tt} {
     puts $out [format "%-6s %-3s setup %8s ps   hold %8s ps" $clock $corner \
       [worst_slack $clock $corner max] [worst_slack $clock $corner min]]

@@ -1,12 +1,14 @@
 # ----------------------------------------------------------------------
 # floorplan.py
-# Outline, macros, pins, rows and taps of frevo_tnr
+# Outline, macros, pins, rows and taps of a block
 # ----------------------------------------------------------------------
 
+import importlib.util
 import math
 import os
 import re
 import sys
+import types
 
 import odb
 import openroad
@@ -15,18 +17,8 @@ import openroad
 # Settings
 # ----------------------------------------------------------------------
 
-TOP              = "frevo_tnr"
-CORE_WIDTH       = 273.888
-CORE_HEIGHT      = 171.180
-MARGIN           = 1.08    # die to core, um
 WIDTH_STEP       = 0.432   # sites and M1 to M5 tracks
 HEIGHT_STEP      = 0.54    # two rows
-BANK_MASTER      = "fakeram_256x128"
-VECTOR_MASTER    = "fakeram7_256x32"
-BANK_COUNT       = 8
-VECTOR_COUNT     = 2
-CHANNEL          = 18.36   # between the two banks of a pair
-HALO             = 2.0
 ROW_MIN_WIDTH    = 14.0
 TAP_DISTANCE     = 25.0
 PIN_LAYER_SIDE   = "M4"
@@ -34,6 +26,13 @@ PIN_LAYER_TOP    = "M5"
 PIN_LENGTH       = 0.48
 PIN_MIN_PITCH    = 0.096   # two tracks
 GROUP_GAP        = 4       # pin pitches between groups
+EDGES            = ("west", "east", "north", "south")
+
+# The block's own, from its settings file
+TOP              = os.environ["TOP"]
+MARGIN           = float(os.environ["CORE_MARGIN"])
+HALO             = float(os.environ["MACRO_HALO"])
+HOOK             = os.environ.get("FLOORPLAN_HOOK", "")
 
 platform_tcl = os.environ["PLATFORM_TCL"]
 netlist = os.environ["NETLIST"]
@@ -102,12 +101,14 @@ for lib in db.getLibs():
 
 twin_list = tcl_list("scan_twins")
 scan_twins = dict(zip(twin_list[0::2], twin_list[1::2]))
+scan = int(os.environ.get("SCAN_CHAINS", "0")) > 0
 
 
 def master_area(master):
     return um(master.getWidth()) * um(master.getHeight())
 
 
+# A block with scan is sized with every flop as its scan twin
 cell_area = 0.0
 scan_area = 0.0
 macro_area = 0.0
@@ -121,7 +122,7 @@ for inst in block.getInsts():
         continue
     area = master_area(master)
     twin = scan_twins.get(master.getName())
-    if twin is not None:
+    if twin is not None and scan:
         if twin not in masters:
             sys.exit(f"floorplan: no scan twin {twin} for {master.getName()}")
         flop_count += 1
@@ -129,24 +130,23 @@ for inst in block.getInsts():
     cell_area += area
     scan_area += area - master_area(master)
 
-
-def natural(inst):
-    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", inst.getName())]
-
-
-banks = sorted((m for m in macros if m.getMaster().getName() == BANK_MASTER), key=natural)
-vectors = sorted((m for m in macros if m.getMaster().getName() == VECTOR_MASTER), key=natural)
-if len(banks) != BANK_COUNT or len(vectors) != VECTOR_COUNT or len(macros) != BANK_COUNT + VECTOR_COUNT:
-    sys.exit(f"floorplan: expected {BANK_COUNT} banks and {VECTOR_COUNT} vector macros, found {len(banks)}, {len(vectors)} of {len(macros)}")
-
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
 
-# The outline is fixed at RTL freeze, so a synthesis change cannot move it
-# and the starting utilization is only reported
-core_width = CORE_WIDTH
-core_height = CORE_HEIGHT
+# A fixed outline cannot move with synthesis, so its utilization is only
+# reported. Otherwise the core takes the utilization and aspect asked for.
+if os.environ.get("CORE_WIDTH") and os.environ.get("CORE_HEIGHT"):
+    core_width = float(os.environ["CORE_WIDTH"])
+    core_height = float(os.environ["CORE_HEIGHT"])
+else:
+    utilization = float(os.environ["CORE_UTILIZATION"]) / 100
+    aspect = float(os.environ["CORE_ASPECT"])
+    area = (cell_area + macro_area) / utilization
+    core_width = math.ceil(math.sqrt(area * aspect) / WIDTH_STEP) * WIDTH_STEP
+    core_height = math.ceil(area / core_width / HEIGHT_STEP) * HEIGHT_STEP
+    core_width = round(core_width, 3)
+    core_height = round(core_height, 3)
 for size, step in ((core_width, WIDTH_STEP), (core_height, HEIGHT_STEP)):
     if abs(size / step - round(size / step)) > 1e-6:
         sys.exit(f"floorplan: core size {size} um is not a multiple of {step} um")
@@ -171,7 +171,7 @@ core_x1 = um(core.xMax())
 core_y1 = um(core.yMax())
 
 # ----------------------------------------------------------------------
-# Macros
+# Macro placement
 # ----------------------------------------------------------------------
 
 m4_grid = block.findTrackGrid(tech.getDB().getTech().findLayer("M4"))
@@ -190,7 +190,7 @@ def pin_offset(inst):
     return centre
 
 
-def place(inst, x, y, orient, from_top=False):
+def place_macro(inst, x, y, orient, from_top=False):
     """Fixed placement near (x, y) with the pins on M4 tracks, moved down or up by less than a pitch."""
     inst.setOrient(orient)
     centre = pin_offset(inst)
@@ -201,56 +201,8 @@ def place(inst, x, y, orient, from_top=False):
     inst.setHalo(to_dbu(HALO), to_dbu(HALO), to_dbu(HALO), to_dbu(HALO), False)
 
 
-# Banks along the north edge in four facing pairs, address pins south
-bank_width = um(banks[0].getMaster().getWidth())
-bank_height = um(banks[0].getMaster().getHeight())
-pair_width = 2 * bank_width + CHANNEL
-row_width = len(banks) // 2 * pair_width
-if row_width > core_width:
-    sys.exit(f"floorplan: bank row {row_width:.1f} um is wider than the core {core_width:.1f} um")
-for index, bank in enumerate(banks):
-    pair = index // 2
-    x = core_x0 + pair * pair_width
-    orient = "R180"
-    if index % 2:
-        x += bank_width + CHANNEL
-        orient = "MX"
-    place(bank, x, core_y1 - bank_height, orient, from_top=True)
-bank_bottom = min(um(bank.getBBox().yMin()) for bank in banks)
-bank_right = core_x0 + row_width
-
-# Vector macros back to back on the south edge, pins outwards, address north
-vector_width = um(vectors[0].getMaster().getWidth())
-vector_x = snap(core_x0 + core_width / 2 - vector_width, 0.054)
-for index, vector in enumerate(vectors):
-    place(vector, vector_x + index * vector_width, core_y0, "MY" if index else "R0")
-vector_left = vector_x
-vector_right = vector_x + 2 * vector_width
-
-for inst in macros:
-    box = inst.getBBox()
-    note(f"macro {inst.getName():28s} {inst.getMaster().getName():18s} {inst.getOrient():5s}"
-         f" {um(box.xMin()):8.3f} {um(box.yMin()):8.3f}")
-
 # ----------------------------------------------------------------------
-# Rows, keep-outs and taps
-# ----------------------------------------------------------------------
-
-for inst in macros:
-    box = inst.getBBox()
-    odb.dbBlockage_create(block, box.xMin() - to_dbu(HALO), box.yMin() - to_dbu(HALO),
-                          box.xMax() + to_dbu(HALO), box.yMax() + to_dbu(HALO))
-
-tcl(f"cut_rows -halo_width_x {HALO} -halo_width_y {HALO} -row_min_width {ROW_MIN_WIDTH}")
-tcl(f"tapcell -distance {TAP_DISTANCE} -tapcell_master $tap_cell -endcap_master $tap_cell")
-
-short_rows = [row for row in block.getRows() if um(row.getBBox().dx()) < ROW_MIN_WIDTH - 1e-6]
-if short_rows:
-    sys.exit(f"floorplan: {len(short_rows)} rows shorter than {ROW_MIN_WIDTH} um")
-note(f"rows                 {len(list(block.getRows())):10d}")
-
-# ----------------------------------------------------------------------
-# Pins
+# Pin placement
 # ----------------------------------------------------------------------
 
 def bit_key(bterm):
@@ -304,28 +256,80 @@ def place_pin(edge, bterm, position):
     placed_pins.add(bterm.getName())
 
 
+def place_pins_by_settings():
+    """Each PINS_ list along its whole edge, west and east from the north."""
+    spans = {
+        "west":  (core_y1 - HALO, core_y0 + HALO),
+        "east":  (core_y1 - HALO, core_y0 + HALO),
+        "north": (core_x0 + HALO, core_x1 - HALO),
+        "south": (core_x0 + HALO, core_x1 - HALO),
+    }
+    for edge in EDGES:
+        groups = []
+        for words in os.environ.get(f"PINS_{edge.upper()}", "").split():
+            groups.append(group(*words.split(",")))
+            if not groups[-1]:
+                sys.exit(f"floorplan: PINS_{edge.upper()} group {words} matches no port")
+        if groups:
+            spread(edge, *spans[edge], groups)
+
+
+# ----------------------------------------------------------------------
+# Block hook
+# ----------------------------------------------------------------------
+
+# A hook places the block's macros (place_macros) and may place its pins
+# (place_pins). It gets this floorplan's values and helpers.
+floorplan = types.SimpleNamespace(
+    block=block, tech=tech, macros=macros, halo=HALO,
+    core_x0=core_x0, core_y0=core_y0, core_x1=core_x1, core_y1=core_y1,
+    core_width=core_width, core_height=core_height, die_width=die_width, die_height=die_height,
+    um=um, to_dbu=to_dbu, snap=snap, note=note, tcl=tcl,
+    place_macro=place_macro, group=group, spread=spread,
+)
+hook = None
+if HOOK:
+    specification = importlib.util.spec_from_file_location("floorplan_hook", HOOK)
+    hook = importlib.util.module_from_spec(specification)
+    specification.loader.exec_module(hook)
+
+if macros:
+    if hook is None or not hasattr(hook, "place_macros"):
+        sys.exit(f"floorplan: {len(macros)} macros and no hook to place them (FLOORPLAN_HOOK)")
+    hook.place_macros(floorplan)
+
+for inst in macros:
+    box = inst.getBBox()
+    note(f"macro {inst.getName():28s} {inst.getMaster().getName():18s} {inst.getOrient():5s}"
+         f" {um(box.xMin()):8.3f} {um(box.yMin()):8.3f}")
+
+# ----------------------------------------------------------------------
+# Rows, keep-outs and taps
+# ----------------------------------------------------------------------
+
+for inst in macros:
+    box = inst.getBBox()
+    odb.dbBlockage_create(block, box.xMin() - to_dbu(HALO), box.yMin() - to_dbu(HALO),
+                          box.xMax() + to_dbu(HALO), box.yMax() + to_dbu(HALO))
+
+tcl(f"cut_rows -halo_width_x {HALO} -halo_width_y {HALO} -row_min_width {ROW_MIN_WIDTH}")
+tcl(f"tapcell -distance {TAP_DISTANCE} -tapcell_master $tap_cell -endcap_master $tap_cell")
+
+short_rows = [row for row in block.getRows() if um(row.getBBox().dx()) < ROW_MIN_WIDTH - 1e-6]
+if short_rows:
+    sys.exit(f"floorplan: {len(short_rows)} rows shorter than {ROW_MIN_WIDTH} um")
+note(f"rows                 {len(list(block.getRows())):10d}")
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
 tcl("suppress_message PPL 70")
 
-# Block and side-info west, below the bank row. Side-info feeds the scheduler
-# and predictors in the middle of the die, so it takes the north end.
-spread("west", bank_bottom - HALO, core_y0 + HALO,
-       [group("side_valid", "side_ready", "side_data"), group("blk_valid", "blk_ready", "blk_data")])
-
-# Output stream east
-spread("east", core_y1 - HALO, core_y0 + HALO, [group("out_valid", "out_ready", "out_data")])
-
-# Reference fill over the bank row, AHB-Lite in the north-east corner
-spread("north", core_x0 + HALO, bank_right - HALO,
-       [group("ref_data")[:128], group("ref_valid", "ref_credit"), group("ref_data")[128:]])
-spread("north", bank_right + HALO, core_x1 - HALO,
-       [group("hclk", "hresetn"),
-        group("hsel", "htrans", "hwrite", "hsize", "hburst", "hprot", "hready", "haddr", "hwdata"),
-        group("hreadyout", "hresp", "hrdata")])
-
-# Clock and reset beside the vector macros, scan on either side
-spread("south", core_x0 + HALO, vector_left - HALO, [group("scan_en", "scan_mode"), group("scan_in")])
-spread("south", vector_right + HALO, vector_right + HALO + 4.0, [group("clk", "rst_n")])
-spread("south", vector_right + HALO + 6.0, core_x1 - HALO, [group("scan_out")])
+if hook is not None and hasattr(hook, "place_pins"):
+    hook.place_pins(floorplan)
+else:
+    place_pins_by_settings()
 
 missing = sorted(set(ports) - placed_pins)
 if missing:

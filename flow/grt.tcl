@@ -28,7 +28,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 source $flow_dir/rc.tcl
-source $flow_dir/margins.tcl
+source $::env(MARGINS)
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------
@@ -46,7 +46,7 @@ proc worst_slack {clock corner side} {
 proc report_stage {name} {
   set file $::reports/$name.rpt
   set out [open $file w]
-  foreach clock {clk hclk} {
+  foreach clock $::env(CLOCKS) {
     puts $out [format "%-6s setup ss %8s ps   hold ff %8s ps" $clock \
       [worst_slack $clock ss max] [worst_slack $clock ff min]]
   }
@@ -90,9 +90,14 @@ report_stage grt_before_repair
 # The test inputs are held by case analysis, and switch in shift mode. The
 # margin keeps the scan enable's long nets under the slew limit after the
 # detailed placement that follows.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+set test_inputs $::env(TEST_INPUTS)
+if {[llength $test_inputs]} {
+  unset_case_analysis [get_ports $test_inputs]
+}
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+if {[llength $test_inputs]} {
+  set_case_analysis 0 [get_ports $test_inputs]
+}
 
 global_route -start_incremental
 detailed_placement

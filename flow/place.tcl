@@ -31,7 +31,7 @@ if {$step eq "global"} {
 read_sdc $::env(FUNC_SDC)
 
 source [file dirname [info script]]/rc.tcl
-source [file dirname [info script]]/margins.tcl
+source $::env(MARGINS)
 
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
@@ -52,7 +52,7 @@ proc worst_slack {clock corner side} {
 proc report_stage {name} {
   set file $::reports/$name.rpt
   set out [open $file w]
-  foreach clock {clk hclk} {
+  foreach clock $::env(CLOCKS) {
     puts $out [format "%-6s setup ss %8s ps   hold ff %8s ps" $clock \
       [worst_slack $clock ss max] [worst_slack $clock ff min]]
   }
@@ -71,15 +71,20 @@ proc report_stage {name} {
 # Test inputs
 # ----------------------------------------------------------------------
 
-# The SDC holds scan_en and scan_mode by case analysis, and buffer_ports and
-# repair_design skip constant nets. They switch in shift mode, so electrical
-# repair sees them free and the SDC is read again for timing repair.
-set test_inputs [get_ports {scan_en scan_mode}]
+# The SDC holds the test inputs (scan_en, scan_mode) by case analysis, and
+# buffer_ports and repair_design skip constant nets. They switch in shift
+# mode, so electrical repair sees them free and the SDC is read again for
+# timing repair.
+proc free_test_inputs {} {
+  if {[llength $::env(TEST_INPUTS)]} {
+    unset_case_analysis [get_ports $::env(TEST_INPUTS)]
+  }
+}
 
 # The margins leave room for the small moves of detailed placement
 proc repair_electrical {} {
   estimate_parasitics -placement
-  unset_case_analysis $::test_inputs
+  free_test_inputs
   repair_design -slew_margin 10 -cap_margin 10
   read_sdc $::env(FUNC_SDC)
   detailed_placement
@@ -91,7 +96,7 @@ proc repair_electrical {} {
 
 if {$step eq "global"} {
   remove_buffers
-  unset_case_analysis $test_inputs
+  free_test_inputs
   buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
   read_sdc $::env(FUNC_SDC)
 

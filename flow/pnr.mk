@@ -9,14 +9,14 @@ OPENROAD            ?= openroad
 PNR_DIR             ?= $(BUILD)/pnr
 PNR_THREADS         := 4
 PLATFORM_TCL        ?= $(BUILD)/tech/platform.tcl
-PNR_NETLIST         ?= $(BUILD)/synth/frevo_tnr.v
-FUNC_SDC            ?= constraints/func.sdc
+PNR_NETLIST         ?= $(SYNTH_NETLIST)
 PLACE_TIMING_DRIVEN ?= 1
 PLACE_CHECK         ?= $(PNR_DIR)/4_1_place_global.odb
 RUNS_DIR            ?= runs
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) THREADS=$(PNR_THREADS) PLATFORM_TCL=$(PLATFORM_TCL) \
           NETLIST=$(PNR_NETLIST) FUNC_SDC=$(FUNC_SDC) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
+          $(call settings_env,$(sort $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(TEST_SETTINGS))) \
           QT_QPA_PLATFORM=offscreen
 
 # Runs one stage with its log and run time; a failed stage leaves no database
@@ -43,20 +43,22 @@ FORCE:
 # stage restarts from the database of the stage before.
 $(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) $(PLATFORM_TCL) FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) scripts/hashstamp.py $@ flow/floorplan.py $(PNR_NETLIST) $(PLATFORM_TCL)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/floorplan.py $(FLOORPLAN_HOOK) $(PNR_NETLIST) $(PLATFORM_TCL) \
+	    $(call settings_stamp,$(FLOORPLAN_SETTINGS))
 
 $(PNR_DIR)/2_pdn.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) scripts/hashstamp.py $@ flow/pdn.tcl
+	@$(PYTHON) scripts/hashstamp.py $@ flow/pdn.tcl $(call settings_stamp,$(GRID_SETTINGS))
 
 $(PNR_DIR)/3_scan_swap.stamp: $(PLATFORM_TCL) FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) scripts/hashstamp.py $@ flow/scan_swap.py $(PLATFORM_TCL)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/scan_swap.py $(PLATFORM_TCL) $(call settings_stamp,$(TEST_SETTINGS))
 
 $(PNR_DIR)/4_place.stamp: $(PLATFORM_TCL) $(FUNC_SDC) FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) scripts/hashstamp.py $@ flow/place.tcl flow/rc.tcl flow/rc_table.tcl flow/margins.tcl $(PLATFORM_TCL) \
-	    $(FUNC_SDC) /opt/signoff/sdc.tcl =PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/place.tcl flow/rc.tcl flow/rc_table.tcl $(MARGINS) $(PLATFORM_TCL) \
+	    $(FUNC_SDC) /opt/signoff/sdc.tcl =PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
+	    $(call settings_stamp,$(TEST_SETTINGS))
 
 # ----------------------------------------------------------------------
 # Stages

@@ -7,7 +7,6 @@ BUILD        ?= build
 OPENROAD     ?= openroad
 PNR_DIR      ?= $(BUILD)/pnr
 PLATFORM_TCL ?= $(BUILD)/tech/platform.tcl
-FUNC_SDC     ?= constraints/func.sdc
 RC_FIT_DIR   ?= $(BUILD)/rcfit
 RC_FIT_RUN   ?= r2
 RC_THREADS   := 4

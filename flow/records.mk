@@ -7,7 +7,6 @@ BUILD           ?= build
 OPENROAD        ?= openroad
 PNR_DIR         ?= $(BUILD)/pnr
 PLATFORM_TCL    ?= $(BUILD)/tech/platform.tcl
-FUNC_SDC        ?= constraints/func.sdc
 RUNS_DIR        ?= runs
 RECORDS_THREADS := 2
 

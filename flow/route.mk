@@ -9,8 +9,6 @@ OPENROAD       ?= openroad
 PYTHON_EXE     ?= python3
 PNR_DIR        ?= $(BUILD)/pnr
 PLATFORM_TCL   ?= $(BUILD)/tech/platform.tcl
-FUNC_SDC       ?= constraints/func.sdc
-SHIFT_SDC      ?= constraints/shift.sdc
 ROUTE_THREADS  := 8
 DRT_THREADS    := 12
 ECO_THREADS    := 8
@@ -19,7 +17,7 @@ SCAN_SIM_NETLIST ?= $(PNR_DIR)/5_scan.v
 
 ROUTE_ENV = PNR_DIR=$(PNR_DIR) THREADS=$(ROUTE_THREADS) PLATFORM_TCL=$(PLATFORM_TCL) \
             FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PYTHON_EXE=$(PYTHON_EXE) \
-            QT_QPA_PLATFORM=offscreen
+            $(call settings_env,$(TEST_SETTINGS)) QT_QPA_PLATFORM=offscreen
 
 # Runs one stage with its log and run time; a failed stage leaves no database
 define route_stage
@@ -42,7 +40,8 @@ FORCE:
 # ----------------------------------------------------------------------
 
 # Each stamp changes only with the content of its stage's inputs
-ROUTE_COMMON = $(PLATFORM_TCL) $(FUNC_SDC) flow/rc.tcl flow/rc_table.tcl flow/margins.tcl /opt/signoff/sdc.tcl
+ROUTE_COMMON = $(PLATFORM_TCL) $(FUNC_SDC) flow/rc.tcl flow/rc_table.tcl $(MARGINS) /opt/signoff/sdc.tcl \
+               $(call settings_stamp,$(TEST_SETTINGS))
 
 $(PNR_DIR)/5_scan.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
@@ -99,7 +98,7 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/final.stamp
 	$(call route_stage,final,$(OPENROAD) -exit -no_init flow/finish.tcl)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(PNR_DIR)/final_gds.stamp
-	$(call route_stage,final_gds,$(PYTHON_EXE) flow/stream_gds.py $(PLATFORM_TCL) $(PNR_DIR)/final.def frevo_tnr $@)
+	$(call route_stage,final_gds,$(PYTHON_EXE) flow/stream_gds.py $(PLATFORM_TCL) $(PNR_DIR)/final.def $(TOP) $@)
 
 scan:   $(PNR_DIR)/5_scan.odb
 cts:    $(PNR_DIR)/6_cts.odb

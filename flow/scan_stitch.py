@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # scan_stitch.py
-# Sixteen scan chains stitched by location
+# Scan chains stitched by location
 # ----------------------------------------------------------------------
 
 import collections
@@ -15,12 +15,16 @@ import openroad
 # Settings
 # ----------------------------------------------------------------------
 
-CHAIN_COUNT   = 16
 COLUMN_WIDTH  = 4.32     # um, width of one up or down pass of the walk
 LOCKUP_CELL   = "DLLx1_ASAP7_75t_{flavour}"
-FIRST_STAGE   = re.compile(r"stage1")
-SCAN_IN       = "scan_in[{}]"
-SCAN_OUT      = "scan_out[{}]"
+
+# The block's own, from its settings file
+CHAIN_COUNT   = int(os.environ.get("SCAN_CHAINS", "0"))
+FIRST_STAGE   = os.environ.get("SYNC_FIRST_STAGE", "")
+SCAN_IN       = os.environ.get("SCAN_IN", "scan_in") + "[{}]"
+SCAN_OUT      = os.environ.get("SCAN_OUT", "scan_out") + "[{}]"
+TEST_INPUTS   = os.environ.get("TEST_INPUTS", "").split()
+CLOCKS        = os.environ["CLOCKS"].split()
 
 pnr_dir = os.environ["PNR_DIR"]
 reports = os.path.join(pnr_dir, "reports")
@@ -48,6 +52,15 @@ def um(value):
 
 def fail(text):
     sys.exit(f"scan_stitch: {text}")
+
+
+# A block without scan passes its placed database on
+if CHAIN_COUNT == 0:
+    with open(os.path.join(reports, "scan_stitch.txt"), "w") as out:
+        out.write(f"chains          {0:7d}   (SCAN_CHAINS 0)\n")
+    design.writeDb(os.path.join(pnr_dir, "5_scan.odb"))
+    tcl(f"write_verilog {os.path.join(pnr_dir, '5_scan.v')}")
+    sys.exit(0)
 
 
 # ----------------------------------------------------------------------
@@ -167,7 +180,7 @@ if main or any(len(members[i]) != lengths[i] for i in range(CHAIN_COUNT)):
 for index, order in enumerate(members):
     for position, flop in enumerate(order):
         last = position == len(order) - 1
-        if not FIRST_STAGE.search(flop.name):
+        if not FIRST_STAGE or not re.search(FIRST_STAGE, flop.name):
             continue
         if last or order[position + 1].clock != flop.clock:
             if position == 0 or order[position - 1].clock != flop.clock:
@@ -318,7 +331,8 @@ tcl("set_dont_use $dont_use")
 # Test inputs switch in shift mode, so electrical repair sees them free
 tcl("detailed_placement")
 tcl("estimate_parasitics -placement")
-tcl("unset_case_analysis [get_ports {scan_en scan_mode}]")
+if TEST_INPUTS:
+    tcl(f"unset_case_analysis [get_ports {{{' '.join(TEST_INPUTS)}}}]")
 tcl("repair_design")
 tcl(f"read_sdc {os.environ['FUNC_SDC']}")
 tcl("detailed_placement")
@@ -326,7 +340,7 @@ tcl("check_placement -verbose")
 
 # Timing after stitching
 tcl("estimate_parasitics -placement")
-for clock in ("clk", "hclk"):
+for clock in CLOCKS:
     for corner, side in (("ss", "max"), ("ff", "min")):
         slack = tcl(f"get_property [lindex [find_timing_paths -path_group {clock} -corner {corner}"
                     f" -path_delay {side} -group_path_count 1] 0] slack")

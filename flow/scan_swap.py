@@ -11,7 +11,8 @@ import sys
 import odb
 import openroad
 
-SCAN_ENABLE = "scan_en"
+SCAN_ENABLE = os.environ.get("SCAN_ENABLE", "")
+SCAN_CHAINS = int(os.environ.get("SCAN_CHAINS", "0"))
 FLOP_PINS   = {"D", "CLK", "QN"}
 SCAN_PINS   = {"D", "CLK", "QN", "SE", "SI"}
 
@@ -48,6 +49,16 @@ twin_list = tcl_list("scan_twins")
 scan_twins = dict(zip(twin_list[0::2], twin_list[1::2]))
 async_flops = set(tcl_list("async_flops"))
 
+
+# A block without scan keeps its plain flops
+if SCAN_CHAINS == 0:
+    report_path = os.path.join(pnr_dir, "reports", "scan_swap.txt")
+    os.makedirs(os.path.dirname(report_path), exist_ok=True)
+    with open(report_path, "w") as report:
+        report.write(f"{'scan flops':48s} {0:7d}   (SCAN_CHAINS 0)\n")
+    print(open(report_path).read())
+    design.writeDb(os.path.join(pnr_dir, "3_scan_swap.odb"))
+    sys.exit(0)
 
 # ----------------------------------------------------------------------
 # Scan enable

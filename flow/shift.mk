@@ -9,7 +9,6 @@ PNR_DIR       ?= $(BUILD)/pnr
 PLATFORM_TCL  ?= $(BUILD)/tech/platform.tcl
 SHIFT_DIR     ?= $(BUILD)/shift
 SHIFT_NETLIST ?= $(PNR_DIR)/final.v
-SHIFT_SDC     ?= constraints/shift.sdc
 
 SHIFT_PROOF = $(PYTHON) scripts/shift_proof.py --platform $(PLATFORM_TCL)
 

@@ -10,7 +10,6 @@ SIGNOFF_THREADS  := 8
 SIGNOFF_ARGS     ?=
 SIGNOFF_WORK     ?= $(BUILD)/signoff_checks
 SIGNOFF_NETLIST  ?= $(PNR_DIR)/final.v
-POWER_TOML       ?= signoff/frevo_tnr.power.toml
 SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE)
@@ -24,7 +23,7 @@ SIGNOFF_SCAN = SCAN_SIM_NETLIST=$(SIGNOFF_NETLIST) SCAN_SIM_DIR=$(SIGNOFF_WORK)/
 # check failed.
 signoff: $(PNR_DIR)/final.gds views-build
 	@mkdir -p $(SIGNOFF_WORK)
-	@signoff run signoff/frevo_tnr.toml -D build=$(BUILD) --out $(BUILD)/signoff/frevo_tnr -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS); \
+	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS); \
 	verdict=$$?; \
 	\
 	own=PASS; \

@@ -7,7 +7,6 @@ PYTHON          ?= python3
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
 TECH_DIR        := $(BUILD)/tech
 SYNTH_DIR       ?= $(BUILD)/synth
-DESIGN_JSON     ?= design.json
 SYNTH_THREADS   := 4
 ABC_SCRIPT      ?= delay
 
@@ -32,15 +31,16 @@ $(TECH_DIR)/platform.stamp: FORCE
 	    =$(PLATFORM_DIR)
 
 $(TECH_DIR)/cells.stamp: $(TECH_DIR)/platform.stamp FORCE
-	@$(PYTHON) scripts/hashstamp.py $@ $< flow/cells.py flow/tech.py
+	@$(PYTHON) scripts/hashstamp.py $@ $< flow/cells.py flow/tech.py $(call settings_stamp,$(TECH_SETTINGS))
 
 $(TECH_DIR)/tech.stamp: $(TECH_DIR)/platform.stamp $(TECH_DIR)/cells_report.txt FORCE
-	@$(PYTHON) scripts/hashstamp.py $@ $< flow/tech.py $(TECH_DIR)/dont_use.txt $(TECH_DIR)/dont_use_synth.txt
+	@$(PYTHON) scripts/hashstamp.py $@ $< flow/tech.py $(TECH_DIR)/dont_use.txt $(TECH_DIR)/dont_use_synth.txt \
+	    $(call settings_stamp,$(TECH_SETTINGS))
 
 $(SYNTH_DIR)/synth.stamp: $(TECH_DIR)/platform.tcl FORCE
 	@test -n "$(SYNTH_TOP)" || { echo "synth: $(DESIGN_JSON) names no top and files"; exit 1; }
 	@$(PYTHON) scripts/hashstamp.py $@ flow/synth.tcl $(DESIGN_JSON) $(SYNTH_SOURCES) $< \
-	    =NUM_PRED=$(NUM_PRED) =ABC_SCRIPT=$(ABC_SCRIPT) \
+	    $(call settings_stamp,$(SYNTH_SETTINGS)) =ABC_SCRIPT=$(ABC_SCRIPT) \
 	    "=$(YOSYS_VERSION)"
 
 $(SYNTH_DIR)/stat.stamp: $(SYNTH_NETLIST) FORCE
@@ -51,10 +51,10 @@ $(SYNTH_DIR)/stat.stamp: $(SYNTH_NETLIST) FORCE
 # ----------------------------------------------------------------------
 
 $(TECH_DIR)/cells_report.txt: $(TECH_DIR)/cells.stamp
-	$(PYTHON) flow/cells.py $(TECH_DIR)
+	$(call settings_env,$(TECH_SETTINGS)) $(PYTHON) flow/cells.py $(TECH_DIR)
 
 $(TECH_DIR)/platform.tcl: $(TECH_DIR)/tech.stamp
-	$(PYTHON) flow/tech.py $(TECH_DIR)
+	$(call settings_env,$(TECH_SETTINGS)) $(PYTHON) flow/tech.py $(TECH_DIR)
 
 cells: $(TECH_DIR)/cells_report.txt
 
@@ -67,17 +67,17 @@ tech: $(TECH_DIR)/platform.tcl
 # ABC hangs on a long TMPDIR, so it gets /tmp.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@rm -f $@
-	@echo "synth: $(SYNTH_TOP), NUM_PRED $(NUM_PRED), log in $(SYNTH_DIR)/yosys.log"
+	@echo "synth: $(SYNTH_TOP)$(if $(SYNTH_PARAMETERS), $(SYNTH_PARAMETERS)), log in $(SYNTH_DIR)/yosys.log"
 	@start=$$(date +%s); \
 	TMPDIR=/tmp TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(SYNTH_DIR) DESIGN_JSON=$(DESIGN_JSON) \
-	NUM_PRED=$(NUM_PRED) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(call settings_env,$(SYNTH_SETTINGS)) SYNTH_THREADS=$(SYNTH_THREADS) \
 	ABC_SCRIPT=$(ABC_SCRIPT) yosys -c flow/synth.tcl > $(SYNTH_DIR)/yosys.log 2>&1 \
 	    || { grep -m5 -B2 ERROR $(SYNTH_DIR)/yosys.log; rm -f $@; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(SYNTH_DIR)/seconds.txt
 
 $(SYNTH_DIR)/stat.txt: $(SYNTH_DIR)/stat.stamp
 	$(PYTHON) scripts/cell_count.py $(TECH_DIR)/cell_kinds.txt $(SYNTH_NETLIST) \
-	    "synthesis of $(SYNTH_TOP) at SS, NUM_PRED $(NUM_PRED), ABC script $(ABC_SCRIPT)" \
+	    "synthesis of $(SYNTH_TOP) at SS, $(or $(SYNTH_PARAMETERS),no parameters), ABC script $(ABC_SCRIPT)" \
 	    "yosys run time s          $$(cat $(SYNTH_DIR)/seconds.txt)" > $@
 
 synth: $(SYNTH_DIR)/stat.txt

@@ -30,15 +30,28 @@ foreach lib $libs_ss {
     read_liberty -lib -overwrite -setattr liberty_cell $lib
 }
 
-read_slang -D SYNTHESIS --top $top -G NUM_PRED=$::env(NUM_PRED) \
+# Top parameters of the block's settings, NAME=VALUE each
+set parameter_args {}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameter_args -G $parameter
+}
+
+read_slang -D SYNTHESIS --top $top {*}$parameter_args \
     --threads $::env(SYNTH_THREADS) --keep-hierarchy --ignore-assertions \
     {*}$include_args {*}[dict get $design files]
 hierarchy -check -top $top
 yosys proc
 
-# Macros and clock gates stay even where an output is unread
+# Macros and clock gates stay even where an output is unread. A bare
+# select lists the whole design, so a block without macros counts none.
+proc macro_count {} {
+    if {![llength $::macros]} {
+        return 0
+    }
+    llength [tee -q -s result.string select -list {*}[lmap macro $::macros {string cat t: $macro}]]
+}
 setattr -mod -set keep 1 {*}[lmap macro $macros {string cat = $macro}] =ICG*
-set macro_count [llength [tee -q -s result.string select -list {*}[lmap macro $macros {string cat t: $macro}]]]
+set macro_count [macro_count]
 
 # Registers that always hold equal values stay apart, so that every RTL
 # register keeps its namesake for the sign-off rtl check. A bank pair's two
@@ -46,12 +59,12 @@ set macro_count [llength [tee -q -s result.string select -list {*}[lmap macro $m
 # and an engine's phase register drives its own engine only.
 setattr -set keep 1 t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$sdffce t:\$adff t:\$adffe
 
-# Asynchronous reset is allowed only in the reset synchronizer, because no
-# scan flop has one.
-set reset_synchronizer tnr_rst_sync*
+# Asynchronous reset is allowed only in the block's reset synchronizer,
+# because no scan flop has one.
+set reset_synchronizer $::env(RESET_SYNCHRONIZER)
 set async_types {t:$adff t:$adffe t:$dffsr t:$dffsre t:$aldff t:$aldffe t:$dlatch t:$adlatch t:$dlatchsr}
 foreach module [tee -q -s result.string select -list-mod =*] {
-    if {[string match $reset_synchronizer $module]} {
+    if {$reset_synchronizer ne "" && [string match $reset_synchronizer $module]} {
         continue
     }
     set found [tee -q -s result.string select -list {*}[lmap type $async_types {string cat "=$module/" $type}]]
@@ -177,7 +190,7 @@ insbuf -buf {*}$buffer_cell
 
 tee -o $out_dir/check.txt check -assert -mapped
 
-if {[llength [tee -q -s result.string select -list {*}[lmap macro $macros {string cat t: $macro}]]] != $macro_count} {
+if {[macro_count] != $macro_count} {
     error "synthesis lost a macro"
 }
 set mapped [llength [tee -q -s result.string select -list {*}[lmap cell $async_flops {string cat t: $cell}]]]

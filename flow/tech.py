@@ -24,11 +24,13 @@ import sys
 
 FLAVOURS = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
 CORNERS = {"ss": "WC", "tt": "TC", "ff": "BC"}
-MACROS = ["fakeram_256x128", "fakeram7_256x32"]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 GRID_LAYERS = ["M8", "M9"]
 MIN_SIGNAL_LAYER = "M2"
 MIN_CLOCK_LAYER = "M4"
+
+# SRAM masters of the block, from its settings
+MACROS = os.environ.get("MACROS", "").split()
 
 
 def platform_dir():

@@ -8,7 +8,6 @@ PYTHON         ?= python3
 OPENROAD       ?= openroad
 PNR_DIR        ?= $(BUILD)/pnr
 PLATFORM_TCL   ?= $(BUILD)/tech/platform.tcl
-FUNC_SDC       ?= constraints/func.sdc
 VIEWS_DIR      ?= $(BUILD)/views
 VIEWS_RUN      ?= r3
 VIEWS_THREADS  := 3
@@ -17,11 +16,12 @@ VIEWS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 # Committed text views and the large ones that stay in the build
 VIEWS_COMMITTED := views
 VIEW_CORNERS    := ss tt ff
-VIEW_FILES      := frevo_tnr.lef $(foreach corner,$(VIEW_CORNERS),frevo_tnr_$(corner).lib) frevo_tnr.sdc README.rst
+VIEW_FILES      := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(TOP).sdc README.rst
 VIEW_LARGE      := $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef
 
 VIEWS_ENV = PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_RUN=$(VIEWS_RUN) THREADS=$(VIEWS_THREADS) \
-            PLATFORM_TCL=$(PLATFORM_TCL) FUNC_SDC=$(FUNC_SDC) QT_QPA_PLATFORM=offscreen
+            PLATFORM_TCL=$(PLATFORM_TCL) FUNC_SDC=$(FUNC_SDC) TOP=$(TOP) CLOCKS='$(CLOCKS)' \
+            QT_QPA_PLATFORM=offscreen
 VIEWS_INPUTS = $(PNR_DIR)/final.odb flow/views.tcl $(PLATFORM_TCL)
 
 .PHONY: views views-build views-check views-diff views-check-test views-compare
@@ -39,18 +39,18 @@ define view_session
 	@test -s $@ || { echo "views: $(1) wrote no $@"; exit 1; }
 endef
 
-$(VIEWS_DIR)/frevo_tnr.lef: $(VIEWS_INPUTS)
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_INPUTS)
 	$(call view_session,abstract,VIEW_STEP=abstract $(OPENROAD) -exit -no_init flow/views.tcl)
 
 # Each corner has a session of its own, which also measures the clock
 # arrivals for the integration constraints
-$(VIEWS_DIR)/frevo_tnr_%.lib: $(VIEWS_INPUTS) $(PNR_DIR)/final.spef $(FUNC_SDC) /opt/signoff/sdc.tcl
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_INPUTS) $(PNR_DIR)/final.spef $(FUNC_SDC) /opt/signoff/sdc.tcl
 	$(call view_session,model_$*,VIEW_STEP=model VIEW_CORNER=$* $(OPENROAD) -exit -no_init flow/views.tcl)
 
-$(VIEWS_DIR)/arrival_%.txt: $(VIEWS_DIR)/frevo_tnr_%.lib
+$(VIEWS_DIR)/arrival_%.txt: $(VIEWS_DIR)/$(TOP)_%.lib
 	@test -s $@ || { echo "views: model_$* wrote no $@"; exit 1; }
 
-$(VIEWS_DIR)/frevo_tnr.sdc: $(FUNC_SDC) scripts/integration_sdc.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
+$(VIEWS_DIR)/$(TOP).sdc: $(FUNC_SDC) scripts/integration_sdc.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
 	$(PYTHON) scripts/integration_sdc.py --sdc $(FUNC_SDC) --run $(VIEWS_RUN) --out $@ \
 	    --arrivals $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
 
@@ -116,7 +116,7 @@ views-diff:
 # and one with the SDC missing, must each fail against the views that
 # views-check wrote
 views-check-test:
-	@test -s $(VIEWS_CHECK_DIR)/frevo_tnr_ss.lib || { echo "views-check-test: run views-check first"; exit 1; }
+	@test -s $(VIEWS_CHECK_DIR)/$(TOP)_ss.lib || { echo "views-check-test: run views-check first"; exit 1; }
 	@rm -rf $(VIEWS_TEST_DIR)
 	@mkdir -p $(VIEWS_TEST_DIR)/spoiled $(VIEWS_TEST_DIR)/missing
 	@cp $(addprefix $(VIEWS_COMMITTED)/,$(VIEW_FILES)) $(VIEWS_TEST_DIR)/spoiled/
@@ -124,20 +124,20 @@ views-check-test:
 	@$(PYTHON) -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
 	    spoiled = re.sub(r"(setup_rising;\s+rise_constraint\(scalar\) \{\s+values\(\")([-0-9.]+)", \
 	                     lambda m: m.group(1) + "%.5f" % (float(m.group(2)) + 0.1), text, count=1); \
-	    assert spoiled != text; open(path, "w").write(spoiled)' $(VIEWS_TEST_DIR)/spoiled/frevo_tnr_ss.lib
-	@rm $(VIEWS_TEST_DIR)/missing/frevo_tnr.sdc
+	    assert spoiled != text; open(path, "w").write(spoiled)' $(VIEWS_TEST_DIR)/spoiled/$(TOP)_ss.lib
+	@rm $(VIEWS_TEST_DIR)/missing/$(TOP).sdc
 	@! $(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) views-diff VIEWS_COMMITTED=$(VIEWS_TEST_DIR)/spoiled \
 	    > $(VIEWS_TEST_DIR)/spoiled.log 2>&1
-	@grep -q "^views-check: frevo_tnr_ss.lib DIFFERS" $(VIEWS_TEST_DIR)/spoiled.log
+	@grep -q "^views-check: $(TOP)_ss.lib DIFFERS" $(VIEWS_TEST_DIR)/spoiled.log
 	@! $(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) views-diff VIEWS_COMMITTED=$(VIEWS_TEST_DIR)/missing \
 	    > $(VIEWS_TEST_DIR)/missing.log 2>&1
-	@grep -q "^views-check: frevo_tnr.sdc DIFFERS" $(VIEWS_TEST_DIR)/missing.log
+	@grep -q "^views-check: $(TOP).sdc DIFFERS" $(VIEWS_TEST_DIR)/missing.log
 	@echo "views-check-test: a spoiled Liberty and a missing SDC fail the check"
 
 # ----------------------------------------------------------------------
 # Model against flat timing
 # ----------------------------------------------------------------------
 
-views-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frevo_tnr_$(corner).lib) $(VIEWS_DIR)/frevo_tnr.sdc
+views-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).sdc
 	$(PYTHON) scripts/compare_views.py --pnr $(PNR_DIR) --views $(VIEWS_DIR) --platform $(PLATFORM_TCL) \
 	    --sdc $(FUNC_SDC) --threads $(VIEWS_THREADS) --out $(VIEWS_DIR)/compare.txt

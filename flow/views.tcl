@@ -29,8 +29,8 @@ proc stamp {file comment} {
 # Every layer that the block uses is blocked whole, the pins cut out
 if {$step eq "abstract"} {
   read_db $pnr_dir/final.odb
-  write_abstract_lef -bloat_occupied_layers $views_dir/frevo_tnr.lef
-  stamp $views_dir/frevo_tnr.lef "# %s"
+  write_abstract_lef -bloat_occupied_layers $views_dir/$::env(TOP).lef
+  stamp $views_dir/$::env(TOP).lef "# %s"
   exit
 }
 
@@ -68,8 +68,8 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
-set lib_file $views_dir/frevo_tnr_$corner.lib
-write_timing_model -library_name frevo_tnr_$corner -cell_name frevo_tnr $lib_file
+set lib_file $views_dir/$::env(TOP)_$corner.lib
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $lib_file
 stamp $lib_file "/* %s */"
 
 # ----------------------------------------------------------------------
@@ -101,7 +101,7 @@ proc reference_arrival {clock side} {
 }
 
 set out [open $views_dir/arrival_$corner.txt w]
-foreach clock {clk hclk} {
+foreach clock $::env(CLOCKS) {
   puts $out [format "%s %s mean %.1f late %.1f early %.1f" $corner $clock [mean_clock_arrival $clock] \
     [reference_arrival $clock max] [reference_arrival $clock min]]
 }

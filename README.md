@@ -195,6 +195,12 @@ The failure tests `place-check-test`, `scan-sim-test`, `reset-x-test`,
 input and expect their check to fail. `make signoff BUILD=...` judges the
 build folder given, which the sign-off configuration takes as a variable.
 
+The block's own values (top, outline, macro and pin placement, grid
+straps, test ports, constraints, margins and sign-off configuration) stand
+in `blocks/frevo_tnr.mk` and its floorplan hook, and the stage scripts in
+`flow/` read them from make. Another ASAP7 block supplies a settings file of
+its own and names it as `BLOCK`.
+
 `build/` holds every result. Stages are redone when the content of their
 inputs changes. On a clean checkout `.ci/run` took 379 s at commit facc163
 (function checks and the flow side by side). In run r3 the flow took about
