@@ -81,11 +81,17 @@ set_output_delay {*}$clk_outside -min 0   $scaler_out
 
 # Scan ports, idle in this mode, at half the core period
 set test_in  [get_ports {scan_en scan_mode scan_in[*]}]
-set test_out [get_ports {scan_out[*]}]
 set_input_delay  {*}$clk_outside -max 500 $test_in
 set_input_delay  {*}$clk_outside -min 0   $test_in
-set_output_delay {*}$clk_outside -max 500 $test_out
-set_output_delay {*}$clk_outside -min 0   $test_out
+
+# The last chain ends on fabric clock registers, so its output is timed
+# with the fabric ports below
+set test_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend test_out [get_ports "scan_out\[$chain\]"]
+}
+set_output_delay {*}$clk_outside  -max 500  $test_out
+set_output_delay {*}$clk_outside  -min 0    $test_out
 
 # ----------------------------------------------------------------------
 # Fabric clock interface
@@ -98,6 +104,11 @@ set_input_delay  {*}$hclk_outside -max 1250 $ahb_in
 set_input_delay  {*}$hclk_outside -min 0    $ahb_in
 set_output_delay {*}$hclk_outside -max 1250 $ahb_out
 set_output_delay {*}$hclk_outside -min 0    $ahb_out
+
+# Fabric end of the last scan chain, idle in this mode
+set fabric_scan_out [get_ports {scan_out[15]}]
+set_output_delay {*}$hclk_outside -max 1250 $fabric_scan_out
+set_output_delay {*}$hclk_outside -min 0    $fabric_scan_out
 
 # ----------------------------------------------------------------------
 # Core reset

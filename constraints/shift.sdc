@@ -57,11 +57,24 @@ set hclk_outside [at_mean_arrival hclk]
 
 # Scan chains, stream ports and test inputs at half the tester period
 set core_in  [get_ports {scan_en scan_mode scan_in[*] blk_valid blk_data[*] side_valid side_data[*] ref_valid ref_data[*] out_ready}]
-set core_out [get_ports {scan_out[*] blk_ready side_ready ref_credit out_valid out_data[*]}]
+set core_out [get_ports {blk_ready side_ready ref_credit out_valid out_data[*]}]
 set_input_delay  {*}$clk_outside -max 5000 $core_in
 set_input_delay  {*}$clk_outside -min 0    $core_in
 set_output_delay {*}$clk_outside -max 5000 $core_out
 set_output_delay {*}$clk_outside -min 0    $core_out
+
+# The stitcher packs the fabric clock's registers into the last chain, so
+# that chain's output counts from the fabric clock and the others from the
+# core clock
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set fabric_scan_out [get_ports {scan_out[15]}]
+set_output_delay {*}$clk_outside  -max 5000 $core_scan_out
+set_output_delay {*}$clk_outside  -min 0    $core_scan_out
+set_output_delay {*}$hclk_outside -max 5000 $fabric_scan_out
+set_output_delay {*}$hclk_outside -min 0    $fabric_scan_out
 
 # ----------------------------------------------------------------------
 # Fabric clock ports

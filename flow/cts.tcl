@@ -417,7 +417,7 @@ report_stage cts_before_repair
 # ----------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin(cts)
-repair_timing -hold -hold_margin $hold_margin(cts)
+repair_timing -hold -hold_margin $hold_margin(cts) -setup_margin $setup_margin(cts)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

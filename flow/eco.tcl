@@ -159,7 +159,7 @@ if {$needed} {
   }
 
   repair_timing -setup -setup_margin $setup_margin(route)
-  repair_timing -hold -hold_margin $hold_margin(route)
+  repair_timing -hold -hold_margin $hold_margin(route) -setup_margin $setup_margin(route)
 
   # Only new and resized cells are legalised
   set locked {}

@@ -105,7 +105,7 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin(grt)
-repair_timing -hold -hold_margin $hold_margin(grt)
+repair_timing -hold -hold_margin $hold_margin(grt) -setup_margin $setup_margin(grt)
 
 global_route -start_incremental
 detailed_placement

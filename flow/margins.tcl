@@ -4,35 +4,42 @@
 # ----------------------------------------------------------------------
 
 # Picoseconds, added to the SDC's uncertainty during repair at each stage.
-# Each margin comes from the difference between the stage's estimate and the
-# extracted routed block of run r2, worst slack against worst slack, with
-# the RC table of flow/rc_table.tcl (scripts/stage_slacks.tcl on the stage
-# databases of r2):
+# Each stage database was timed with its own estimate and compared with the
+# extracted routed block before its ECO stage, worst slack against worst
+# slack (scripts/stage_slacks.tcl):
 #
-#   stage   estimate          setup ss   hold ff
-#   place   placement             +5.1     -14.2     ideal clocks
-#   cts     placement             -5.6      -1.5
-#   grt     global routing        +1.1      -2.5
-#   route   extracted             -6.8      +2.1
+#   stage   estimate          run r2             run r3
+#                             setup ss  hold ff  setup ss  hold ff
+#   place   placement             +5.1    -14.2     +15.5    -14.2   ideal clocks
+#   cts     placement             -5.6     -1.5     +16.6     -4.6
+#   grt     global routing        +1.1     -2.5      +1.5    -31.7
+#   route   extracted             -6.8     +2.1     -32.7     -5.4
 #
-# Setup takes the estimate's optimism against extraction, rounded up to
-# the next 5 ps; the clock tree stage's margin sits inside the 0 to 30 ps
-# window of the stage-margin check (1.2 to 31.2 ps). Hold takes no margin
-# where the estimate is pessimistic. The route margins serve the repair on
-# extracted parasitics against sign-off's own extraction.
+# In r3 the global-route estimate was 34.2 ps optimistic on high-fanout
+# nets (u_sched.sequence_busy), and hold repair at that stage put 112 ps
+# buffers on those paths, because it protected setup only down to zero.
+# Every hold repair therefore keeps its stage's setup margin, and global
+# routing takes r3's optimism, rounded up to the next 5 ps. The tree and
+# placement stages take their own optimism without that step: 1.2 and
+# 11.9 ps in r2, 15.1 and 14.0 ps in r3 up to the global-route estimate.
+# Hold takes no margin where the estimate was pessimistic in both runs,
+# and at the tree stage r3's 0.8 ps of optimism rounded up to 1 ps.
+# The route margins serve the repair on extracted parasitics against
+# sign-off's own extraction, which read the worst hold 0.3 ps better than
+# the flow's in r3.
 
 array set setup_margin {
   floorplan  0
   place      15
-  cts        15
-  grt        10
+  cts        20
+  grt        35
   route      5
 }
 
 array set hold_margin {
   floorplan  0
   place      0
-  cts        0
+  cts        1
   grt        0
-  route      5
+  route      2
 }

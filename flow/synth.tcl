@@ -150,6 +150,11 @@ foreach cell $dont_use_synth {
 set async_bits [llength [tee -q -s result.string select -list t:\$_DFF_???_ t:\$_DFFE_????_ t:\$_DFFSR* t:\$_ALDFF*]]
 dfflibmap {*}$lib_args {*}$flop_dont_use_args
 opt -keepdc
+
+# No merge follows, so the registers' keep goes. Registers that nothing
+# reads are then removed with their input logic.
+setattr -unset keep t:*DFF*
+opt_clean
 setundef -zero
 
 # Logic, mapped for delay by default
