@@ -368,37 +368,101 @@ gives the re-timed slacks behind the present margins.
 8. Block and flow settings
 ==========================
 
-The block's settings are not yet gathered in one settings file. They stand in
-the stage scripts beside the flow's, as the table below lists file by file.
+A block reaches the flow through one make file, its settings file, which make
+reads as ``BLOCK`` (``blocks/frevo_tnr.mk`` unless given). The ``Makefile``
+includes it first. ``flow/settings.mk`` then sets the defaults, stops on a
+missing required setting and hands each stage its settings in its
+environment, and each stage hashes the values that it reads into its stamp,
+so a changed setting redoes only the stages that read it. The settings are a
+make file rather than TOML because make already passes every value to the
+stage scripts and into the stamps, while the Tcl of Yosys and OpenROAD reads
+no TOML.
 
-==============================  ==================================================  ============================
-File                            Block's settings                                    Flow's settings
-==============================  ==================================================  ============================
-``design.json``, ``Makefile``   Top, RTL files, ``NUM_PRED``                        ``THREADS``, ``BUILD``
-``flow/synth.tcl``              ``-G NUM_PRED``, ``tnr_rst_sync``                   Steps, keep rules, mapping
-``flow/tech.py``                SRAM masters (``MACROS``)                           Layers, corners, named cells
-``flow/floorplan.py``           Top, outline, macros, channel, halo, pins           Tracks, rows, taps
-``flow/pdn.tcl``                Strap widths and pitches                            Rails, SRAM straps, vias
-``flow/scan_*.py``              ``scan_en``, 16 chains, port names                  Swap, walk, lockup latches
-``flow/cts.tcl``                Clock and test inputs, group sizes                  Gate clones, SRAM leaves
-Other stage scripts             Clock and test input names                          Repairs, layer reserves
-``flow/margins.tcl``            Every margin, measured on this block                The form of the file
-``flow/rc_table.tcl``           Fitted on run r2 of this block                      Meant for every ASAP7 block
-``flow/*.mk``                   ``frevo_tnr`` names, ``VIEWS_RUN``, ``RC_FIT_RUN``  Stamps, threads, targets
-``constraints/``, ``signoff/``  Everything, the bump file included                  -
-``scripts/power_sources.py``    Bump pitch and pattern                              Strap crossing search
-``scripts/check_floorplan.py``  Utilization, aspect, macros, pin sides              Layer checks
-``scripts/own_checks.py``       350 ps on ``clk``, 52% utilization                  RC, margin, SLVT limits
-==============================  ==================================================  ============================
+8.1 Settings file
+-----------------
 
-A second ASAP7 block must today change the block's column of this table: its
-``design.json`` and synthesis names, ``MACROS`` for other SRAMs, the whole
-floorplan, the strap pitches once its drop is analysed, the chain count and
-port names, the clock and test input names of every stage script and of
-``scripts/stage_slacks.tcl``, its SDCs, sign-off configuration and bump file,
-the ``frevo_tnr`` names in the make files, and the constants of the floorplan
-check and the own checks. It then measures its own margins on its first routed
-run, whose RC correlation decides whether the table is fitted again.
+The table below lists the settings, the stages that read them and the values
+of ``frevo_tnr``. ``TOP``, ``DESIGN_JSON``, ``CLOCKS``, ``FUNC_SDC`` and
+``MARGINS`` are required. The default is the one in ``flow/settings.mk``.
+
+==================================  =====================  =======================================  ==========================
+Setting                             Stages                 ``frevo_tnr``                            Default
+==================================  =====================  =======================================  ==========================
+``TOP``                             floorplan, views, GDS  ``frevo_tnr``                            required
+``DESIGN_JSON``                     synthesis              ``design.json``                          required
+``SYNTH_PARAMETERS``                synthesis              ``NUM_PRED=3``                           none
+``RESET_SYNCHRONIZER``              synthesis              ``tnr_rst_sync*``                        none
+``MACROS``                          set-up, synthesis      ``fakeram_256x128 fakeram7_256x32``      none
+``CLOCKS``                          placement to views     ``clk hclk``                             required
+``CORE_WIDTH``, ``CORE_HEIGHT``     floorplan              273.888, 171.180 um                      sized by utilization
+``CORE_UTILIZATION``, ``_ASPECT``   floorplan              unused                                   50%, 1.0
+``CORE_MARGIN``                     floorplan              1.08 um                                  1.08 um
+``MACRO_HALO``                      floorplan, grid        2.0 um                                   2.0 um
+``FLOORPLAN_HOOK``                  floorplan              ``blocks/frevo_tnr_floorplan.py``        none
+``PINS_WEST`` to ``PINS_SOUTH``     floorplan              unused, the hook places the pins         none
+``GRID_M5`` to ``GRID_MACRO_M5``    grid                   M5 to M7 2.7, 5.4, 10.8 um, mesh 6.25    as ``frevo_tnr``
+``TEST_INPUTS``                     placement to ECO       ``scan_en scan_mode``                    none
+``SCAN_ENABLE``                     scan swap, clock tree  ``scan_en``                              none
+``SCAN_CHAINS``                     floorplan, scan        16                                       0
+``SCAN_IN``, ``SCAN_OUT``           scan stitching         ``scan_in``, ``scan_out``                the same
+``SYNC_FIRST_STAGE``                scan stitching         ``stage1``                               none
+``FUNC_SDC``                        placement on           ``constraints/func.sdc``                 required
+``SHIFT_SDC``                       scan, shift proof      ``constraints/shift.sdc``                none
+``MARGINS``                         placement on           ``flow/margins.tcl``                     required
+``SIGNOFF_CONFIG``, ``POWER_TOML``  sign-off, CI           ``signoff/frevo_tnr.toml``, bump file    none
+==================================  =====================  =======================================  ==========================
+
+A block with macros names a floorplan hook, a Python file with
+``place_macros(floorplan)`` and, where the pins follow the macros,
+``place_pins(floorplan)``. The flow's floorplan calls them with the core and
+die edges and its helpers: ``place_macro`` fixes a macro with its pins on M4
+tracks and its halo, ``group`` collects ports by name pattern in bit order,
+and ``spread`` places groups evenly along part of an edge. Rows, keep-outs
+and taps stay with the flow. The hook of ``frevo_tnr`` holds its bank pairs,
+vector macros and pin edges. A block without a hook has no macros, and each
+``PINS_`` list places its groups along the whole edge (a group is a
+comma-separated list of port names, ``*`` as wildcard). A core sized by
+utilization is rounded up to whole sites (0.432 um) and row pairs (0.54 um).
+A block without scan leaves ``SCAN_CHAINS`` at 0, and both scan stages then
+pass the database on unchanged.
+
+A new block therefore supplies its settings file, its ``design.json`` (top,
+files, include folders) and its SDC, in which each clock is named after its
+port and port delays count from ``at_mean_arrival``. A block with macros adds
+its floorplan hook, and a block that is signed off adds its sign-off
+configuration and bump file. Its margins are measured on its first routed
+run, whose RC correlation decides whether the RC table is fitted again.
+
+8.2 What stays with the flow
+----------------------------
+
+The technology set-up, the cell list, the routing layers, the RC table, the
+stage scripts and their repairs, the clock tree cells, the grid's M1 and M2
+rails and via rules, rows and taps, the pin layers and the thread counts are
+the flow's and serve every ASAP7 block. The project's own checks judge
+``frevo_tnr`` alone: the floorplan check (utilization, aspect, macros, pin
+sides), the own checks (insertion delay on ``clk``, utilization), the scan
+shift simulation, the shift-mode proof, the stage slack script, the bump
+pattern of ``scripts/power_sources.py`` and the four-state reset simulation.
+
+8.3 Trial and what it left out
+------------------------------
+
+``frevo_tnr`` was built before and after the settings file, each from an
+empty build folder with ``make place PLACE_TIMING_DRIVEN=0`` at three
+threads. The netlist and the databases of floorplan, grid, scan swap and
+global placement were byte-identical, and so was every placement report.
+``4_place.odb`` differed in the orientation of three of about 26,500 cells
+that ``optimize_mirroring`` flips, which depends on the process environment
+and not on the scripts.
+
+The settings file alone was also tried on the blend unit as a top of its own,
+with a settings file and SDC written for that trial (no macros, no scan,
+1.0 GHz, 400 ps port budgets). It ran through detailed routing in 204 s
+(2,124 cells after synthesis, 239 violations at the router's start and none
+after three passes, 1.5 GB peak) and through the ECO stage, where it found
+two faults of that stage, both fixed since. The trial's files are not kept
+and CI does not run it, because the repository holds one design.
 
 9. Known limits
 ===============

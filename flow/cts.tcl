@@ -319,6 +319,61 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
 
+# The tree builder hangs the register clusters of the bank channels on a
+# bottom-level net about 100 um away, and that wire made the other leaves on
+# the net 20 to 25 ps late. A leaf buffer farther than leaf_reach from its
+# driver therefore gets a buffer of its own beside the driver.
+set leaf_reach [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
+set reach_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+# Whether a clock buffer drives a sink, not only other buffers
+proc drives_sinks {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set leaves 0
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]] || ![drives_sinks $inst]} {
+      continue
+    }
+    incr leaves
+    lassign [$inst getLocation] leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] == $leaves} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $reach_master clkbuf_reach_$count]
+  set reach_net [odb::dbNet_create $block clknet_reach_$count]
+  $reach_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $reach_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $reach_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [llength $far] of $leaves leaf buffers of [$net getName] on [$buffer getName]"
+  incr count
+}
+
 # ----------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------
