@@ -300,38 +300,73 @@ because the clock tree stage times each sink's branch rather than a net's
 total. It keeps the values on which the insertion delay was calibrated in run
 r2, whose clock tree stage estimated 348.8 ps at SS against 339.0 ps extracted.
 
+The table misses its target on run r3, the first run built with it (section
+7). A fit over runs r2 and r3 together was tried with a fifth factor (the
+capacitance split into M2-M3 and M4-M7) and a wider resistance search, and
+is not in use. Its figures are given in the table below, as paths outside
+5%, worst path and mean error; a run that took part in the fit is
+in-sample, the other held out.
+
+=============================  ========================  =========================
+Fit on                         Run r2                    Run r3
+=============================  ========================  =========================
+r2, table in use (4 factors)   in-sample 0, +4.67%       held out 33, +18.47%
+r2, 5 factors                  in-sample 0, -4.61%       held out 34, +19.50%
+r3, 5 factors                  held out 3, +7.24%        in-sample 19, +22.25%
+r2 and r3, 5 factors           in-sample 1, +5.73%       in-sample 21, +22.14%
+=============================  ========================  =========================
+
+No per-layer table meets the target on r3, even in-sample. The global-route
+estimate turns each route segment into one resistor between gcell centres
+and hangs every pin of a gcell on one node, and neither ``set_layer_rc`` nor
+``set_wire_rc`` has a fanout- or length-dependent term. The paths left
+outside are of three kinds: ``ref_valid`` and ``out_ready`` into clock gate
+enables (up to 18.5% slow), where the extracted capacitance per um of long
+M4 to M6 wires near the north and east edges is 30 to 50% below the table;
+the SAD unit's ``coarse_select`` nets (87 sinks daisy-chained on M2 and M3,
+up to 7.5% fast), whose far sinks see about 2.6 times the resistance of the
+estimate's star; and SRAM read data on long M5 and M6 wires, in both
+directions. The same layers thus need opposite corrections in different
+places, so the target stays open with the table of run r2.
+
 6. Stage margins
 ================
 
 ``flow/margins.tcl`` holds the setup and hold margin of every stage, which
 repair adds to the SDC's uncertainty. Each comes from the worst slack of the
-stage's estimate against the extracted routed block of run r2, with the present
-RC table. ``scripts/stage_slacks.tcl`` timed the stage databases of run r2
-again (``STAGE_PARASITICS`` of ``placement``, ``global_routing`` or a SPEF). It
-has no make target. The table below gives the worst slacks of
-``flow/margins.tcl`` and the margins set from them, in ps.
+stage's estimate against the extracted routed block before its ECO stage, in
+runs r2 and r3, with the present RC table. ``scripts/stage_slacks.tcl`` timed
+the stage databases again (``STAGE_PARASITICS`` of ``placement``,
+``global_routing`` or a SPEF). It has no make target. The table below gives
+those slacks and the margins set from them, in ps.
 
-=====  =======================  ==============  =============  ============  ===========
-Stage  Estimate                 Setup slack SS  Hold slack FF  Setup margin  Hold margin
-=====  =======================  ==============  =============  ============  ===========
-place  placement, ideal clocks  +5.1            -14.2          15            0
-cts    placement                -5.6            -1.5           15            0
-grt    global route             +1.1            -2.5           10            0
-route  extracted                -6.8            +2.1           5             5
-=====  =======================  ==============  =============  ============  ===========
+=====  =======================  ============  ============  ============  ============  ======  ======
+Stage  Estimate                 r2 setup SS   r2 hold FF    r3 setup SS   r3 hold FF    Setup   Hold
+=====  =======================  ============  ============  ============  ============  ======  ======
+place  placement, ideal clocks  +5.1          -14.2         +15.5         -14.2         15      0
+cts    placement                -5.6          -1.5          +16.6         -4.6          20      1
+grt    global route             +1.1          -2.5          +1.5          -31.7         35      0
+route  extracted                -6.8          +2.1          -32.7         -5.4          5       2
+=====  =======================  ============  ============  ============  ============  ======  ======
 
-Setup takes the estimate's optimism against extraction, rounded up to the next
-5 ps, which gives 15 ps at placement (11.9 ps optimistic) and 10 ps at global
-route (7.9 ps). The clock tree margin must lie within 1.2 to 31.2 ps, the
-window of the stage-margin check, and 15 ps lies inside it. Hold takes no
-margin where the estimate is pessimistic, which it is at every stage before
-routing. The route margins cover the ECO's OpenRCX parasitics against the
-sign-off command's own extraction, and no measured difference is given for
-them. Placement repairs no hold, and no stage reads the floorplan margins.
+In run r3 the global-route estimate was 34.2 ps optimistic, on the
+high-fanout nets of the scheduler's ``sequence_busy`` (section 5 gives why the
+estimate cannot follow them), and hold repair at that stage put two 112 ps
+buffers on those paths, because it kept setup only down to zero. Every hold
+repair now keeps its stage's setup margin (``-setup_margin``), and global
+routing takes r3's optimism rounded up to the next 5 ps. The tree and
+placement stages take their optimism up to the global-route estimate, 15.1
+and 14.0 ps in r3 (1.2 and 11.9 ps against extraction in r2), likewise
+rounded up. Hold takes no margin where the estimate was pessimistic in both
+runs, and 1 ps at the tree stage, where r3's estimate was 0.8 ps optimistic.
+The route margins cover the ECO's OpenRCX parasitics against the sign-off
+command's own extraction, which read the worst hold 0.3 ps better than the
+flow's in r3. Placement repairs no hold, and no stage reads the floorplan
+margins.
 
 The own check judges the clock tree stage. The worst post-CTS slack of both
 clocks (``reports/cts.rpt``) less its margin must be no better than the
-extracted worst slack and within 30 ps of it.
+extracted worst slack of the final block and within 30 ps of it.
 
 7. Correlation figures
 ======================

@@ -16,7 +16,8 @@ SRAMs, from the flow's own estimate at the stage reached (placement
 parasitics, ideal clocks). Run r1 gives global-route estimates with the built
 tree. Runs r2 and r3 give the sign-off command's figures on the extracted routed
 block, hold in functional mode and, after the slash, in shift mode; r3's are
-those of the routed block before its ECO stage.
+those of the routed block before its ECO stage. Run r4 gives the flow's own
+OpenRCX figures of the routed block before ECO repair, func mode only.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -30,6 +31,8 @@ r2      ddf1168     sign-off            -6.8 ps    -14.1 ps   met /        0    
                                                               -153 ps
 r3      66af5d7     sign-off before     -32.6 ps   -107.5 ps  -5.1 ps /    0         0      27,229 (57.7%)
                     the ECO stage                             -5.1 ps
+r4      003d1eb     detailed route,     +16.8 ps   0 ps       -8.0 ps      0         0      27,161 (58%)
+                    ECO running
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -53,6 +56,13 @@ given as the one it preceded.
   by synthesis, measured margins, the fitted RC table, the scan enable level,
   the shift exception, the strengthened grid), the router's first-iteration
   map, and the sign-off of the routed block before its ECO stage.
+- ``r4_closure.rst``: the rebuild with the block settings file, dead
+  registers removed, ``scan_out[15]`` timed from the fabric clock, hold
+  repair that keeps the setup margin, the margins of r2 and r3 and the
+  split far clock leaves; the AO221 cause of the router's first iteration;
+  the extracted block before the ECO stage.
+- ``r4_placement.png``, ``r4_congestion.png`` and ``r4_drc_first.png``: the
+  pictures of run r4 (``make records``).
 - ``r3_placement.png``, ``r3_congestion.png``, ``r3_drc_first.png``,
   ``r3_ir_vdd.png``, ``r3_ir_vss.png`` and ``r3_paths.txt``: the pictures and
   path excerpts of run r3 (``make records``, ``scripts/ir_map.py``).

@@ -12,23 +12,25 @@ OpenROAD flow, which is meant to be reused by the next ASAP7 blocks.
 
 The block is **not signed off**. The repository holds the specification, the
 reference model, the full RTL and its testbench, the constraints of both
-modes and the whole flow to GDS, hand-off views and sign-off. Run r3 rebuilt
-the block with the closure changes of this round and routed it without a
-violation. The sign-off command ran on that routed block before its ECO
-stage, which has not yet run: equivalence, the RTL match, LVS, DRC, the grid
-and the IR drop now pass, while setup at SS (-32.6 ps on 6 endpoints), hold
-at FF (-5.1 ps on 46 endpoints), one scan output's hold in shift mode, the
-port registers' clock spread at FF (1.3 ps over) and four unread-input
-entries of the configuration stay open in `signoff/pending`.
+modes and the whole flow to GDS, hand-off views and sign-off. The latest
+sign-off ran on run r3's routed block before its ECO stage: equivalence, the
+RTL match, LVS, DRC, the grid and the IR drop pass, while setup at SS
+(-32.6 ps), hold at FF (-5.1 ps), one scan output's hold in shift mode, the
+port registers' clock spread at FF and four unread-input entries stayed
+open (`signoff/pending`). Run r4 rebuilt the block with the fixes for those
+items and the block settings file, and routed it without a violation. On
+the flow's own extraction of that routed block, setup at SS meets by
++16.8 ps and hold at FF misses by 8.0 ps before ECO repair. Its ECO stage
+and its sign-off have not finished (`runs/r4_closure.rst`).
 
-![Placement of run r3 by RTL unit, with the ten SRAM macros and the pins](runs/r3_placement.png)
+![Placement of run r4 by RTL unit, with the ten SRAM macros and the pins](runs/r4_placement.png)
 
-The picture is the placed block of run r3 (`make records`): 276.0 x 173.3 um,
+The picture is the placed block of run r4 (`make records`): 276.0 x 173.3 um,
 the eight reference banks along the north edge in four facing pairs, the two
 vector macros on the south edge, each standard cell coloured by the RTL unit
-that it belongs to. The run record `runs/r3_closure.rst` also shows the
-global-route congestion, the router's first-iteration violations and the IR
-drop of each rail.
+that it belongs to. The run records `runs/r4_closure.rst` and
+`runs/r3_closure.rst` also show the global-route congestion, the router's
+first-iteration violations and, for r3, the IR drop of each rail.
 
 ## RTL freeze
 
@@ -42,31 +44,33 @@ by synthesis (commit 4b132b6). The outline is fixed at the die of run r2
 ## Targets and results
 
 Each figure names the commit and the run that made it (runs/README.rst).
-Run r3 is the latest rebuild: its stages are those of commit 66af5d7, and
-its timing, IR and layout figures come from the sign-off command on the
-extracted routed block before the ECO stage (`build/r3pre`), its insertion,
-margin and RC figures from the project's own checks on the same database.
-Run r2 figures are kept where r3 did not measure again. Nothing here is
-signed off.
+Run r3's figures come from the sign-off command on its extracted routed
+block before the ECO stage (`build/r3pre`, stages of commit 66af5d7), and
+its insertion, margin and RC figures from the project's own checks on the
+same database. Run r4 (stages of commit 003d1eb) is routed, and its figures
+are the flow's own: stage reports, and OpenRCX extraction of the routed
+block before ECO repair, in func mode. Where a row names r4, the sign-off
+command has not yet judged it. Run r2 figures are kept where no later run
+measured again. Nothing here is signed off.
 
 | Target (requirements) | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Sustained workload | 20.0 cycles/block or fewer | 16.35 cycles/block | facc163, CI run; same in r3's sign-off bench | met in simulation |
 | Block time with a left predictor on every block | 16 cycles | 16 cycles at `NUM_PRED` 2, 3, 4 | 45bde7d, `make bench`, `make bench-np` | met in simulation |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench (16 items), coverage and mutants pass; 28 of 30 and 17 of 20 mutants caught | c65778a, run r3 | met |
-| Size | the plan's estimate, corrected to the measured size of about 81,500 cells; 100,000 in the limits | 82,121 cells (77,311 logic), 16,938 flip-flops, 10 macros at `NUM_PRED` 3 | 4b132b6, run r3 | met (sign-off `size`) |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -32.6 ps on 6 of 36,068 endpoints, before the ECO stage | 66af5d7, run r3 | open |
+| Size | the plan's estimate, corrected to the measured size of about 81,500 cells; 100,000 in the limits | 82,177 cells (77,355 logic), 16,887 flip-flops, 10 macros at `NUM_PRED` 3 (r3: 82,121, sign-off `size` passed) | a89e1e8, run r4 | met |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | r4: +16.8 ps on the flow's extraction of the routed block, before ECO repair; r3: -32.6 ps on 6 endpoints (sign-off, before its ECO stage) | 003d1eb, run r4 | open until signed off |
 | Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | WNS +326.5 ps at SS, extracted (flow report) | 66af5d7, run r3 | met |
-| Hold | every mode, every corner | -5.1 ps at FF on 46 endpoints in both modes, and scan_out[15] -7.6 ps in shift mode; the fabric-to-core class of r2 (-153 ps on 443 endpoints) is gone | 66af5d7, run r3 | open |
+| Hold | every mode, every corner | r4: -8.0 ps at FF in func mode on the flow's extraction before ECO repair, 191 endpoints under the 2 ps route margin; r3 (sign-off): -5.1 ps on 46 endpoints, scan_out[15] -7.6 ps in shift mode, which the constraints of d76af60 time at +86.7 ps on r3's block | 003d1eb, run r4 | open |
 | Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | sign-off sdc, constrained and exceptions pass; the port registers' clock spread is 51.3 ps at FF against 50 | facc163, run r3 | open: spread at FF |
 | Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 276.048 x 173.340 um (locked goal), 52.35% at the start, 57.70% routed | c04722c, run r3 | met |
 | Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | facc163, CI run | met |
 | SLVT share | 25% of instances or fewer | 5.84% | 66af5d7, run r3 | met |
 | Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,058 or 1,059 cells, the lockup latch among them; shift simulation on the final netlist passes | 66af5d7, run r3 | met |
-| Core insertion delay | 350 ps or less, macro clock pins included | 345.8 ps at SS, 286.7 at TT, 258.9 at FF (SRAM pins 337.4 at SS), extracted | 66af5d7, run r3 | met; the 10 ps reserve below the limit is not |
+| Core insertion delay | 350 ps or less, macro clock pins included | r3: 345.8 ps at SS, 286.7 at TT, 258.9 at FF (SRAM pins 337.4 at SS), extracted; r4 tree-stage estimate 337.9 ps at SS, 235.7 at FF, skew at FF 48.8 ps against r3's 61.4 | 003d1eb, runs r3 and r4 | met in r3; the 10 ps reserve is not shown |
 | Static IR drop | 3% per rail or less | VDD 1.13%, VSS 1.38% (3.77% and 2.38% in r2 with the bumps off centre) | 7fea2ed, run r3 | met |
-| RC correlation | path delay within +/-5%, mean within 2% | worst 18.47%, 33 of 1,000 paths outside; mean -0.11% (on r2, where the table was fitted: +4.67%, 0 outside) | 35c4336, run r3 | open: path error |
-| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 34.3 ps more optimistic; hold 0.8 ps more optimistic | 7888004, run r3 | open |
+| RC correlation | path delay within +/-5%, mean within 2% | worst 18.47%, 33 of 1,000 paths outside; mean -0.11% (on r2, where the table was fitted: +4.67%, 0 outside); a fit over r2 and r3 leaves 21 outside on r3 in-sample (flow document, section 5) | 35c4336, run r3 | open: the estimate cannot follow those nets |
+| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | r3: setup 34.3 ps, hold 0.8 ps more optimistic; margins reset from r2 and r3 in d76af60, r4 not yet judged | d76af60, run r3 | open |
 | DRC, LVS, antennas | no error | sign-off drc and lvs pass, routing passes; antenna n/a (the kit has no antenna rules) | 66af5d7, run r3 | met |
 | Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 66af5d7, run r3 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the block before its ECO stage: 23 checks pass; slack, clocks and structure are open; rtl, ir and electrical failed only on pending rows of r2 that nothing fails any more, rebuilt on r2's committed views and record on r2's recorded figures, each renewed with this commit | facc163, run r3 | open |
@@ -93,19 +97,23 @@ limit is met. Every review finding with a probe is planted by the sign-off
 global placement with `signoff --early`, the floorplan check and the
 four-state reset simulation.
 
-Open, each with its figure in `signoff/pending`: the ECO stage
-(`make eco`) has not yet run on a full block, so run r3's routed block
-misses setup at SS by 32.6 ps, through hold buffers that repair put on
-setup-critical paths, and hold at FF by 5.1 ps; the fabric-domain chain end
-misses its zero output hold in shift mode by 7.6 ps; the port registers'
-clock spread is 1.3 ps over its 50 ps at FF; four unread inputs of the
-configuration are read again by registers that synthesis keeps although
-nothing reads them. Of the own checks, the RC table, fitted and calibrated
-on run r2, misses on r3 (worst path 18.5%, 33 outside), and both stage
-margins are optimistic (setup 34.3 ps, hold 0.8 ps). The router's first
-iteration still leaves about 33,700 violations, which sit in the bank
-channels and the dense rows of the input buffer, and routing took 2 h 44 min.
-Clock insertion is 345.8 ps against 350, without the 10 ps reserve.
+Open, each with its figure in `signoff/pending` (run r3): setup at SS
+(-32.6 ps) and hold at FF (-5.1 ps) of r3's routed block; `scan_out[15]`'s
+output hold in shift mode (-7.6 ps); the port registers' clock spread at FF
+(51.3 ps against 50); four unread inputs that registers kept by synthesis
+read. Run r4 carries a fix for each: hold repair keeps the stage's setup
+margin, the margins come from r2 and r3, `scan_out[15]` counts from the
+fabric clock, far clock leaves get a buffer of their own (spread at FF
+48.8 ps on the tree's estimate), and synthesis drops dead registers. r4 is
+routed with no violation and meets setup on the flow's extraction, but its
+ECO stage did not finish in this round: its router went over the whole
+block again and left 5,185 violations after its first iteration, so the
+incremental route is open too. Of the own checks, the RC table misses on r3
+(worst path 18.5%, 33 outside), and no per-layer table fitted on both runs
+meets the target; both stage margins were optimistic in r3. The router's
+first iteration still leaves about 33,700 violations, 44% of the M2 ones on
+AO221 cells, and routing takes 2 h 40 min. Clock insertion is under 350 ps
+without the 10 ps reserve.
 
 Known weaknesses: bit 14 of the status snapshot's 16-bit frame counter is
 reached only by `make bench-counter` (about two minutes, outside CI), and bit
