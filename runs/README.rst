@@ -32,7 +32,7 @@ r2      ddf1168     sign-off            -6.8 ps    -14.1 ps   met /        0    
 r3      66af5d7     sign-off before     -32.6 ps   -107.5 ps  -5.1 ps /    0         0      27,229 (57.7%)
                     the ECO stage                             -5.1 ps
 r4      003d1eb     detailed route,     +16.8 ps   0 ps       -8.0 ps      0         0      27,161 (58%)
-                    ECO running
+                    ECO stopped
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area

@@ -12,8 +12,8 @@ Run r4: Rebuild with the Settings File and the r3 Fixes
 
 Run r4 rebuilt the block from an empty build folder (``build/r4``) with
 ``make finish BUILD=build/r4``, with the stages of commit 003d1eb. It was
-routed without a violation, and its ECO stage was still running when this
-record was written (section 7). Placement used four threads, the clock tree,
+routed without a violation, and its ECO stage was stopped before it ended
+(section 7). Placement used four threads, the clock tree,
 global route and ECO eight, and detailed routing twelve. The stage run times
 are given in the table below.
 
@@ -23,7 +23,7 @@ Stage               Time      Stage               Time
 Synthesis           89 s      Clock tree          432 s
 Floorplan, grid     93 s      Global route        627 s
 Global placement    600 s     Detailed route      9,807 s
-Detailed placement  168 s     ECO                 running
+Detailed placement  168 s     ECO                 stopped
 Scan stitching      63 s      Fill, GDS           not run
 ==================  ========  ==================  ========
 
@@ -181,9 +181,10 @@ stage's log.
 The router then took up the 196 nets in a session of its own. Its first
 iteration went over the whole block again and left 5,185 violations, close
 to a full route's second iteration, and peaked at 41.5 GB beside the
-repair session's 4.2 GB, 2 GB short of the machine's memory. At the time of
-this record that route was still running, so the ECO stage's figures after
-repair, the final database and the sign-off of run r4 are not yet given.
+repair session's 4.2 GB, 2 GB short of the machine's memory. Its second
+iteration had 6,764 violations at 40% when the round ended, and the stage
+was stopped there, so the ECO stage's figures after repair, the final
+database and the sign-off of run r4 are not given.
 An incremental route that reroutes the whole block costs as much as a
 detailed route's last iterations; keeping the router to the changed nets is
 the next change of the ECO stage.
