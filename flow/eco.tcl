@@ -105,26 +105,50 @@ report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $reports/eco_before_hold_ff.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.rpt
 
-set needed 0
-foreach clock $::env(CLOCKS) {
-  foreach side {"setup ss" "hold ff"} {
-    set slack [dict get $before "$clock $side ps"]
-    if {$slack ne "none" && $slack < 0} {
-      set needed 1
+# Any miss at all, the margins aside; the slacks are rounded to 0.1 ps,
+# so a miss of less than 0.05 ps shows only in the endpoint counts
+proc misses {found} {
+  foreach clock $::env(CLOCKS) {
+    foreach side {"setup ss" "hold ff"} {
+      set slack [dict get $found "$clock $side ps"]
+      if {$slack ne "none" && $slack < 0} {
+        return 1
+      }
     }
   }
-}
-# The slacks above are rounded to 0.1 ps, so a miss of less than 0.05 ps
-# shows only in the endpoint counts
-foreach key {"setup endpoints ss < 0" "hold endpoints ff < 0" "max slew violators" "max cap violators"} {
-  if {[dict get $before $key] > 0} {
-    set needed 1
+  foreach key {"setup endpoints ss < 0" "hold endpoints ff < 0" "max slew violators" "max cap violators"} {
+    if {[dict get $found $key] > 0} {
+      return 1
+    }
   }
+  return 0
 }
+
+# Hold endpoints under the stage's margin at the fast corner
+proc hold_under_margin {} {
+  llength [find_timing_paths -corner ff -path_delay min -slack_max $::hold_margin(route) \
+    -group_path_count 100000 -endpoint_path_count 1]
+}
+
+set needed [expr {[misses $before] || [hold_under_margin] > 0}]
 
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
+
+# Threshold-voltage swaps come first: they keep every wire, so that a
+# block that they close needs no new routing. Cells and buffers follow
+# only for what the swaps leave.
+set swapped 0
+set buffers_needed $needed
+if {$needed} {
+  source $flow_dir/vt_swap.tcl
+  incr swapped [vt_swap::hold $hold_margin(route) $setup_margin(route) $dont_use]
+  vt_swap::write_list $reports/eco_vt_swaps.txt
+  set after_swaps [figures]
+  set buffers_needed [expr {[misses $after_swaps] || [hold_under_margin] > 0}]
+  puts "eco: $swapped threshold-voltage swaps, buffer repair [expr {$buffers_needed ? {needed} : {not needed}}]"
+}
 
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -143,20 +167,16 @@ set moved     0
 set rerouted  0
 set drc_count 0
 
-if {$needed} {
+if {$buffers_needed} {
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
   global_route -start_incremental
 
   # Nets changed by repair have no parasitics until extracted again, so the
-  # margins are wider than at global route. scan_en is released as there.
-  set test_inputs $::env(TEST_INPUTS)
-  if {[llength $test_inputs]} {
-    unset_case_analysis [get_ports $test_inputs]
-  }
+  # margins are wider than at global route. The test inputs keep their case
+  # analysis here: scan_en's tree was repaired at global route, and with
+  # the swaps above, releasing and setting the case again left a false
+  # -1,011.6 ps setup slack in the timer (run r4).
   repair_design -slew_margin 20 -cap_margin 20
-  if {[llength $test_inputs]} {
-    set_case_analysis 0 [get_ports $test_inputs]
-  }
 
   repair_timing -setup -setup_margin $setup_margin(route)
   repair_timing -hold -hold_margin $hold_margin(route) -setup_margin $setup_margin(route)
@@ -215,6 +235,26 @@ if {$needed} {
   # The detailed router runs in a session of its own, which holds no timing
   # data: beside this one it needed more memory than the machine has.
   write_db $pnr_dir/9_eco_repair.odb
+
+  # Wires that cross a new, resized or moved cell go too, in a session of
+  # its own: the router keeps them through its first pass otherwise
+  set channel [open $reports/eco_cells.txt w]
+  puts $channel "# cells added, resized or moved by the ECO stage, written by flow/eco.tcl"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name]
+        ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      puts $channel $name
+    }
+  }
+  close $channel
+  exec [info nameofexecutable] -python -exit -no_init $flow_dir/eco_clear.py \
+    $pnr_dir/9_eco_repair.odb $reports/eco_cells.txt $reports/eco_cleared.txt >@ stdout 2>@ stderr
+  set channel [open $reports/eco_cleared.txt]
+  regexp {(\d+) taken up} [gets $channel] match cleared
+  close $channel
+  incr rerouted $cleared
+
   exec [info nameofexecutable] -exit -no_init $flow_dir/eco_route.tcl >@ stdout 2>@ stderr
   set channel [open $reports/eco_route.txt]
   lassign [read $channel] drc_count attempts unreachable
@@ -226,9 +266,9 @@ if {$needed} {
 # Save
 # ----------------------------------------------------------------------
 
-# The routed database comes from the router's session; without repair this
-# one is the routed block unchanged
-if {!$needed} {
+# The routed database comes from the router's session; without buffer
+# repair this one is the routed block, with its swaps if any
+if {!$buffers_needed} {
   write_db $pnr_dir/9_eco.odb
 }
 
@@ -262,6 +302,8 @@ dict for {key value} $before {
 }
 puts $out ""
 if {$needed} {
+  puts $out [format "%-24s %10d" "Vt swaps" $swapped]
+  puts $out [format "%-24s %10s" "buffer repair" [expr {$buffers_needed ? "run" : "not needed"}]]
   puts $out [format "%-24s %10d" "cells added" $added]
   puts $out [format "%-24s %10d" "cells resized" $resized]
   puts $out [format "%-24s %10d" "cells moved" $moved]

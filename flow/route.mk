@@ -61,7 +61,8 @@ $(PNR_DIR)/8_route.stamp: FORCE
 
 $(PNR_DIR)/9_eco.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) scripts/hashstamp.py $@ flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(ROUTE_COMMON) \
+	@$(PYTHON) scripts/hashstamp.py $@ flow/eco.tcl flow/vt_swap.tcl flow/eco_clear.py flow/eco_route.tcl flow/extract.tcl \
+	    $(ROUTE_COMMON) \
 	    =ECO_THREADS=$(ECO_THREADS) =DRT_THREADS=$(DRT_THREADS)
 
 $(PNR_DIR)/final.stamp: FORCE
