@@ -228,14 +228,48 @@ repair. ``detailed_route`` runs at most 64 iterations with 12 threads and about
 -------
 
 ``flow/eco.tcl`` extracts ``8_route.odb`` with OpenRCX in a session of its own
-(``flow/extract.tcl``), because extraction rewrites the wires it measures. When
-a worst slack is negative or a slew or capacitance limit is missed, it repairs
-slew and capacitance (20% margins), then setup and hold with the route margins,
-legalizes only new and resized cells, removes the wires of every net whose pins
-changed and routes again. A router stop on a pin without an access point
-(DRT-1231) takes that net up too, at most three times. The result is extracted
-again, and ``eco.rpt`` gives every figure before and after. The ECO repairs
-functional mode only.
+(``flow/extract.tcl``), because extraction rewrites the wires it measures. It
+repairs when a worst slack is negative, a slew or capacitance limit is missed,
+or a hold endpoint lies under the route margin, in two steps:
+
+1. Threshold-voltage swaps (``flow/vt_swap.tcl``). The kit's RVT, LVT and SLVT
+   cells of one function and size share their outline and pin shapes, so a
+   swap keeps every wire. Each hold endpoint under the margin at FF takes the
+   next slower flavour on its data path, launching cell first, one step at a
+   time, then on its capturing register, and last on the clock leaf buffer
+   that drives the launching register. A cell's swap stays only if every
+   pin of the cell keeps the setup margin (or loses no setup slack where it
+   had less) and no hold slack there falls under the hold margin. A clock
+   buffer's swap moves registers behind clock gates and, through its input
+   load, on the level above, so it stays only if the block's worst setup
+   and hold slacks keep the same rule and no more hold endpoints lie under
+   the margin. The swaps are listed in ``reports/eco_vt_swaps.txt``.
+   Timing is updated correctly after a swap only on loaded parasitics
+   (SPEF): on the placement estimate, which a swap invalidates, the same
+   swaps read as kept and left the block worse when timed again.
+2. Buffers, only for what the swaps leave and only with ``ECO_BUFFERS=1``:
+   slew and capacitance repair (20% margins), setup and hold repair with the
+   route margins, legalization of new and resized cells only, and a new
+   route. The wires of every net whose pins changed go, and
+   ``flow/eco_clear.py`` also takes up every wire with an M1 or M2 shape
+   within one M2 pitch of a new or moved cell (``reports/eco_cleared.txt``).
+   A router stop on a pin without an access point (DRT-1231) takes that net
+   up too, at most three times.
+
+Buffer repair is off by default. On run r4 the detailed router, reloading
+the routed block for 198 new cells, left 5,185 violations after its first
+iteration. With 13 new cells and the wires around them taken up, it still
+left 5,423, then 4,769 after the second, and it stopped on DRT-1231 in the
+third and started again from 8,171. The violations therefore come from the
+reloaded block and not from the new cells, and an ECO route costs about as
+much as the full route (2 h 40 min) with the repair session's 4.1 GB beside
+the router's 42.4 GB. The stage therefore keeps the swaps only, and what
+they leave goes to sign-off as it is and is listed there.
+
+Slew misses are not swapped: on a routed block they come from the wire (run
+r4: 52 ps at the driver, 347 ps at the far loads of one 64-load net). The
+result is extracted again, and ``eco.rpt`` gives every figure before and
+after. The ECO repairs functional mode only.
 
 4.9 Finish, GDS and views
 -------------------------

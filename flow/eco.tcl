@@ -150,6 +150,17 @@ if {$needed} {
   puts "eco: $swapped threshold-voltage swaps, buffer repair [expr {$buffers_needed ? {needed} : {not needed}}]"
 }
 
+# Buffer repair needs the detailed router, which on a reloaded routed block
+# of this size restarts from thousands of violations of its own and takes
+# as long as a full route (run r4: 5,423 after its first iteration with 13
+# new cells, then a stop on a pin without an access point). With
+# ECO_BUFFERS at 0 the stage keeps the swaps only, and what they leave goes
+# to sign-off as it is.
+set buffers_run [expr {$buffers_needed && $::env(ECO_BUFFERS)}]
+if {$buffers_needed && !$buffers_run} {
+  puts "eco: buffer repair needed but not run, ECO_BUFFERS is 0"
+}
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -166,8 +177,9 @@ set resized   0
 set moved     0
 set rerouted  0
 set drc_count 0
+set attempts  0
 
-if {$buffers_needed} {
+if {$buffers_run} {
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
   global_route -start_incremental
 
@@ -268,7 +280,7 @@ if {$buffers_needed} {
 
 # The routed database comes from the router's session; without buffer
 # repair this one is the routed block, with its swaps if any
-if {!$buffers_needed} {
+if {!$buffers_run} {
   write_db $pnr_dir/9_eco.odb
 }
 
@@ -303,7 +315,7 @@ dict for {key value} $before {
 puts $out ""
 if {$needed} {
   puts $out [format "%-24s %10d" "Vt swaps" $swapped]
-  puts $out [format "%-24s %10s" "buffer repair" [expr {$buffers_needed ? "run" : "not needed"}]]
+  puts $out [format "%-24s %10s" "buffer repair" [expr {$buffers_run ? "run" : ($buffers_needed ? "not run" : "not needed")}]]
   puts $out [format "%-24s %10d" "cells added" $added]
   puts $out [format "%-24s %10d" "cells resized" $resized]
   puts $out [format "%-24s %10d" "cells moved" $moved]

@@ -57,26 +57,72 @@ proc vt_swap::pin_slacks {inst} {
   return [list $setup $hold]
 }
 
-# Swaps an instance and keeps the swap only if its pins keep their margins
-proc vt_swap::try {inst to setup_margin hold_margin} {
+# Worst setup and hold slack at the pins of each of a list of instances
+proc vt_swap::guard_slacks {insts} {
+  set found {}
+  foreach inst $insts {
+    lappend found [pin_slacks $inst]
+  }
+  return $found
+}
+
+# Worst setup slack at SS, worst hold slack at FF and the number of hold
+# endpoints under the margin, over the whole block. Each figure is read
+# before the next search, which frees the paths of the one before.
+proc vt_swap::block_slacks {hold_margin} {
+  set setup [get_property [lindex [find_timing_paths -corner ss -path_delay max -sort_by_slack] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -corner ff -path_delay min -sort_by_slack] 0] slack]
+  set under [llength [find_timing_paths -corner ff -path_delay min -slack_max $hold_margin \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  return [list $setup $hold $under]
+}
+
+# Swaps an instance and keeps the swap only if the pins of every guarded
+# instance (the swapped one unless given) keep their margins, or lose no
+# slack where they had less. A clock buffer's swap moves registers beyond
+# the ones that it drives (behind clock gates, and through its input load
+# on the level above), so its guard is the whole block: no worse slack
+# where it was under the margin, and no more hold endpoints under it.
+proc vt_swap::try {inst to setup_margin hold_margin {guards {}}} {
   variable swaps
+  if {[llength $guards] == 0} {
+    set guards [list $inst]
+  }
   set from [get_property $inst ref_name]
-  lassign [pin_slacks $inst] setup_before hold_before
+  if {$guards eq "block"} {
+    lassign [block_slacks $hold_margin] setup_before hold_before under_before
+    replace_cell $inst $to
+    lassign [block_slacks $hold_margin] setup_after hold_after under_after
+    if {!($setup_after >= $setup_margin || $setup_after >= $setup_before)
+        || !($hold_after >= $hold_margin || $hold_after >= $hold_before)
+        || $under_after > $under_before} {
+      replace_cell $inst $from
+      return 0
+    }
+    lappend swaps [list [get_full_name $inst] $from $to]
+    return 1
+  }
+  set before [guard_slacks $guards]
   replace_cell $inst $to
-  lassign [pin_slacks $inst] setup_after hold_after
-  set setup_ok [expr {$setup_after >= $setup_margin || $setup_after >= $setup_before}]
-  set hold_ok  [expr {$hold_after >= $hold_margin || $hold_after >= $hold_before}]
-  if {!$setup_ok || !$hold_ok} {
-    replace_cell $inst $from
-    return 0
+  set after [guard_slacks $guards]
+  foreach was $before now $after {
+    lassign $was setup_before hold_before
+    lassign $now setup_after hold_after
+    if {!($setup_after >= $setup_margin || $setup_after >= $setup_before)
+        || !($hold_after >= $hold_margin || $hold_after >= $hold_before)} {
+      replace_cell $inst $from
+      return 0
+    }
   }
   lappend swaps [list [get_full_name $inst] $from $to]
   return 1
 }
 
 # Hold: each endpoint under the margin at the fast corner gets slower
-# flavours on its data path, from the launching cell onwards, until it
-# meets the margin or no cell may change. Returns the number of swaps.
+# flavours on its data path, from the launching cell onwards, then on the
+# capturing cell and on the clock buffer that drives the launching
+# register, until it meets the margin or no cell may change. Returns the
+# number of swaps.
 proc vt_swap::hold {hold_margin setup_margin dont_use {passes 4}} {
   set count 0
   for {set pass 0} {$pass < $passes} {incr pass} {
@@ -102,13 +148,38 @@ proc vt_swap::hold {hold_margin setup_margin dont_use {passes 4}} {
           lappend insts $inst
         }
       }
-      lappend work [list [get_full_name $end_pin] $insts]
+      # Then the capturing cell, whose hold time differs by flavour, and
+      # the clock buffer that drives the launching register. The path
+      # starts at the register's output, so the clock net is found from
+      # the register's clock pin.
+      set leaf ""
+      set start_pin [get_property $path_end startpoint]
+      if {![get_property $start_pin is_port]} {
+        set launch [get_cells -of_objects $start_pin]
+        set clock_pin [get_pins -quiet -of_objects $launch -filter "is_register_clock == 1"]
+        set clock_net [get_nets -quiet -of_objects $clock_pin]
+        if {[llength $clock_pin] == 1 && [llength $clock_net] == 1} {
+          set driver [get_pins -quiet -of_objects $clock_net -filter "direction == output"]
+          if {[llength $driver] == 1} {
+            set leaf [get_full_name [get_cells -of_objects $driver]]
+          }
+        }
+      }
+      lappend work [list [get_full_name $end_pin] $insts $end_inst $leaf]
     }
     set changed 0
     foreach item $work {
-      lassign $item end_name inst_names
+      lassign $item end_name inst_names capture leaf
       set end_pin [get_pins $end_name]
+      set steps {}
       foreach inst_name $inst_names {
+        lappend steps $inst_name {}
+      }
+      lappend steps $capture {}
+      if {$leaf ne ""} {
+        lappend steps $leaf block
+      }
+      foreach {inst_name guards} $steps {
         if {[get_property $end_pin slack_min] >= $hold_margin} {
           break
         }
@@ -116,7 +187,7 @@ proc vt_swap::hold {hold_margin setup_margin dont_use {passes 4}} {
         # One step at a time, so that a cell goes no slower than needed
         while {[get_property $end_pin slack_min] < $hold_margin} {
           set to [variant [get_property $inst ref_name] slower $dont_use]
-          if {$to eq "" || ![try $inst $to $setup_margin $hold_margin]} {
+          if {$to eq "" || ![try $inst $to $setup_margin $hold_margin $guards]} {
             break
           }
           incr count
