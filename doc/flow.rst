@@ -434,6 +434,14 @@ new placement, and hold buffers on setup-critical paths cost 34 ps of setup
 that the post-CTS estimate does not see. The r2 column of the last two rows
 gives the re-timed slacks behind the present margins.
 
+Run r4 has not reached its own checks. On its first build, before ECO
+repair, the post-CTS worst slacks were +19.8 ps (setup) and -18.9 ps (hold),
+and the flow's extraction of the routed block gave +16.8 and -8.0 ps. The
+tree stage's setup less its 20 ps margin (-0.2 ps) thus lay 17.0 ps under
+the extracted slack, and its hold less 1 ps (-19.9 ps) 11.9 ps under it,
+both within the 0 to 30 ps that the check allows. Hold after the ECO's swaps
+will be nearer zero, which widens the hold figure towards 20 ps.
+
 8. Block and flow settings
 ==========================
 
@@ -536,20 +544,32 @@ and CI does not run it, because the repository holds one design.
 9. Known limits
 ===============
 
-The open items of ``signoff/pending``, all of run r2, and the open list of the
-README bear on the flow as follows:
+The open items of ``signoff/pending`` and the open list of the README bear on
+the flow as follows:
 
-- Hold in shift mode misses by 153 ps on 443 endpoints. Every hold repair, the
-  ECO's included, reads the functional SDC only.
-- Four items of run r2 have a change in the present flow that has not yet
-  run. The ECO stage is meant for setup (6.8 ps on six endpoints), the planned
-  SE level for the slew on the clock gates' SE pins, register keeping for the
-  RTL-to-netlist register match, and the clock tree's hold margin, now 0 ps
-  instead of 20, for the 16,748 hold buffers on almost every scan link.
-- VSS drop is 3.11% against 3%, with the bump array centred on the core.
-- The RC correlation (11.0%, 55 paths) and the setup stage margin (7.8 ps
-  optimistic) failed with the old table and margins. The present ones rest on
-  run r2 alone, and the M4-M5 factor (1.600) lies on the edge of its grid.
+- The ECO stage keeps threshold-voltage swaps only (section 4.8). A slew miss
+  on a routed wire, or a hold miss that no slower flavour closes, goes to
+  sign-off as it is. On run r4's first build one 64-load net reached 347 ps
+  at its far loads against 320 ps, which the global-route estimate had read
+  as met.
+- Detailed routing takes 2 h 40 min at twelve threads and 41.5 GB on the
+  machine of run r4's first build, and 5 h 02 min and 42.1 GB on the
+  machine of its rebuild. Nothing that needs memory can run beside it. Its
+  first iteration leaves about 33,900 violations, and the AO221 cells carry
+  44% of the M2 ones (the record of run r4, section 6). Removing AO221 from
+  synthesis is the next change and has not been routed.
+- The router's result is not repeated exactly on another machine at the same
+  thread count (33,713 and 33,933 violations after the first iteration of the
+  same database), so a run rebuilt there is a new run and is judged again.
+- The RC table was fitted and calibrated on run r2 and misses on run r3
+  (worst path 18.47%, 33 of 1,000 outside 5%). A fit over both runs leaves 21
+  outside on r3 itself (section 5).
+- Every hold repair, the ECO's included, reads the functional SDC only.
+  Shift-mode hold is met by the constraints (``scan_out[15]`` from the fabric
+  clock, the fabric-to-core exception) and not by repair.
+- The swaps are judged only on loaded parasitics. On the placement estimate,
+  which a swap invalidates, the timer reads swaps as kept that leave the block
+  worse when timed again.
 - CI places without the timing-driven mode, so the placement that CI checks is
   not the one that ``make place`` times.
 - The SRAM Liberty is typical only, with 10% derating in the SDC, and the SRAMs

@@ -12,23 +12,37 @@ Run r4: Rebuild with the Settings File and the r3 Fixes
 
 Run r4 rebuilt the block from an empty build folder (``build/r4``) with
 ``make finish BUILD=build/r4``, with the stages of commit 003d1eb. It was
-routed without a violation, and its ECO stage was stopped before it ended
-(section 7). Placement used four threads, the clock tree,
-global route and ECO eight, and detailed routing twelve. The stage run times
-are given in the table below.
+routed without a violation, and its first two ECO attempts were stopped
+(section 7). The machine was then replaced and the build folder lost, so
+the stages up to detailed routing were built again from an empty folder with the same
+commit's scripts and thread counts, and the ECO stage of commit d2dd35d is
+to run on that build. The rebuild's stage reports up to global route repeat
+the first build's figures (clock tree +19.8 and -18.9 ps, global route
++35.1 and -11.7 ps), but the router's first iteration left 33,933
+violations against 33,713, so its routed block is not the first build's
+and is judged on its own.
 
-==================  ========  ==================  ========
-Stage               Time      Stage               Time
-==================  ========  ==================  ========
-Synthesis           89 s      Clock tree          432 s
-Floorplan, grid     93 s      Global route        627 s
-Global placement    600 s     Detailed route      9,807 s
-Detailed placement  168 s     ECO                 stopped
-Scan stitching      63 s      Fill, GDS           not run
-==================  ========  ==================  ========
+The stage run times of both builds are given in the table below.
+Placement used four threads, the clock tree and global route eight, and
+detailed routing twelve.
 
-The ECO stage of run r3 was started at the beginning of this round on r3's
-routed database, and the kernel stopped its router by an out-of-memory kill
+==================  ===========  ===========
+Stage               First build  Rebuild
+==================  ===========  ===========
+Synthesis           89 s         148 s
+Floorplan, grid     93 s         175 s
+Global placement    600 s        909 s
+Detailed placement  168 s        275 s
+Scan stitching      63 s         155 s
+Clock tree          432 s        653 s
+Global route        627 s        874 s
+Detailed route      9,807 s      18,553 s
+ECO                 stopped (2)  not run
+Fill, GDS           not run      not run
+==================  ===========  ===========
+
+The ECO stage of run r3 was started before this run on r3's routed
+database, and the kernel stopped its router by an out-of-memory kill
 at 30.7 GB, while other jobs ran beside it. Run r3 therefore stays at its
 sign-off before the ECO stage, and this run's ECO stage ran alone.
 
@@ -127,19 +141,21 @@ is given below.
 6. Detailed route
 =================
 
-The router's iterations are given in the table below, against r3.
+The router's iterations are given in the table below, against r3, for
+r4's first build and its rebuild on the second machine.
 
-=================  ===========  ===========  ===========
-Iteration          r3 left      r4 left      r4 time
-=================  ===========  ===========  ===========
-0                  33,734       33,713       38 min
-1                  7,111        6,967        51 min
-2                  5,661        5,272        37 min
-3                  289          259          24 min
-4                  17           9            4 min
-5 to 7             0            0            6 min
-Total, peak        2 h 44 min   2 h 40 min   41.5 GB
-=================  ===========  ===========  ===========
+=================  ===========  ===========  ===========  ===========  ===========
+Iteration          r3 left      r4 left      r4 time      Rebuild      Rebuild
+                                                          left         time
+=================  ===========  ===========  ===========  ===========  ===========
+0                  33,734       33,713       38 min       33,933       54 min
+1                  7,111        6,967        51 min       6,999        98 min
+2                  5,661        5,272        37 min       5,678        82 min
+3                  289          259          24 min       229          53 min
+4                  17           9            4 min        4            8 min
+5 to 7             0            0            6 min        0            8 min
+Total, peak        2 h 44 min   2 h 40 min   41.5 GB      5 h 02 min   42.1 GB
+=================  ===========  ===========  ===========  ===========  ===========
 
 The first iteration is unchanged, as expected, because no change of this run
 was aimed at it. Its map (``r4_drc_first.png``) shows the M2 end-of-line
@@ -166,28 +182,41 @@ the difference registers, against -32.7 ps on r3's routed block, and
 repair found no endpoint under the 5 ps route margin. Hold missed at FF by
 8.0 ps at worst, on scan links between the SAD engines and on an SRAM
 address, and 191 endpoints lay under the 2 ps route margin. Eight nets broke
-the slew limit, at up to 347 ps against 320. The excerpt below is from the
-stage's log.
+the slew limit, at up to 347 ps against 320.
 
-::
+The stage took three attempts, listed in the table below.
 
-  [INFO RSZ-0034] Found 8 slew violations.
-  [INFO RSZ-0038] Inserted 10 buffers in 8 nets.
-  [INFO RSZ-0098] No setup violations found
-  [INFO RSZ-0046] Found 191 endpoints with hold violations.
-  [INFO RSZ-0032] Inserted 188 hold buffers.
-  eco: 198 cells added, 0 resized, 0 moved, 196 nets to reroute
+=========  ==========================================  =====================================
+Attempt    Repair                                      Result
+=========  ==========================================  =====================================
+1          Buffers: 10 slew buffers in 8 nets, 188     Router's first iteration left 5,185
+           hold buffers, 196 nets rerouted             violations, second at 6,764 (40%)
+                                                       when stopped; 41.5 GB beside 4.2 GB
+2          191 threshold-voltage swaps, then 13        First iteration 5,423, second 4,769;
+           buffers (11 nets), and 55 more nets taken   DRT-1231 in the third, restart from
+           up around the new cells                     8,171 (60%), stopped
+3          Threshold-voltage swaps only, with the      See below
+           capturing register and the launch clock
+           buffer as further steps
+=========  ==========================================  =====================================
 
-The router then took up the 196 nets in a session of its own. Its first
-iteration went over the whole block again and left 5,185 violations, close
-to a full route's second iteration, and peaked at 41.5 GB beside the
-repair session's 4.2 GB, 2 GB short of the machine's memory. Its second
-iteration had 6,764 violations at 40% when the round ended, and the stage
-was stopped there, so the ECO stage's figures after repair, the final
-database and the sign-off of run r4 are not given.
-An incremental route that reroutes the whole block costs as much as a
-detailed route's last iterations; keeping the router to the changed nets is
-the next change of the ECO stage.
+The router's count after its first iteration did not depend on the number
+of new cells (198 against 13) nor on clearing the wires around them, so
+the violations come from reloading the routed block, and an ECO route costs
+about as much as the full route. The stage therefore keeps the swaps only
+(``ECO_BUFFERS=0``, flow document, section 4.8).
+
+The swaps of the second attempt, replayed on the routed database with its
+SPEF, left setup at +16.8 ps and hold at -0.8 ps on one scan input,
+``g_engine[0].u_sad.g_group[1].group_rows[56]_reg/SI``, whose launching
+register was already at RVT, then 1.2 and 1.5 ps on two others. The third
+attempt adds the capturing register (-0.42 ps for that endpoint) and the
+launching register's clock leaf buffer, guarded by the block's worst slacks.
+
+The third attempt has not run on a routed block. The rebuild's router
+ended without a violation after 5 h 02 min, its ECO stage started at the
+end of this record's session and did not finish within it, so the rebuilt
+block has no extracted figures, final database or sign-off yet.
 
 8. Not run or still open
 ========================
@@ -202,3 +231,14 @@ the next change of the ECO stage.
   at +86.7 ps on r3's routed block.
 - The RC table is still the one fitted on r2 (flow document, section 5, for
   the two-run fit that was tried).
+- The third ECO attempt has run only as a trial on the clock tree database,
+  with its placement estimate written to SPEF and read back, at a -10 ps
+  hold margin: hold went from -18.9 to -9.2 ps with four register swaps and
+  one leaf buffer (SLVT to LVT), setup stayed at +19.8 ps, and a fresh
+  session on the saved database gave the same figures. It has not run on a
+  routed block.
+- The one 64-load net over the slew limit on the first build cannot be
+  mended without buffers, so the sign-off electrical check is expected to
+  fail on it unless the rebuild routes it otherwise.
+- Removing AO221 from synthesis, the change aimed at the router's first
+  iteration and run time, has not been built.

@@ -21,7 +21,13 @@ open (`signoff/pending`). Run r4 rebuilt the block with the fixes for those
 items and the block settings file, and routed it without a violation. On
 the flow's own extraction of that routed block, setup at SS meets by
 +16.8 ps and hold at FF misses by 8.0 ps before ECO repair. Its ECO stage
-and its sign-off have not finished (`runs/r4_closure.rst`).
+was stopped twice, because the detailed router, reloading the routed block
+for a few new cells, took as long as a full route. The ECO stage now keeps
+threshold-voltage swaps only, which need no new routing. The machine of run
+r4 was then replaced with its build folder, and r4 was built again with the
+same stages. The rebuild routed without a violation in 5 h 02 min (2 h
+40 min on the first machine). Its ECO stage and sign-off have not run
+(`runs/r4_closure.rst`).
 
 ![Placement of run r4 by RTL unit, with the ten SRAM macros and the pins](runs/r4_placement.png)
 
@@ -106,13 +112,18 @@ margin, the margins come from r2 and r3, `scan_out[15]` counts from the
 fabric clock, far clock leaves get a buffer of their own (spread at FF
 48.8 ps on the tree's estimate), and synthesis drops dead registers. r4 is
 routed with no violation and meets setup on the flow's extraction, but its
-ECO stage did not finish in this round: its router went over the whole
-block again and left 5,185 violations after its first iteration, so the
-incremental route is open too. Of the own checks, the RC table misses on r3
+ECO stage did not finish: its router went over the whole block again and
+left 5,185 violations after its first iteration with 198 new cells, and
+5,423 with 13. The ECO stage therefore keeps threshold-voltage swaps only
+(buffer repair is off unless `ECO_BUFFERS=1`), so a slew miss on a routed
+wire goes to sign-off as it is: one 64-load net reached 347 ps at its far
+loads against 320 on r4's first build. The rebuild of r4 on a new machine
+is routed and has not yet run its ECO stage. Of the own checks, the RC table misses on r3
 (worst path 18.5%, 33 outside), and no per-layer table fitted on both runs
 meets the target; both stage margins were optimistic in r3. The router's
 first iteration still leaves about 33,700 violations, 44% of the M2 ones on
-AO221 cells, and routing takes 2 h 40 min. Clock insertion is under 350 ps
+AO221 cells, and routing takes 2 h 40 min at twelve threads on the first
+machine of run r4 and 5 h 02 min on its second. Clock insertion is under 350 ps
 without the 10 ps reserve.
 
 Known weaknesses: bit 14 of the status snapshot's 16-bit frame counter is
