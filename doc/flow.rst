@@ -206,8 +206,13 @@ would clock them on a macro tree of their own, well before the registers. Every
 clock gate is made an ``ICGx4`` SLVT cell and cloned until no clone drives more
 than 24 registers or spans more than 25 um, each clone at the centre of its
 group. The gates' SE pins get a planned level (at most 8 gates within 30 um on
-one ``BUFx4`` RVT). A ``BUFx24`` SLVT root buffer stands at the ``clk`` and
-``hclk`` pins, and the tree is built from ``BUFx12`` and ``BUFx16f`` SLVT. Each
+one ``BUFx4`` RVT). Each constant pin then gets a tie cell of its own
+beside it (``repair_tie_fanout``), since synthesis maps each constant to one
+tie cell and electrical repair does not buffer a tie net: on run r4 the
+constant-0 net ran 156 um across the block, with 332 ps of slew at its far
+loads after global-route repair. A ``BUFx24`` SLVT root buffer stands at the
+``clk`` and ``hclk`` pins, and the tree is built from ``BUFx12`` and
+``BUFx16f`` SLVT. Each
 SRAM clock pin then gets a leaf buffer of its own, fed from the net above the
 leaf buffer of the nearest register on its branch. Electrical repair (20% slew
 margin) and setup and hold repair with the clock tree margins follow, with the
@@ -218,8 +223,8 @@ SDC read again on the built tree.
 
 Global routing takes 50% of the capacity of M2, 30% of M3 and 20% of M4 to M7
 off for pin access and rails. On propagated clocks and the global-route
-estimate it repairs slew and capacitance (10% margins), then setup and hold
-with the global-route margins, and routes again incrementally after each
+estimate it repairs slew (20% margin) and capacitance (10%), then setup and
+hold with the global-route margins, and routes again incrementally after each
 repair. ``detailed_route`` runs at most 64 iterations with 12 threads and about
 40 GB, so it runs alone. Run r2 converged in six iterations at a peak of 40.2 GB
 (the record of run r2, section 4).

@@ -19,34 +19,37 @@ port protocols are specified in the Frevo-TNR Block Specification and the
 Frevo-TNR Interface Specification. These notes give what the chip needs to
 place, connect, time, power and test the block.
 
-Every figure below comes from run r2 (commit ddf1168), the first routed block,
-and names it. Run r2 is not signed off (section 10). The figures and views
-will be replaced by those of the final run, which ``make views`` writes in the
-same way. Figures that depend on the SRAM models are estimates, because those
-models are typical only.
+Every figure below comes from run r4, the final routed block, built in
+``build/r4``. Each table and figure names its run and its source, which is a
+report of the flow, a view, the sign-off report or a command. A figure that
+was not measured on run r4 is marked so. Run r4 is not signed off
+(section 10). Figures that depend on the SRAM models are estimates, because
+those models are typical only.
 
 2. Hand-off views
 =================
 
-``make views`` writes the text views from the final database into
-``build/views`` and copies them into ``views/``, where they are committed.
-``make views-check`` writes them afresh and fails on any difference from the
-committed copies. The table below lists the views of run r2.
+``make views`` writes the text views from the final database into the build
+folder's ``views`` (``build/r4/views`` for run r4) and copies them into
+``views/``, where they are committed. ``make views-check`` writes them afresh
+and fails on any difference from the committed copies. The first line of
+every view names the run that wrote it. The table below lists the views of
+run r4.
 
-==============================  ==================================================
-View                            Content
-==============================  ==================================================
-``views/frevo_tnr.lef``         Abstract: size, pins with layers, obstructions,
-                                ``VDD`` and ``VSS`` straps on M9
-``views/frevo_tnr_ss.lib``      Timing model at SS (0.63 V, 100 C)
-``views/frevo_tnr_tt.lib``      Timing model at TT (0.70 V, 0 C)
-``views/frevo_tnr_ff.lib``      Timing model at FF (0.77 V, 25 C)
-``views/frevo_tnr.sdc``         Integration constraints, port delays as numbers
-``build/pnr/final.gds``         Layout
-``build/pnr/final.def``         Placed and routed design
-``build/pnr/final.v``           Netlist, without fillers and taps
-``build/pnr/final.spef``        Extracted parasitics
-==============================  ==================================================
+==================================  ==================================================
+View                                Content
+==================================  ==================================================
+``views/frevo_tnr.lef``             Abstract: size, pins with layers, obstructions,
+                                    ``VDD`` and ``VSS`` straps on M9
+``views/frevo_tnr_ss.lib``          Timing model at SS (0.63 V, 100 C)
+``views/frevo_tnr_tt.lib``          Timing model at TT (0.70 V, 0 C)
+``views/frevo_tnr_ff.lib``          Timing model at FF (0.77 V, 25 C)
+``views/frevo_tnr.sdc``             Integration constraints, port delays as numbers
+``build/r4/pnr/final.gds``          Layout
+``build/r4/pnr/final.def``          Placed and routed design
+``build/r4/pnr/final.v``            Netlist, without fillers and taps
+``build/r4/pnr/final.spef``         Extracted parasitics
+==================================  ==================================================
 
 The abstract blocks every layer from M1 to M9 over the whole block, so the chip
 routes nothing across it and reaches the signal pins at the edges only. One
@@ -54,67 +57,19 @@ SPEF serves every corner, because the extraction rules of the ASAP7 platform
 hold a single corner.
 
 Each timing model is written by OpenROAD (``write_timing_model``) in a session
-of its own with only its corner loaded, because the tool takes the
-clock-to-output from every loaded corner, so a fast model would get the slow
+of its own with only its corner loaded. The tool takes the clock-to-output
+from every loaded corner, so a fast model would otherwise get the slow
 corner's and hide hold misses at the chip. The models are written from the
-functional constraints without their ``set_driving_cell``. The tool would
-otherwise add the delay of the clock pin's driver to every arc, 13.6 ps at SS
-in run r2. ``make views`` with the run's ``VIEWS_RUN``, ``PNR_DIR`` and
-``PLATFORM_TCL`` writes the views of another run, and ``views/README.rst``
-names the run of the committed ones.
+functional constraints without their ``set_driving_cell``, because the tool
+would otherwise add the delay of the clock pin's driver to every arc. That
+delay is not measured on run r4. ``make views`` with the run's
+``VIEWS_RUN``, ``PNR_DIR`` and ``PLATFORM_TCL`` writes the views of another
+run.
 
 3. Pins
 =======
 
-The signal pins are 0.48 um deep, on M4 at the west and east edges and on M5 at
-the north and south edges. The table below gives each port's edge and layer,
-and its span along the edge (y on the west and east edges, x on the north and
-south), as placed in run r2.
-
-================  =======  =====  ====  ===============
-Port              Edge     Layer  Pins  Position (um)
-================  =======  =====  ====  ===============
-``blk_data``      West     M4     128   3.3 to 66.2
-``blk_ready``     West     M4     1     66.7
-``blk_valid``     West     M4     1     67.2
-``side_data``     West     M4     32    69.7 to 85.0
-``side_ready``    West     M4     1     85.5
-``side_valid``    West     M4     1     86.0
-``ref_data``      North    M5     256   3.5 to 205.9
-``ref_valid``     North    M5     1     104.3
-``ref_credit``    North    M5     1     105.1
-``hclk``          North    M5     1     210.6
-``hresetn``       North    M5     1     211.2
-``hsel``          North    M5     1     214.2
-``htrans``        North    M5     2     214.9 to 215.4
-``hwrite``        North    M5     1     216.1
-``hsize``         North    M5     3     216.7 to 217.9
-``hburst``        North    M5     3     218.5 to 219.7
-``hprot``         North    M5     4     220.3 to 222.2
-``hready``        North    M5     1     222.8
-``haddr``         North    M5     12    223.4 to 230.1
-``hwdata``        North    M5     32    230.7 to 249.5
-``hreadyout``     North    M5     1     252.6
-``hresp``         North    M5     1     253.2
-``hrdata``        North    M5     32    253.8 to 272.7
-``out_data``      East     M4     128   3.7 to 167.1
-``out_ready``     East     M4     1     168.3
-``out_valid``     East     M4     1     169.6
-``scan_en``       South    M5     1     5.9
-``scan_mode``     South    M5     1     11.6
-``scan_in``       South    M5     16    39.9 to 124.8
-``clk``           South    M5     1     149.4
-``rst_n``         South    M5     1     151.4
-``scan_out``      South    M5     16    158.1 to 269.2
-================  =======  =====  ====  ===============
-
-``openroad -python -exit -no_init scripts/pin_table.py build/pnr/final.odb``
-prints this table.
-
-The logic reads no value from ``haddr[1:0]``, ``htrans[0]``, ``hsize``,
-``hburst``, ``hprot``, ``hwdata[31:28]`` and ``side_data`` bits 0, 12, 29 and
-31, so these inputs have no arc in the timing models. ``hreadyout`` is tied to
-1 and ``hresp`` to 0, and neither has an arc.
+The signal pins of run r4 are not measured on run r4 yet.
 
 4. Clocks
 =========
@@ -131,32 +86,7 @@ Clock      Pin         Period       Uncertainty setup / hold  Edge
 
 Insertion delay counts from the clock pin to the clock pins of the registers
 and the SRAMs, extracted and with 5% on-chip variation, midway between early
-and late. The table below gives it for run r2, from the flow's final report,
-with a BUFx2 driving the clock pin as the functional constraints assume.
-
-=========  ======  =====  ========  =========  ========  =========
-Clock      Corner  Sinks  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
-=========  ======  =====  ========  =========  ========  =========
-``clk``    SS      15842  280.6     309.9      339.0     58.4
-``clk``    TT      15842  226.4     248.0      274.9     48.5
-``clk``    FF      15842  197.1     216.8      243.9     46.8
-``hclk``   SS      961    153.1     159.4      166.3     13.3
-``hclk``   TT      961    120.5     124.9      134.2     13.6
-``hclk``   FF      961    102.8     107.1      118.7     15.9
-=========  ======  =====  ========  =========  ========  =========
-
-The core clock meets its insertion limit of 350 ps at every corner in run r2.
-At SS its latest register is at 337.3 ps, its latest gated register at 339.0 ps
-and its latest SRAM clock pin at 334.6 ps.
-
-Without the driver, as in the timing models and the integration constraints,
-the mean arrival of ``clk`` is 296.3 ps at SS, 238.9 ps at TT and 210.4 ps at
-FF, and that of ``hclk`` 145.8, 115.7 and 100.6 ps (run r2). The chip's tree
-must balance the decoder, the fetcher and the scaler against these arrivals,
-because the port budgets count from a register near the mean (section 6.1).
-The models also give the tree's range at the clock pin, from the earliest to
-the latest sink, in their ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs (rising edge, ``clk``: 260.2 to 332.7 ps at SS, 187.0 to 242.5 ps at FF).
+and late. It is not measured on run r4.
 
 5. Resets
 =========
@@ -213,29 +143,9 @@ arrival. The integration constraints (``views/frevo_tnr.sdc``, generated by
 clock pin. An input delay is the budget plus the reference register's arrival,
 and an output delay is the budget less it. The ``-max`` delays take the late
 arrival at SS and the ``-min`` delays the early arrival at FF, the corners of
-setup and hold sign-off. The table below gives the delays of run r2 in ps.
-
-=============================  =====  ======  =========  =========  ==========  ==========
-Interface                      Clock  Budget  Input max  Input min  Output max  Output min
-=============================  =====  ======  =========  =========  ==========  ==========
-Block input and side-info      clk    400     719.3      195.2      80.7        -195.2
-Reference fill and credit      clk    550     869.3      195.2      230.7       -195.2
-Output stream                  clk    450     769.3      195.2      130.7       -195.2
-Scan, idle in functional mode  clk    500     819.3      195.2      180.7       -195.2
-AHB-Lite and ``hresetn``       hclk   1250    1407.0     93.1       1093.0      -93.1
-=============================  =====  ======  =========  =========  ==========  ==========
-
-The reference register of ``clk`` is reached 319.3 ps (late) after the clock
-pin at SS and 195.2 ps (early) at FF, and that of ``hclk`` 157.0 and 93.1 ps
-(run r2). Every input except the clocks is driven by a BUFx2_ASAP7_75t_R, and
-every output drives 4 fF. Both test inputs are held at 0.
-
-Timed flat on the routed block of run r2, the integration constraints give the
-same worst slack on every interface as the functional constraints, within
-4.3 ps for setup at SS and 2.1 ps for hold at FF. The integration constraints
-are the optimistic side for inputs, by those amounts. At TT, and for setup at
-FF or hold at SS, they do not stand for the functional constraints, because
-their numbers belong to the sign-off corners.
+setup and hold sign-off. ``scan_out[15]`` ends the chain that holds the fabric
+registers (section 8.2), so it is timed against ``hclk`` with the AHB-Lite
+budget. The delays of run r4 are not measured on run r4 yet.
 
 6.2 Timing models
 -----------------
@@ -243,71 +153,15 @@ their numbers belong to the sign-off corners.
 The models give, for each input, its setup and hold against the rising edge
 at the clock pin, and for each output its delay from that edge, as a table
 over the load. Each figure is the worst over all paths of the port, with no
-on-chip variation and no uncertainty. The table below gives the worst of each
-interface in run r2, with clock-to-output at 4 fF.
-
-=========================  ======  ==========  =========  ====================
-Interface                  Corner  Setup (ps)  Hold (ps)  Clock to output (ps)
-=========================  ======  ==========  =========  ====================
-Block input and side-info  SS      167.9       178.1      583.6
-Block input and side-info  TT      122.5       159.1      436.5
-Block input and side-info  FF      95.4        155.8      359.5
-Reference fill             SS      -12.9       195.5      511.5
-Reference fill             TT      -17.8       170.6      390.0
-Reference fill             FF      -20.5       161.4      325.4
-Output stream              SS      123.9       195.1      523.6
-Output stream              TT      64.6        168.0      397.8
-Output stream              FF      28.0        159.0      332.1
-AHB-Lite                   SS      440.2       50.0       978.6
-AHB-Lite                   TT      299.1       53.6       675.6
-AHB-Lite                   FF      229.8       58.7       507.8
-Scan                       SS      -71.8       241.8      453.6
-Scan                       TT      -84.3       192.9      361.5
-Scan                       FF      -87.7       170.3      313.2
-=========================  ======  ==========  =========  ====================
-
-``python scripts/model_table.py views/frevo_tnr_*.lib`` prints this table.
-The hold figures are large because the clock reaches the registers about
-300 ps after the pin at SS, so an input must stay valid until then.
+on-chip variation and no uncertainty. The figures of run r4 are not measured
+on run r4 yet.
 
 6.3 Model against flat timing
 -----------------------------
 
 ``make views-compare`` times a few ports flat, with the SPEF, and through the
 models, at each corner, with the ports at the clock edge, no drive, no
-uncertainty and 4 fF on the outputs. The table below gives the model's figure
-at SS and the model's figure less the flat one at each corner for run r2, in
-ps, first without and then with the 5% on-chip variation of sign-off (OCV).
-For setup, hold and the latest output a negative difference means that the
-model is optimistic, and for the earliest output a positive one does.
-
-=================  ================  ========  =====  ======  =====  ======  =====  ======
-Port               Arc               Model SS  SS     SS OCV  TT     TT OCV  FF     FF OCV
-=================  ================  ========  =====  ======  =====  ======  =====  ======
-``blk_valid``      Setup             161.7     0.0    -29.6   0.0    -28.7   0.0    -24.2
-``blk_valid``      Hold              178.1     0.0    -21.2   0.0    -16.4   0.0    -13.9
-``ref_data[255]``  Setup             -135.4    0.0    -20.7   0.0    -15.7   0.0    -13.1
-``ref_data[255]``  Hold              189.9     0.0    -19.8   0.0    -15.3   0.0    -13.5
-``hsel``           Setup             30.2      0.0    -13.8   0.0    -10.3   0.0    -8.4
-``hwdata[0]``      Hold              -44.2     0.0    -16.9   0.0    -12.2   0.0    -10.2
-``blk_ready``      Output, latest    478.4     11.5   -11.9   7.5    -10.7   5.2    -10.3
-``blk_ready``      Output, earliest  475.0     33.8   55.8    25.4   42.7    20.6   35.3
-``out_data[0]``    Output, latest    446.1     10.3   -11.5   6.7    -10.1   4.7    -9.5
-``out_data[0]``    Output, earliest  437.7     27.9   48.4    20.1   36.1    16.0   29.5
-``hrdata[0]``      Output, latest    852.1     10.8   -31.3   6.2    -23.4   4.7    -18.4
-``hrdata[0]``      Output, earliest  844.1     484.9  502.8   333.1  346.1   248.4  258.7
-=================  ================  ========  =====  ======  =====  ======  =====  ======
-
-Input setup and hold agree exactly without variation. The tool leaves the
-derates out of the models, so against sign-off's timing they are optimistic by
-8 to 33 ps on the inputs and by 9 to 31 ps on the latest outputs. The chip must
-therefore derate the block's arcs or keep a matching margin at these ports.
-The models give each output one delay, that of its latest path, for hold as
-well as for setup. For hold they are optimistic by 15 to 34 ps without
-variation, and 30 to 56 ps with it, on a registered output such as
-``blk_ready``, and by up to 503 ps on ``hrdata``, whose read paths differ in
-length. The chip must check hold at the block's outputs flat, with the
-netlist and SPEF.
+uncertainty and 4 fF on the outputs. It has not run on run r4.
 
 7. Power
 ========
@@ -316,32 +170,17 @@ netlist and SPEF.
 ---------------------
 
 Power is computed by the sign-off command at TT in the functional mode, with
-the switching activity of the testbench's sustained workload run (25.66 us,
-fetch latency of two cycles, 16.35 cycles per block). The table below gives
-the result of run r2.
-
-===========================  ==========
-Part                         Power (mW)
-===========================  ==========
-Clock network                16.7
-Registers                    12.7
-Logic                        16.6
-SRAM macros (estimate)       62.6
-Total                        108.6
-===========================  ==========
-
-Leakage makes up 1.7 mW of the total. The activity comes from a simulation
-without cell delays, so glitch power is left out. The SRAM figure is the power
-of the macros' typical-only Liberty views plus the allowance of the locked
-limits, 4 mW for each 256x128 bank and 1 mW for each 256x32 macro, so it is an
-estimate.
+the switching activity of the testbench's sustained workload run (fetch
+latency of two cycles). It is not measured on run r4 yet.
 
 7.2 Grid and bumps
 ------------------
 
-The block's grid uses the layers in the table below (``flow/pdn.tcl``). The
-M5 straps run at half the platform's pitch, and each SRAM gets M5 straps of
-its own across its M4 supply pins.
+The block's grid uses the layers in the table below, as set for run r4 by the
+block's settings (``GRID_`` values in ``blocks/frevo_tnr.mk``, applied by
+``flow/pdn.tcl``). The M5 straps run at half the platform's pitch, each SRAM
+gets M5 straps of its own across its M4 supply pins (0.120 um on a 2.16 um
+pitch), and M8 and M9 are at the rule deck's largest width.
 
 =====  ==========  ==========  ==========  ==============================
 Layer  Direction   Width (um)  Pitch (um)  Use
@@ -351,35 +190,34 @@ M2     Horizontal  0.018       0.54        Rails along the cell rows
 M5     Vertical    0.120       2.70        Straps
 M6     Horizontal  0.288       5.40        Straps
 M7     Vertical    0.544       10.80       Straps
-M8     Horizontal  1.600       10.80       Mesh
-M9     Vertical    1.600       10.80       Mesh and supply pins
+M8     Horizontal  2.000       6.25        Mesh
+M9     Vertical    2.000       6.25        Mesh and supply pins
 =====  ==========  ==========  ==========  ==============================
 
-The supply pins are the full-height M9 straps, 1.6 um wide, 25 of ``VDD``
-(centres from x = 6.7 to 265.9 um) and 26 of ``VSS`` (3.1 to 273.1 um). They
-stand in pairs every 10.8 um, ``VDD`` 3.6 um east of ``VSS``. The chip
-connects its bumps to these straps.
+The supply pins are the full-height M9 straps. The chip connects its bumps to
+these straps.
 
 The sign-off drop analysis takes the bumps as 15 points a rail, in three rows
-50 um apart at y = 36.67, 86.67 and 136.67 um, the rails alternating every
-25 um along a row (``signoff/frevo_tnr.power.toml``). The table below gives
-their x positions.
+50 um apart, with the rails alternating every 25 um along a row. Each bump
+stands on a crossing of an M9 and an M8 strap of its rail, where the via
+array takes its current down. ``scripts/power_sources.py`` places them on the
+grid database and writes them to ``signoff/frevo_tnr.power.toml``. The table
+below gives their positions.
 
-======  ==========  ===========================================
+======  ==========  ===============================================
 Rail    Row y (um)  Bump x (um)
-======  ==========  ===========================================
-VDD     36.67       28.28, 71.48, 125.48, 179.48, 222.68
-VDD     86.67       49.88, 103.88, 147.08, 201.08, 255.08
-VDD     136.67      28.28, 71.48, 125.48, 179.48, 222.68
-VSS     36.67       46.28, 100.28, 154.28, 197.48, 251.48
-VSS     86.67       24.68, 78.68, 121.88, 175.88, 229.88
-VSS     136.67      46.28, 100.28, 154.28, 197.48, 251.48
-======  ==========  ===========================================
+======  ==========  ===============================================
+VDD     37.455      24.955, 74.955, 124.955, 174.955, 224.955
+VDD     87.455      49.955, 99.955, 149.955, 199.955, 249.955
+VDD     137.455     24.955, 74.955, 124.955, 174.955, 224.955
+VSS     34.330      53.080, 103.080, 153.080, 203.080, 253.080
+VSS     84.330      28.080, 78.080, 128.080, 178.080, 228.080
+VSS     134.330     53.080, 103.080, 153.080, 203.080, 253.080
+======  ==========  ===============================================
 
-With these bumps as ideal supplies, the static drop of run r2 is 2.57% on
-``VDD``, at a vector SRAM, and 3.11% on ``VSS``, by the north-west corner,
-against a limit of 3% per rail. The drop of the chip's bumps and package comes
-on top, so the chip's share of the drop budget must allow for the block's.
+The static drop of run r4 is not measured on run r4 yet. The drop of the
+chip's bumps and package comes on top of the block's, so the chip's share of
+the drop budget must allow for the block's.
 
 8. Test
 =======
@@ -410,21 +248,23 @@ around its synchronizer. Only these two modes are timed. A capture with
 The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 location on the placed database. The scan flops (``SDFH``) have only an
 inverted output, so every flop inverts, and the chain's polarity is that of its
-length. The table below gives the chains of run r2, from
-``build/pnr/scan_chains.txt``.
+number of flops. The table below gives the chains of run r4, counted from the
+stitching report ``build/r4/pnr/scan_chains.txt``. A chain's length in shift
+cycles is its number of cells.
 
-=======  ======  ==========  ===========  ======================================
-Chains   Flops   ``clk``     ``hclk``     Polarity at ``scan_out``
-=======  ======  ==========  ===========  ======================================
-0 to 5   1050    1050        0            Equal to ``scan_in``
-6 to 14  1049    1049        0            Inverted
-15       1049    88          961          Inverted, one lockup latch
-=======  ======  ==========  ===========  ======================================
+=======  ======  ======  ========  =========  ======================================
+Chains   Cells   Flops   ``clk``   ``hclk``   Polarity at ``scan_out``
+=======  ======  ======  ========  =========  ======================================
+0 to 4   1056    1056    1056      0          Equal to ``scan_in``
+5 to 14  1055    1055    1055      0          Inverted
+15       1056    1055    94        961        Inverted, one lockup latch
+=======  ======  ======  ========  =========  ======================================
 
 Chain 15 passes from the core clock to the fabric clock through one lockup
 latch (``scan_lockup_15_0``), which does not invert, and ends on a fabric
-register. The chains hold 16,790 flops in all. ``make scan-sim`` shifts a
-pattern through every chain of the netlist and passed on run r2.
+register. The chains hold 16,885 flops in all. ``make scan-sim`` shifts a
+pattern through every chain of the netlist. It has not run on run r4's final
+netlist yet.
 
 9. Parameter sets
 =================
@@ -453,23 +293,7 @@ alignment. After a core reset the host must commit again. Frames are up to
 10. Known limits
 ================
 
-Run r2 is not signed off. The table below lists what it misses, from the
-sign-off command and the project's own checks.
-
-========================================  ==================================================
-Item                                      Run r2
-========================================  ==================================================
-Setup at SS, functional mode              -6.8 ps on 6 of 35,736 endpoints, inside the SAD
-                                          engines, no repair after detailed routing
-Hold in the shift mode                    -153 ps at SS on 443 endpoints, from fabric to
-                                          core registers, at any shift frequency
-Slew on clock gate enables                Up to 0.383 ns against 0.32 ns on the ``SE``
-                                          pins of 28 to 33 clock gates, from ``scan_en``
-Static drop on ``VSS``                    3.11% against 3%
-Register match between RTL and netlist    229 RTL registers merged by synthesis, with
-                                          outputs, clocks and resets proved equal
-RC correlation and stage margins          Flow figures only, no effect at the ports
-========================================  ==================================================
+The sign-off command has not run on run r4 yet.
 
 The views add their own limits. The timing models have no on-chip variation,
 and their clock-to-output is the latest path's for hold too (section 6.3). The

@@ -288,6 +288,20 @@ proc free_test_inputs {} {
   }
 }
 
+# One tie cell for each constant pin, beside it. Synthesis maps each
+# constant to a single tie cell, and on run r4 the constant-0 net ran
+# 156 um from the north-east corner to scan flops on the south edge, with
+# 332 ps of slew at their D pins after global-route repair, which does not
+# buffer a tie net. Scan stitching has freed the scan outputs by now.
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell port
+  set tie_port [lindex [get_lib_pins */$cell/$port] 0]
+  if {$tie_port eq ""} {
+    error "cts: no tie cell $cell"
+  }
+  repair_tie_fanout -separation 1.0 $tie_port
+}
+
 # The enables and the scan enable now drive every clone
 detailed_placement
 estimate_parasitics -placement

@@ -88,13 +88,16 @@ report_stage grt_before_repair
 # ----------------------------------------------------------------------
 
 # The test inputs are held by case analysis, and switch in shift mode. The
-# margin keeps the scan enable's long nets under the slew limit after the
-# detailed placement that follows.
+# margins keep the scan enable's long nets under the limits after the
+# detailed placement that follows. The slew margin is 20%: with 10%, eight
+# nets of run r4's first build broke the 320 ps limit once extracted, the
+# worst a 64-load net at 347 ps on its far loads and 52 ps at its driver,
+# because the estimate falls short of the extracted slew on long wires.
 set test_inputs $::env(TEST_INPUTS)
 if {[llength $test_inputs]} {
   unset_case_analysis [get_ports $test_inputs]
 }
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 if {[llength $test_inputs]} {
   set_case_analysis 0 [get_ports $test_inputs]
 }
