@@ -19,7 +19,7 @@ CHECKS_TEST     := $(CHECKS_DIR)/test
 # stands in for the routed block.
 OWN_CHECKS = $(PYTHON) scripts/own_checks.py --pnr $(PNR_DIR) --odb $(CHECKS_ODB) --spef $(CHECKS_SPEF) \
              --estimate $(CHECKS_ESTIMATE) --platform $(PLATFORM_TCL) --sdc $(FUNC_SDC) \
-             --threads $(CHECKS_THREADS)
+             --kinds $(dir $(PLATFORM_TCL))cell_kinds.txt --threads $(CHECKS_THREADS)
 
 .PHONY: own-checks own-checks-test
 

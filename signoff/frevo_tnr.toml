@@ -104,14 +104,6 @@ from   = ["*_reg"]
 to     = ["u_ahb.frame_count*", "u_ahb.signature*", "u_ahb.frame_mismatch*"]
 reason = "status snapshot, held for at least 256 core cycles and loaded into the register file on the synchronized request"
 
-# Scan output of the chain that ends in the fabric domain
-[[crossing]]
-scheme = "other"
-from   = ["u_ahb.*_reg"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "the chain that passes from clk to hclk ends on a fabric-domain register, and scan_out is read only by the tester in scan shift, where one shift clock drives both domains"
-
 # ----------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------
