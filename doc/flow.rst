@@ -271,8 +271,12 @@ much as the full route (2 h 40 min) with the repair session's 4.1 GB beside
 the router's 42.4 GB. The stage therefore keeps the swaps only, and what
 they leave goes to sign-off as it is and is listed there.
 
-Slew misses are not swapped: on a routed block they come from the wire (run
-r4: 52 ps at the driver, 347 ps at the far loads of one 64-load net). The
+On run r5 the stage made 181 swaps (173 capturing scan flops, six clock
+leaf buffers and two data buffers). Hold at FF went from -10.9 to +1.6 ps
+with 24 endpoints mended, setup stayed at +18.6 ps, and no net was routed
+again. Slew misses are not swapped: on a routed block they come from the
+wire (run r4: 52 ps at the driver, 347 ps at the far loads of one 64-load
+net; run r5: 65 and 327.9 ps on one 63-load net). The
 result is extracted again, and ``eco.rpt`` gives every figure before and
 after. The ECO repairs functional mode only.
 
@@ -410,23 +414,23 @@ extracted worst slack of the final block and within 30 ps of it.
 7. Correlation figures
 ======================
 
-The table below gives the correlation figures of run r2 and the file of each
-("pending" is ``signoff/pending``). The RC rows give the worst path error, the
-paths outside 5% and the mean error on the 1,000 worst setup endpoints. Each
-row will be replaced by the final run's figure in
-``build/checks/own_checks.txt`` (``rc_global_routing_*`` and ``margin_*``).
+The table below gives the correlation figures of runs r2, r3 and r5 and the
+file of each ("pending" is ``signoff/pending``). The RC rows give the worst
+path error, the paths outside 5% and the mean error on the 1,000 worst setup
+endpoints. The r5 figures come from ``build/checks/own_checks.txt`` of that
+run (``rc_global_routing_*`` and ``margin_*``).
 
-===========================================  ==========  ==================  =========================  ==============
-Figure                                       Limit       Run r2              Source                     Run r3
-===========================================  ==========  ==================  =========================  ==============
-RC, table of run r2                          5%, 0, 2%   11.0%, 55, -1.08%   record of run r2, pending  not used
-RC, base fit                                 5%, 0, 2%   -8.41%, 89, -2.12%  ``flow/rc_table.tcl``      not used
-RC, calibrated table                         5%, 0, 2%   +4.67%, 0, -0.65%   ``flow/rc_table.tcl``      18.47%, 33, -0.11%
-Clock insertion at SS, estimated, extracted  -           348.8, 339.0 ps     ``flow/rc_table.tcl``      339.3, 345.8 ps
-Stage margin, setup and hold                 0 to 30 ps  -7.8, 26.1 ps       record of run r2           -34.3, -0.8 ps
-Post-CTS worst slack, setup and hold         -           -5.6, -1.5 ps       ``flow/margins.tcl``       +16.6, -4.6 ps
-Extracted worst slack, setup and hold        -           -6.8, +2.1 ps       ``flow/margins.tcl``       -32.7, -5.4 ps
-===========================================  ==========  ==================  =========================  ==============
+===========================================  ==========  ==================  =========================  ==================  =================
+Figure                                       Limit       Run r2              Source                     Run r3              Run r5
+===========================================  ==========  ==================  =========================  ==================  =================
+RC, table of run r2                          5%, 0, 2%   11.0%, 55, -1.08%   record of run r2, pending  not used            not used
+RC, base fit                                 5%, 0, 2%   -8.41%, 89, -2.12%  ``flow/rc_table.tcl``      not used            not used
+RC, calibrated table                         5%, 0, 2%   +4.67%, 0, -0.65%   ``flow/rc_table.tcl``      18.47%, 33, -0.11%  8.90%, 12, +0.13%
+Clock insertion at SS, estimated, extracted  -           348.8, 339.0 ps     ``flow/rc_table.tcl``      339.3, 345.8 ps     337.9, 332.1 ps
+Stage margin, setup and hold                 0 to 30 ps  -7.8, 26.1 ps       record of run r2           -34.3, -0.8 ps      18.8, 21.5 ps
+Post-CTS worst slack, setup and hold         -           -5.6, -1.5 ps       ``flow/margins.tcl``       +16.6, -4.6 ps      +19.8, -18.9 ps
+Extracted worst slack, setup and hold        -           -6.8, +2.1 ps       ``flow/margins.tcl``       -32.7, -5.4 ps      +18.6, +1.6 ps
+===========================================  ==========  ==================  =========================  ==================  =================
 
 The first row was measured by the own checks of run r2 with the estimate of
 that time (``flow/rc.tcl`` of commit 4dfd6f0), and the stage margins of run r2
@@ -439,13 +443,12 @@ new placement, and hold buffers on setup-critical paths cost 34 ps of setup
 that the post-CTS estimate does not see. The r2 column of the last two rows
 gives the re-timed slacks behind the present margins.
 
-Run r4 has not reached its own checks. On its first build, before ECO
-repair, the post-CTS worst slacks were +19.8 ps (setup) and -18.9 ps (hold),
-and the flow's extraction of the routed block gave +16.8 and -8.0 ps. The
-tree stage's setup less its 20 ps margin (-0.2 ps) thus lay 17.0 ps under
-the extracted slack, and its hold less 1 ps (-19.9 ps) 11.9 ps under it,
-both within the 0 to 30 ps that the check allows. Hold after the ECO's swaps
-will be nearer zero, which widens the hold figure towards 20 ps.
+Run r5 is the first run to meet both stage margins. Its tree stage gave
++19.8 ps setup and -18.9 ps hold, and the extracted final block +18.6 and
++1.6 ps after the ECO stage's threshold-voltage swaps, so the setup figure
+lies 18.8 ps and the hold figure 21.5 ps under the extracted slack. Its RC
+figures are nearer than r3's and still miss, so the RC target stays open
+after the three attempts of section 5 (``signoff/pending``).
 
 8. Block and flow settings
 ==========================

@@ -19,22 +19,23 @@ port protocols are specified in the Frevo-TNR Block Specification and the
 Frevo-TNR Interface Specification. These notes give what the chip needs to
 place, connect, time, power and test the block.
 
-Every figure below comes from run r4, the final routed block, built in
-``build/r4``. Each table and figure names its run and its source, which is a
-report of the flow, a view, the sign-off report or a command. A figure that
-was not measured on run r4 is marked so. Run r4 is not signed off
-(section 10). Figures that depend on the SRAM models are estimates, because
-those models are typical only.
+Every figure below comes from run r5, the final routed block, which was
+built in the build folder ``build/r4`` with the stages of commit 8efb743.
+Each table and figure names its run and its source, which is a report of the
+flow, a view, the sign-off report or a command. A figure that was not
+measured on run r5 is marked so. Run r5 is not signed off (section 10).
+Figures that depend on the SRAM models are estimates, because those models
+are typical only.
 
 2. Hand-off views
 =================
 
 ``make views`` writes the text views from the final database into the build
-folder's ``views`` (``build/r4/views`` for run r4) and copies them into
+folder's ``views`` (``build/r4/views`` for run r5) and copies them into
 ``views/``, where they are committed. ``make views-check`` writes them afresh
 and fails on any difference from the committed copies. The first line of
 every view names the run that wrote it. The table below lists the views of
-run r4.
+run r5.
 
 ==================================  ==================================================
 View                                Content
@@ -61,15 +62,66 @@ of its own with only its corner loaded. The tool takes the clock-to-output
 from every loaded corner, so a fast model would otherwise get the slow
 corner's and hide hold misses at the chip. The models are written from the
 functional constraints without their ``set_driving_cell``, because the tool
-would otherwise add the delay of the clock pin's driver to every arc. That
-delay is not measured on run r4. ``make views`` with the run's
+would otherwise add the delay of the clock pin's driver to every arc, 13.5 ps
+at SS in run r5 (the mean ``clk`` arrival of 298.1 ps in
+``build/r4/pnr/reports/final.rpt``, with the driver, less the 284.6 ps of
+``build/r4/views/arrival_ss.txt``, without it). ``make views`` with the run's
 ``VIEWS_RUN``, ``PNR_DIR`` and ``PLATFORM_TCL`` writes the views of another
 run.
 
 3. Pins
 =======
 
-The signal pins of run r4 are not measured on run r4 yet.
+The signal pins are 0.48 um deep, on M4 at the west and east edges and on M5 at
+the north and south edges. The table below gives each port's edge and layer,
+and its span along the edge (y on the west and east edges, x on the north and
+south), as placed in run r5. It is the output of
+``openroad -python -exit -no_init scripts/pin_table.py build/r4/pnr/final.odb``,
+without the supply rows (section 7.2).
+
+================  =======  =======  ======  ================
+Port              Edge     Layer    Pins    Position (um)
+================  =======  =======  ======  ================
+``blk_data``      West     M4       128     3.3 to 66.2
+``blk_ready``     West     M4       1       66.7
+``blk_valid``     West     M4       1       67.2
+``side_data``     West     M4       32      69.7 to 85.0
+``side_ready``    West     M4       1       85.5
+``side_valid``    West     M4       1       86.0
+``haddr``         North    M5       12      223.4 to 230.1
+``hburst``        North    M5       3       218.5 to 219.7
+``hclk``          North    M5       1       210.6
+``hprot``         North    M5       4       220.3 to 222.2
+``hrdata``        North    M5       32      253.8 to 272.7
+``hready``        North    M5       1       222.8
+``hreadyout``     North    M5       1       252.6
+``hresetn``       North    M5       1       211.2
+``hresp``         North    M5       1       253.2
+``hsel``          North    M5       1       214.2
+``hsize``         North    M5       3       216.7 to 217.9
+``htrans``        North    M5       2       214.9 to 215.4
+``hwdata``        North    M5       32      230.7 to 249.5
+``hwrite``        North    M5       1       216.1
+``ref_credit``    North    M5       1       105.1
+``ref_data``      North    M5       256     3.5 to 205.9
+``ref_valid``     North    M5       1       104.3
+``out_data``      East     M4       128     3.7 to 167.1
+``out_ready``     East     M4       1       168.3
+``out_valid``     East     M4       1       169.6
+``clk``           South    M5       1       149.4
+``rst_n``         South    M5       1       151.4
+``scan_en``       South    M5       1       5.9
+``scan_in``       South    M5       16      39.9 to 124.8
+``scan_mode``     South    M5       1       11.6
+``scan_out``      South    M5       16      158.1 to 269.2
+================  =======  =======  ======  ================
+
+The logic reads no value from ``haddr[1:0]``, ``htrans[0]``, ``hsize``,
+``hburst``, ``hprot``, ``hwdata[31:28]`` and ``side_data`` bits 0, 12, 29 and
+31, so these inputs have no arc in the timing models of run r5. ``scan_en``
+and ``scan_mode`` have no arc either, because the functional constraints hold
+them at 0. ``hreadyout`` is tied to 1 and ``hresp`` to 0, and neither has an
+arc.
 
 4. Clocks
 =========
@@ -86,7 +138,39 @@ Clock      Pin         Period       Uncertainty setup / hold  Edge
 
 Insertion delay counts from the clock pin to the clock pins of the registers
 and the SRAMs, extracted and with 5% on-chip variation, midway between early
-and late. It is not measured on run r4.
+and late. The table below gives it for run r5, from the flow's final report
+(``build/r4/pnr/reports/final.rpt``), with a BUFx2 driving the clock pin as
+the functional constraints assume.
+
+=========  ======  =====  ========  =========  ========  =========
+Clock      Corner  Sinks  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+=========  ======  =====  ========  =========  ========  =========
+``clk``    SS      15937  271.8     298.1      332.1     60.3
+``clk``    TT      15937  215.3     238.8      270.4     55.2
+``clk``    FF      15937  186.8     208.9      242.7     56.0
+``hclk``   SS      961    149.1     163.4      167.9     18.8
+``hclk``   TT      961    116.5     128.1      132.1     15.6
+``hclk``   FF      961    100.0     110.1      114.0     14.0
+=========  ======  =====  ========  =========  ========  =========
+
+The core clock meets its insertion limit of 350 ps at every corner in run r5.
+At SS its latest register is at 332.1 ps, its latest gated register at
+328.3 ps and its latest SRAM clock pin at 324.1 ps, from
+``scripts/clock_report.tcl`` run on the final database and SPEF at SS.
+
+Without the driver, as in the timing models and the integration constraints,
+the mean arrival of ``clk`` is 284.6 ps at SS, 229.7 ps at TT and 202.5 ps at
+FF, and that of ``hclk`` 149.8, 119.0 and 103.7 ps (run r5,
+``build/r4/views/arrival_*.txt``). The chip's tree must balance the decoder,
+the fetcher and the scaler against these arrivals, because the port budgets
+count from a register near the mean (section 6.1). The models also give the
+tree's range at the clock pin, from the earliest to the latest sink, in their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge,
+``clk``: 252.4 to 324.4 ps at SS, 176.5 to 242.9 ps at FF, run r5). The
+registers at the ``clk`` ports lie within 28.9 ps of the mean arrival at SS
+and 32.9 ps at FF, against 50 ps, and those at the ``hclk`` ports within
+14.3 ps at SS, from the ``clocks`` check of the sign-off report
+(``build/r4/signoff/frevo_tnr/report.json``).
 
 5. Resets
 =========
@@ -145,7 +229,35 @@ and an output delay is the budget less it. The ``-max`` delays take the late
 arrival at SS and the ``-min`` delays the early arrival at FF, the corners of
 setup and hold sign-off. ``scan_out[15]`` ends the chain that holds the fabric
 registers (section 8.2), so it is timed against ``hclk`` with the AHB-Lite
-budget. The delays of run r4 are not measured on run r4 yet.
+budget. The table below gives the delays of run r5 in ps, from the
+``set_input_delay`` and ``set_output_delay`` lines of
+``build/r4/views/frevo_tnr.sdc``.
+
+==================================  =====  ======  =========  =========  ==========  ==========
+Interface                           Clock  Budget  Input max  Input min  Output max  Output min
+==================================  =====  ======  =========  =========  ==========  ==========
+Block input and side-info           clk    400     706.0      188.0      94.0        -188.0
+Reference fill and credit           clk    550     856.0      188.0      244.0       -188.0
+Output stream                       clk    450     756.0      188.0      144.0       -188.0
+Test inputs and ``scan_out[14:0]``  clk    500     806.0      188.0      194.0       -188.0
+AHB-Lite and ``hresetn``            hclk   1250    1411.5     96.0       1088.5      -96.0
+``scan_out[15]``                    hclk   1250    none       none       1088.5      -96.0
+==================================  =====  ======  =========  =========  ==========  ==========
+
+The reference register of ``clk`` is reached 306.0 ps (late) after the clock
+pin at SS and 188.0 ps (early) at FF, and that of ``hclk`` 161.5 and 96.0 ps
+(run r5, ``build/r4/views/arrival_ss.txt`` and ``arrival_ff.txt``). Every
+input except the clocks is driven by a BUFx2_ASAP7_75t_R, and every output
+drives 4 fF. Both test inputs are held at 0, and the scan ports are idle in
+the functional mode.
+
+Timed flat on the routed block of run r5, the integration constraints give the
+same worst slack on every interface as the functional constraints, within
+4.2 ps for setup at SS and 2.2 ps for hold at FF (``scripts/compare_views.py``,
+the command of ``make views-compare``). The integration constraints are the
+optimistic side for inputs, by those amounts. At TT, and for setup at FF or
+hold at SS, they do not stand for the functional constraints, because their
+numbers belong to the sign-off corners.
 
 6.2 Timing models
 -----------------
@@ -153,15 +265,75 @@ budget. The delays of run r4 are not measured on run r4 yet.
 The models give, for each input, its setup and hold against the rising edge
 at the clock pin, and for each output its delay from that edge, as a table
 over the load. Each figure is the worst over all paths of the port, with no
-on-chip variation and no uncertainty. The figures of run r4 are not measured
-on run r4 yet.
+on-chip variation and no uncertainty. The table below gives the worst of each
+interface in run r5, with clock-to-output at 4 fF.
+
+=========================  ======  ==========  =========  ====================
+Interface                  Corner  Setup (ps)  Hold (ps)  Clock to output (ps)
+=========================  ======  ==========  =========  ====================
+Block input and side-info  SS      174.7       235.3      660.4
+Block input and side-info  TT      89.5        189.3      496.9
+Block input and side-info  FF      46.0        171.9      406.7
+Reference fill             SS      -7.8        196.0      513.9
+Reference fill             TT      -51.9       170.7      391.7
+Reference fill             FF      -71.1       160.9      328.1
+Output stream              SS      106.4       174.3      487.2
+Output stream              TT      58.7        146.7      370.4
+Output stream              FF      32.6        136.4      309.5
+AHB-Lite                   SS      346.1       101.4      1023.9
+AHB-Lite                   TT      256.2       85.3       699.2
+AHB-Lite                   FF      204.6       81.7       529.4
+Scan                       SS      -66.7       230.1      453.1
+Scan                       TT      -87.1       183.8      362.1
+Scan                       FF      -93.9       161.7      315.8
+=========================  ======  ==========  =========  ====================
+
+``python3 scripts/model_table.py build/r4/views/frevo_tnr_ss.lib
+build/r4/views/frevo_tnr_tt.lib build/r4/views/frevo_tnr_ff.lib`` prints this
+table. The hold figures are large because the clock reaches the registers
+about 285 ps after the pin at SS, so an input must stay valid until then.
 
 6.3 Model against flat timing
 -----------------------------
 
 ``make views-compare`` times a few ports flat, with the SPEF, and through the
 models, at each corner, with the ports at the clock edge, no drive, no
-uncertainty and 4 fF on the outputs. It has not run on run r4.
+uncertainty and 4 fF on the outputs. The table below gives the model's figure
+at SS and the model's figure less the flat one at each corner for run r5, in
+ps, first without and then with the 5% on-chip variation of sign-off (OCV).
+The figures come from ``python3 scripts/compare_views.py --pnr build/r4/pnr
+--views build/r4/views --platform build/r4/tech/platform.tcl --sdc
+constraints/func.sdc``, the command of ``make views-compare``. For setup, hold
+and the latest output a negative difference means that the model is
+optimistic, and for the earliest output a positive one does.
+
+=================  ================  ========  =====  ======  =====  ======  =====  ======
+Port               Arc               Model SS  SS     SS OCV  TT     TT OCV  FF     FF OCV
+=================  ================  ========  =====  ======  =====  ======  =====  ======
+``blk_valid``      Setup             174.7     0.0    -28.1   0.0    -20.6   0.0    -16.7
+``blk_valid``      Hold              109.9     0.0    -26.9   0.0    -20.9   0.0    -17.6
+``ref_data[255]``  Setup             -118.5    0.0    -20.2   0.0    -15.3   0.0    -12.8
+``ref_data[255]``  Hold              175.0     0.0    -19.4   0.0    -15.0   0.0    -13.1
+``hsel``           Setup             18.3      0.0    -13.7   0.0    -9.8    0.0    -8.0
+``hwdata[0]``      Hold              89.1      0.0    -10.9   0.0    -8.3    0.0    -7.0
+``blk_ready``      Output, latest    625.6     11.7   -19.0   7.6    -15.3   5.5    -13.2
+``blk_ready``      Output, earliest  623.6     31.0   60.7    22.5   44.5    18.0   35.8
+``out_data[0]``    Output, latest    439.3     11.7   -9.7    7.6    -8.7    5.3    -8.3
+``out_data[0]``    Output, earliest  430.9     28.3   48.5    20.7   36.2    16.2   29.2
+``hrdata[0]``      Output, latest    946.1     9.4    -37.5   6.6    -26.6   4.9    -20.6
+``hrdata[0]``      Output, earliest  896.8     527.6  546.1   359.1  372.4   267.8  278.3
+=================  ================  ========  =====  ======  =====  ======  =====  ======
+
+Input setup and hold agree exactly without variation. The tool leaves the
+derates out of the models, so against sign-off's timing they are optimistic
+by 7 to 35 ps on the inputs and by 8 to 38 ps on the latest outputs, over the
+ten ports that the command probes. The chip must therefore derate the block's
+arcs or keep a matching margin at these ports. The models give each output
+one delay, that of its latest path, for hold as well as for setup. For hold
+they are optimistic by 16 to 31 ps without variation, and 29 to 61 ps with it,
+on a registered output such as ``blk_ready``, and by up to 546 ps on
+``hrdata``, whose read paths differ in length. The chip must check hold at the
+block's outputs flat, with the netlist and SPEF.
 
 7. Power
 ========
@@ -170,13 +342,31 @@ uncertainty and 4 fF on the outputs. It has not run on run r4.
 ---------------------
 
 Power is computed by the sign-off command at TT in the functional mode, with
-the switching activity of the testbench's sustained workload run (fetch
-latency of two cycles). It is not measured on run r4 yet.
+the switching activity of the testbench's sustained workload run (25.66 us,
+fetch latency of two cycles, 16.35 cycles per block). The table below gives
+the result of run r5, from the figures of the sign-off report
+(``build/r4/signoff/frevo_tnr/report.json``).
+
+===========================  ==========
+Part                         Power (mW)
+===========================  ==========
+Clock network                16.6
+Registers                    12.8
+Logic                        16.2
+SRAM macros (estimate)       62.6
+Total                        108.2
+===========================  ==========
+
+Leakage makes up 1.7 mW of the total. The activity comes from a simulation
+without cell delays, so glitch power is left out. The SRAM figure is the power
+of the macros' typical-only Liberty views plus the allowance of the locked
+limits, 4 mW for each 256x128 bank and 1 mW for each 256x32 macro, so it is an
+estimate.
 
 7.2 Grid and bumps
 ------------------
 
-The block's grid uses the layers in the table below, as set for run r4 by the
+The block's grid uses the layers in the table below, as set for run r5 by the
 block's settings (``GRID_`` values in ``blocks/frevo_tnr.mk``, applied by
 ``flow/pdn.tcl``). The M5 straps run at half the platform's pitch, each SRAM
 gets M5 straps of its own across its M4 supply pins (0.120 um on a 2.16 um
@@ -194,8 +384,11 @@ M8     Horizontal  2.000       6.25        Mesh
 M9     Vertical    2.000       6.25        Mesh and supply pins
 =====  ==========  ==========  ==========  ==============================
 
-The supply pins are the full-height M9 straps. The chip connects its bumps to
-these straps.
+The supply pins are the full-height M9 straps, 2.0 um wide, 44 of ``VDD``
+(centres from x = 6.205 to 274.955 um) and 44 of ``VSS`` (3.080 to
+271.830 um), as placed in run r5 (``scripts/pin_table.py`` on the final
+database, and the abstract). They stand in pairs every 6.25 um, ``VDD``
+3.125 um east of ``VSS``. The chip connects its bumps to these straps.
 
 The sign-off drop analysis takes the bumps as 15 points a rail, in three rows
 50 um apart, with the rails alternating every 25 um along a row. Each bump
@@ -215,7 +408,12 @@ VSS     84.330      28.080, 78.080, 128.080, 178.080, 228.080
 VSS     134.330     53.080, 103.080, 153.080, 203.080, 253.080
 ======  ==========  ===============================================
 
-The static drop of run r4 is not measured on run r4 yet. The drop of the
+``make signoff`` placed the bumps afresh on run r5's grid database and found
+them equal to the file. With these bumps as ideal supplies, the static drop
+of run r5 is 1.13% (7.9 mV) on ``VDD``, at the vector SRAM
+``u_vecbuf.g_macro[1]`` on the south edge, and 1.38% (9.7 mV) on ``VSS``, at
+the reference bank ``u_refwin.g_bank[0]`` by the north-west corner, against a
+limit of 3% per rail (``ir`` check of the sign-off report). The drop of the
 chip's bumps and package comes on top of the block's, so the chip's share of
 the drop budget must allow for the block's.
 
@@ -248,9 +446,9 @@ around its synchronizer. Only these two modes are timed. A capture with
 The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 location on the placed database. The scan flops (``SDFH``) have only an
 inverted output, so every flop inverts, and the chain's polarity is that of its
-number of flops. The table below gives the chains of run r4, counted from the
+number of flops. The table below gives the chains of run r5, counted from the
 stitching report ``build/r4/pnr/scan_chains.txt``. A chain's length in shift
-cycles is its number of cells.
+cycles is its number of flops, because the lockup latch adds no cycle.
 
 =======  ======  ======  ========  =========  ======================================
 Chains   Cells   Flops   ``clk``   ``hclk``   Polarity at ``scan_out``
@@ -263,8 +461,8 @@ Chains   Cells   Flops   ``clk``   ``hclk``   Polarity at ``scan_out``
 Chain 15 passes from the core clock to the fabric clock through one lockup
 latch (``scan_lockup_15_0``), which does not invert, and ends on a fabric
 register. The chains hold 16,885 flops in all. ``make scan-sim`` shifts a
-pattern through every chain of the netlist. It has not run on run r4's final
-netlist yet.
+pattern through every chain of the netlist at those lengths. It passed on run
+r5's final netlist in ``make signoff`` (``SCAN PASS: 16 chains``).
 
 9. Parameter sets
 =================
@@ -293,7 +491,26 @@ alignment. After a core reset the host must commit again. Frames are up to
 10. Known limits
 ================
 
-The sign-off command has not run on run r4 yet.
+Run r5 is not signed off. The sign-off command passes every check but one
+on it, with a worst setup slack of +19.6 ps at SS and a worst hold slack of
++1.7 ps at FF in both modes. The table below lists what run r5 misses, from
+the sign-off report and the project's own checks.
+
+========================================  ==================================================
+Item                                      Run r5
+========================================  ==================================================
+Slew at FF, functional and shift modes    7 pins over, up to 322.9 ps against 320 ps, on
+                                          loads of one 63-load net driven by a BUFx10 in
+                                          the west of the block (SS 305.2, TT 307.0 ps)
+RC correlation (own check)                Worst path 8.90% against 5%, 12 of 1,000 paths
+                                          outside; mean +0.13% against 2%
+========================================  ==================================================
+
+The slew miss lies on internal pins, and every slack is met with it. The
+stage margins, the insertion delay, the SLVT share and the utilization of
+the own checks pass. The scan shift simulation, the four-state reset
+simulation and the comparison of the bump file with the grid database
+passed on run r5.
 
 The views add their own limits. The timing models have no on-chip variation,
 and their clock-to-output is the latest path's for hold too (section 6.3). The

@@ -17,7 +17,9 @@ parasitics, ideal clocks). Run r1 gives global-route estimates with the built
 tree. Runs r2 and r3 give the sign-off command's figures on the extracted routed
 block, hold in functional mode and, after the slash, in shift mode; r3's are
 those of the routed block before its ECO stage. Run r4 gives the flow's own
-OpenRCX figures of the routed block before ECO repair, func mode only.
+OpenRCX figures of the routed block before ECO repair, func mode only. Run r5
+gives the sign-off command's figures on its final database, after the ECO
+stage.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -33,6 +35,8 @@ r3      66af5d7     sign-off before     -32.6 ps   -107.5 ps  -5.1 ps /    0    
                     the ECO stage                             -5.1 ps
 r4      003d1eb     detailed route,     +16.8 ps   0 ps       -8.0 ps      0         0      27,161 (58%)
                     ECO stopped
+r5      8efb743     sign-off            +19.6 ps   0 ps       +1.7 ps /    0         0      26,984 (57.9%)
+                                                              +1.7 ps
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -61,6 +65,12 @@ given as the one it preceded.
   repair that keeps the setup margin, the margins of r2 and r3 and the
   split far clock leaves; the AO221 cause of the router's first iteration;
   the extracted block before the ECO stage.
+- ``r5_closure.rst``: the build with a tie cell beside each constant pin and
+  a 20% slew margin at global route, the ECO stage's threshold-voltage swaps
+  on the routed block, the sign-off run and the own checks.
+- ``r5_placement.png``, ``r5_congestion.png``, ``r5_drc_first.png`` and
+  ``r5_paths.txt``: the pictures and path excerpts of run r5
+  (``make records``).
 - ``r4_placement.png``, ``r4_congestion.png`` and ``r4_drc_first.png``: the
   pictures of run r4 (``make records``).
 - ``r3_placement.png``, ``r3_congestion.png``, ``r3_drc_first.png``,

@@ -10,31 +10,25 @@ eight 256x128 single-port SRAMs and the vectors of the block row above in two
 256x32 SRAMs. The block is implemented on ASAP7 with the project's own
 OpenROAD flow, which is meant to be reused by the next ASAP7 blocks.
 
-The block is **not signed off**. The repository holds the specification, the
-reference model, the full RTL and its testbench, the constraints of both
-modes and the whole flow to GDS, hand-off views and sign-off. The latest
-sign-off ran on run r3's routed block before its ECO stage: equivalence, the
-RTL match, LVS, DRC, the grid and the IR drop pass, while setup at SS
-(-32.6 ps), hold at FF (-5.1 ps), one scan output's hold in shift mode, the
-port registers' clock spread at FF and four unread-input entries stayed
-open (`signoff/pending`). Run r4 rebuilt the block with the fixes for those
-items and the block settings file, and routed it without a violation. On
-the flow's own extraction of that routed block, setup at SS meets by
-+16.8 ps and hold at FF misses by 8.0 ps before ECO repair. Its ECO stage
-was stopped twice, because the detailed router, reloading the routed block
-for a few new cells, took as long as a full route. The ECO stage now keeps
-threshold-voltage swaps only, which need no new routing. The machine of run
-r4 was then replaced with its build folder, and r4 was built again with the
-same stages. The rebuild routed without a violation in 5 h 02 min (2 h
-40 min on the first machine). Its ECO stage and sign-off have not run
-(`runs/r4_closure.rst`).
+The block is **not signed off**: one item is open. Run r5 built the block
+from an empty folder through synthesis, placement, scan, the clock tree,
+routing, the ECO stage and the hand-off views, and the sign-off command
+passed every check on it except one. Setup meets at SS by +19.6 ps and hold
+at FF by +1.7 ps, in both modes and at every corner, DRC, LVS, equivalence,
+the IR drop (1.38% at worst) and the clock limits pass, and the workload
+takes 108.2 mW at TT. The open item is the slew of one 63-load net at the
+FF corner, 322.9 ps against 320 on seven of its loads, which the ECO stage
+cannot mend without rerouting. Of the project's own checks, the RC table
+misses its target (worst path 8.90%, 12 of 1,000 outside +/-5%), and the
+stage margins, the insertion delay and the SLVT share meet theirs
+(`runs/r5_closure.rst`, `signoff/pending`).
 
-![Placement of run r4 by RTL unit, with the ten SRAM macros and the pins](runs/r4_placement.png)
+![Placement of run r5 by RTL unit, with the ten SRAM macros and the pins](runs/r5_placement.png)
 
-The picture is the placed block of run r4 (`make records`): 276.0 x 173.3 um,
+The picture is the placed block of run r5 (`make records`): 276.0 x 173.3 um,
 the eight reference banks along the north edge in four facing pairs, the two
 vector macros on the south edge, each standard cell coloured by the RTL unit
-that it belongs to. The run records `runs/r4_closure.rst` and
+that it belongs to. The run records `runs/r5_closure.rst` and
 `runs/r3_closure.rst` also show the global-route congestion, the router's
 first-iteration violations and, for r3, the IR drop of each rail.
 
@@ -50,36 +44,34 @@ by synthesis (commit 4b132b6). The outline is fixed at the die of run r2
 ## Targets and results
 
 Each figure names the commit and the run that made it (runs/README.rst).
-Run r3's figures come from the sign-off command on its extracted routed
-block before the ECO stage (`build/r3pre`, stages of commit 66af5d7), and
-its insertion, margin and RC figures from the project's own checks on the
-same database. Run r4 (stages of commit 003d1eb) is routed, and its figures
-are the flow's own: stage reports, and OpenRCX extraction of the routed
-block before ECO repair, in func mode. Where a row names r4, the sign-off
-command has not yet judged it. Run r2 figures are kept where no later run
-measured again. Nothing here is signed off.
+Run r5's figures come from the sign-off command on its final database
+(stages of commit 8efb743, built in `build/r4`; views and sign-off inputs
+of commit 0d3664f), and its insertion, margin and RC figures from the
+project's own checks on the same database. Run r2 and r3 figures are kept
+where no later run measured again.
 
 | Target (requirements) | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Sustained workload | 20.0 cycles/block or fewer | 16.35 cycles/block | facc163, CI run; same in r3's sign-off bench | met in simulation |
 | Block time with a left predictor on every block | 16 cycles | 16 cycles at `NUM_PRED` 2, 3, 4 | 45bde7d, `make bench`, `make bench-np` | met in simulation |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench (16 items), coverage and mutants pass; 28 of 30 and 17 of 20 mutants caught | c65778a, run r3 | met |
-| Size | the plan's estimate, corrected to the measured size of about 81,500 cells; 100,000 in the limits | 82,177 cells (77,355 logic), 16,887 flip-flops, 10 macros at `NUM_PRED` 3 (r3: 82,121, sign-off `size` passed) | a89e1e8, run r4 | met |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | r4: +16.8 ps on the flow's extraction of the routed block, before ECO repair; r3: -32.6 ps on 6 endpoints (sign-off, before its ECO stage) | 003d1eb, run r4 | open until signed off |
-| Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | WNS +326.5 ps at SS, extracted (flow report) | 66af5d7, run r3 | met |
-| Hold | every mode, every corner | r4: -8.0 ps at FF in func mode on the flow's extraction before ECO repair, 191 endpoints under the 2 ps route margin; r3 (sign-off): -5.1 ps on 46 endpoints, scan_out[15] -7.6 ps in shift mode, which the constraints of d76af60 time at +86.7 ps on r3's block | 003d1eb, run r4 | open |
-| Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | sign-off sdc, constrained and exceptions pass; the port registers' clock spread is 51.3 ps at FF against 50 | facc163, run r3 | open: spread at FF |
-| Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 276.048 x 173.340 um (locked goal), 52.35% at the start, 57.70% routed | c04722c, run r3 | met |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench (16 items), coverage and mutants pass on r5 as on r3; 28 of 30 and 17 of 20 mutants caught on r3 | c65778a, runs r3 and r5 | met |
+| Size | the plan's estimate, corrected to the measured size of about 81,500 cells; 100,000 in the limits | 82,177 cells (77,355 logic), 16,887 flip-flops, 10 macros at `NUM_PRED` 3, sign-off `size` passes | 8efb743, run r5 | met |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | setup +19.6 ps at SS (sign-off `slack`, 42 of 42 items, both modes, every corner) | 8efb743, run r5 | met |
+| Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | setup +273.7 ps at SS, hold +2.2 ps at FF (flow's final report); sign-off `slack` passes | 8efb743, run r5 | met |
+| Hold | every mode, every corner | +1.7 ps at FF, +3.7 at TT, +4.0 at SS, in func and shift mode (sign-off), after 181 threshold-voltage swaps in the ECO stage | 8efb743, run r5 | met |
+| Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | sign-off sdc, constrained and exceptions pass; the port registers' clock spread is 32.9 ps at FF against 50 | 8efb743, run r5 | met |
+| Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 276.048 x 173.340 um (locked goal, sign-off `goals` passes), 52.30% at the start, 57.55% final | 8efb743, run r5 | met |
 | Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | facc163, CI run | met |
-| SLVT share | 25% of instances or fewer | 5.84% | 66af5d7, run r3 | met |
-| Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,058 or 1,059 cells, the lockup latch among them; shift simulation on the final netlist passes | 66af5d7, run r3 | met |
-| Core insertion delay | 350 ps or less, macro clock pins included | r3: 345.8 ps at SS, 286.7 at TT, 258.9 at FF (SRAM pins 337.4 at SS), extracted; r4 tree-stage estimate 337.9 ps at SS, 235.7 at FF, skew at FF 48.8 ps against r3's 61.4 | 003d1eb, runs r3 and r4 | met in r3; the 10 ps reserve is not shown |
-| Static IR drop | 3% per rail or less | VDD 1.13%, VSS 1.38% (3.77% and 2.38% in r2 with the bumps off centre) | 7fea2ed, run r3 | met |
-| RC correlation | path delay within +/-5%, mean within 2% | worst 18.47%, 33 of 1,000 paths outside; mean -0.11% (on r2, where the table was fitted: +4.67%, 0 outside); a fit over r2 and r3 leaves 21 outside on r3 in-sample (flow document, section 5) | 35c4336, run r3 | open: the estimate cannot follow those nets |
-| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | r3: setup 34.3 ps, hold 0.8 ps more optimistic; margins reset from r2 and r3 in d76af60, r4 not yet judged | d76af60, run r3 | open |
-| DRC, LVS, antennas | no error | sign-off drc and lvs pass, routing passes; antenna n/a (the kit has no antenna rules) | 66af5d7, run r3 | met |
-| Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 66af5d7, run r3 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the block before its ECO stage: 23 checks pass; slack, clocks and structure are open; rtl, ir and electrical failed only on pending rows of r2 that nothing fails any more, rebuilt on r2's committed views and record on r2's recorded figures, each renewed with this commit | facc163, run r3 | open |
+| SLVT share | 25% of instances or fewer | 6.77% | 8efb743, run r5 | met |
+| Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,055 or 1,056 flops, the lockup latch among them; shift simulation on the final netlist passes | 8efb743, run r5 | met |
+| Core insertion delay | 350 ps or less, macro clock pins included | 332.1 ps at SS (gated 328.3, SRAM pins 324.1), 270.4 at TT, 242.7 at FF, extracted; 17.9 ps of reserve | 8efb743, run r5 | met |
+| Static IR drop | 3% per rail or less | VDD 1.13%, VSS 1.38% (sign-off `ir`) | 8efb743, run r5 | met |
+| RC correlation | path delay within +/-5%, mean within 2% | worst 8.90%, 12 of 1,000 paths outside; mean +0.13% (r3: 18.47%, 33 outside; on r2, where the table was fitted: +4.67%, 0 outside) | 8efb743, run r5 | open after three attempts: the estimate cannot follow those nets |
+| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 18.8 ps and hold 21.5 ps under the extracted slack | 8efb743, run r5 | met |
+| DRC, LVS, antennas | no error | sign-off drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 8efb743, run r5 | met |
+| Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 8efb743, run r5 | met |
+| Slew and capacitance | 320 ps and the cells' limits | capacitance passes; slew 322.9 ps on 7 loads of one 63-load net at FF in both modes (305.2 at SS, 307.0 at TT) | 8efb743, run r5 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF_VERDICT | 0d3664f, run r5 | open |
 
 `NUM_PRED` is 3. At 2 the design comes nearest to the first 50,000-cell
 estimate (67,720), but the upper predictor, the only reader of the vector
@@ -93,38 +85,27 @@ Closed: the specification and interface, the review record with a covering
 test for each finding, the bit-exact reference model, the full RTL at full
 size, the self-checking testbench, coverage and mutants, the constraints of
 both modes, the technology set-up, cell list, synthesis, and every flow stage
-from floorplan to GDS and hand-off views. Synthesis keeps every RTL register,
-so the sign-off `rtl` check passes. The shift constraints except exactly the
-fabric-to-core hold checks that cannot capture, with a netlist proof
-(`make shift-proof`). The grid meets the IR limit on both rails. The scan
-enable reaches the clock gates through a planned buffer level, and the slew
-limit is met. Every review finding with a probe is planted by the sign-off
-`faults` check and caught (18 of 18). CI runs the bench, the function checks,
-global placement with `signoff --early`, the floorplan check and the
-four-state reset simulation.
+from floorplan through the ECO stage to GDS and hand-off views. On run r5 the
+sign-off command passes timing in both modes at every corner, the clock
+limits, the port-register spread, equivalence, the RTL match, the structure
+and crossings, DRC, LVS, the grid, the IR drop and the power run. The ECO
+stage mends hold by threshold-voltage swaps on extracted parasitics, with no
+new routing. The shift constraints except exactly the fabric-to-core hold
+checks that cannot capture, with a netlist proof (`make shift-proof`). Every
+review finding with a probe is planted by the sign-off `faults` check and
+caught (18 of 18). The own checks' insertion, stage margins, SLVT share and
+utilization pass. CI runs the bench, the function checks, global placement
+with `signoff --early`, the floorplan check and the four-state reset
+simulation.
 
-Open, each with its figure in `signoff/pending` (run r3): setup at SS
-(-32.6 ps) and hold at FF (-5.1 ps) of r3's routed block; `scan_out[15]`'s
-output hold in shift mode (-7.6 ps); the port registers' clock spread at FF
-(51.3 ps against 50); four unread inputs that registers kept by synthesis
-read. Run r4 carries a fix for each: hold repair keeps the stage's setup
-margin, the margins come from r2 and r3, `scan_out[15]` counts from the
-fabric clock, far clock leaves get a buffer of their own (spread at FF
-48.8 ps on the tree's estimate), and synthesis drops dead registers. r4 is
-routed with no violation and meets setup on the flow's extraction, but its
-ECO stage did not finish: its router went over the whole block again and
-left 5,185 violations after its first iteration with 198 new cells, and
-5,423 with 13. The ECO stage therefore keeps threshold-voltage swaps only
-(buffer repair is off unless `ECO_BUFFERS=1`), so a slew miss on a routed
-wire goes to sign-off as it is: one 64-load net reached 347 ps at its far
-loads against 320 on r4's first build. The rebuild of r4 on a new machine
-is routed and has not yet run its ECO stage. Of the own checks, the RC table misses on r3
-(worst path 18.5%, 33 outside), and no per-layer table fitted on both runs
-meets the target; both stage margins were optimistic in r3. The router's
-first iteration still leaves about 33,700 violations, 44% of the M2 ones on
-AO221 cells, and routing takes 2 h 40 min at twelve threads on the first
-machine of run r4 and 5 h 02 min on its second. Clock insertion is under 350 ps
-without the 10 ps reserve.
+Open, each in `signoff/pending`: the slew of one 63-load net at FF (322.9 ps
+against 320 on seven loads), which global-route repair read as met on its
+estimate and the swap-only ECO stage cannot mend, and the RC table (worst
+path 8.90%, 12 of 1,000 paths outside +/-5%), which three fits have missed.
+A fanout limit before routing, aimed at the slew item, has not been built.
+The router's first iteration still leaves about 34,000 violations, 44% of
+the M2 ones on AO221 cells (run r4), and routing takes 2 h 54 min at twelve
+threads and 42 GB, so a full rebuild with sign-off takes about five hours.
 
 Known weaknesses: bit 14 of the status snapshot's 16-bit frame counter is
 reached only by `make bench-counter` (about two minutes, outside CI), and bit
@@ -141,9 +122,8 @@ vector buffer's read flag, which no input can show because the synchronized
 core reset lasts at least two clock edges and the flag only matters in the
 first, and bit 14 of the frame counter, which the counter run kills. The RC
 table was calibrated on the same 1,000 paths on which it was first judged.
-The hand-off views and the integration notes give the figures of run r3's
-block before its ECO stage, and the integration notes still quote run r2 in
-places.
+The ECO stage repairs hold in functional mode only, and shift mode is met
+on r5 because its hold paths are the same scan links.
 
 ## Documents
 
@@ -198,7 +178,7 @@ and the four-state reset simulation with its failure test. Other targets:
 | `make place-check` | The floorplan check on the placed database |
 | `make grt` | Scan stitching, clock tree and global route |
 | `make route` | Detailed route (12 threads, about 40 GB; run it alone) |
-| `make eco` | Last setup, hold, slew and capacitance repair on extracted parasitics, then incremental route (12 threads for the router; run it alone) |
+| `make eco` | Threshold-voltage swaps on extracted parasitics for the last hold misses; buffer repair with an incremental route only with `ECO_BUFFERS=1` (12 router threads; run it alone) |
 | `make finish` | Fill, final database, DEF, netlist, SPEF and GDS |
 | `make signoff` | Everything above, then the sign-off command and the own checks |
 | `make own-checks` | Insertion delay, port registers, SLVT share, RC correlation, stage margin, utilization |
@@ -221,7 +201,7 @@ in `blocks/frevo_tnr.mk` and its floorplan hook, and the stage scripts in
 its own and names it as `BLOCK`.
 
 `build/` holds every result. Stages are redone when the content of their
-inputs changes. On a clean checkout `.ci/run` took 379 s at commit facc163
-(function checks and the flow side by side). In run r3 the flow took about
-3 h 20 min from an empty build folder to the routed block, 2 h 44 min of it
-in detailed routing, and the sign-off command 36 minutes at ten jobs.
+inputs changes. On a clean checkout `.ci/run` took 910 s at commit 9cdc676
+(function checks and the flow side by side). In run r5 the flow took about
+4 h from an empty build folder to the final database, 2 h 54 min of it in
+detailed routing, and the sign-off command about 40 minutes at eight jobs.
