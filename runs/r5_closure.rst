@@ -204,6 +204,13 @@ of ``final.v`` passed on all 16 chains (1,055 or 1,056 cells each), as did
 the four-state reset simulation and the comparison of the bump file with
 the grid database.
 
+On commit 0d3664f, with the crossing entry removed, the sign-off command ran
+again on the same database, once plainly and once with ``--release``, six
+jobs each. They ended as follows::
+
+  SIGNOFF OPEN frevo_tnr (not signed off): 30 passed; open: electrical; not applicable: frozen, antenna, levels
+  SIGNOFF FAIL frevo_tnr (not signed off): 30 passed; failed: electrical; not applicable: frozen, antenna, levels
+
 7. Own checks
 =============
 

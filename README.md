@@ -71,7 +71,7 @@ where no later run measured again.
 | DRC, LVS, antennas | no error | sign-off drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 8efb743, run r5 | met |
 | Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 8efb743, run r5 | met |
 | Slew and capacitance | 320 ps and the cells' limits | capacitance passes; slew 322.9 ps on 7 loads of one 63-load net at FF in both modes (305.2 at SS, 307.0 at TT) | 8efb743, run r5 | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF_VERDICT | 0d3664f, run r5 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, electrical open; the release run (`--release`) ends SIGNOFF FAIL on the same item (doc/release.rst) | 0d3664f, run r5 | open |
 
 `NUM_PRED` is 3. At 2 the design comes nearest to the first 50,000-cell
 estimate (67,720), but the upper predictor, the only reader of the vector
@@ -135,6 +135,8 @@ on r5 because its hold paths are the same scan links.
 - `doc/verification.rst`: the test plan of the twelve bench runs.
 - `doc/integration.rst`: integration notes (pins, clocks, resets, port
   timing, power, bumps, scan and the parameter-set protocol).
+- `doc/release.rst`: the note of release 1.0, its commit, its sign-off run
+  and its open items.
 - `doc/flow.rst`: the flow hand-off (technology set-up, cell list, stages,
   RC table, margins and correlation figures).
 - `views/`: the hand-off LEF, Liberty models at SS, TT and FF, and the
