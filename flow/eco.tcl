@@ -140,26 +140,33 @@ set needed [expr {[misses $before] || [hold_under_margin] > 0}]
 # block that they close needs no new routing. Cells and buffers follow
 # only for what the swaps leave.
 set swapped 0
-set buffers_needed $needed
+set after_swaps $before
 if {$needed} {
   source $flow_dir/vt_swap.tcl
   incr swapped [vt_swap::hold $hold_margin(route) $setup_margin(route) $dont_use]
   vt_swap::write_list $reports/eco_vt_swaps.txt
   set after_swaps [figures]
-  set buffers_needed [expr {[misses $after_swaps] || [hold_under_margin] > 0}]
-  puts "eco: $swapped threshold-voltage swaps, buffer repair [expr {$buffers_needed ? {needed} : {not needed}}]"
 }
 
-# Buffer repair needs the detailed router, which on a reloaded routed block
-# of this size restarts from thousands of violations of its own and takes
-# as long as a full route (run r4: 5,423 after its first iteration with 13
-# new cells, then a stop on a pin without an access point). With
-# ECO_BUFFERS at 0 the stage keeps the swaps only, and what they leave goes
-# to sign-off as it is.
-set buffers_run [expr {$buffers_needed && $::env(ECO_BUFFERS)}]
-if {$buffers_needed && !$buffers_run} {
-  puts "eco: buffer repair needed but not run, ECO_BUFFERS is 0"
-}
+# Slew and capacitance misses come from the wire and the loads, which a
+# swap cannot change (run r5: a 63-load net at 322.9 ps against 320 at the
+# far loads, 321.1 ps with its driver in SLVT). They are repaired on the
+# extracted parasitics with no margin, so that only the nets that miss are
+# buffered and rerouted: a margin would take up every net near the limit.
+set electrical_run [expr {[dict get $after_swaps "max slew violators"]
+                          + [dict get $after_swaps "max cap violators"] > 0}]
+
+# Setup and hold buffers touch more nets, each one a reroute. They were
+# tried only before the router held the untouched nets (run r4: 5,423
+# violations after the first iteration with 13 new cells, then a stop on
+# a pin without an access point), so they stay off with ECO_BUFFERS at 0:
+# the stage keeps the swaps for timing, and what they leave goes to
+# sign-off as it is.
+set buffers_needed [expr {[misses $after_swaps] || [hold_under_margin] > 0}]
+set timing_run [expr {$buffers_needed && $::env(ECO_BUFFERS)}]
+set buffers_run [expr {$electrical_run || $timing_run}]
+puts "eco: $swapped threshold-voltage swaps, electrical repair [expr {$electrical_run ? {needed} : {not needed}}],\
+  timing buffers [expr {$timing_run ? {run} : ($buffers_needed ? {needed, not run: ECO_BUFFERS is 0} : {not needed})}]"
 
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -183,15 +190,17 @@ if {$buffers_run} {
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
   global_route -start_incremental
 
-  # Nets changed by repair have no parasitics until extracted again, so the
-  # margins are wider than at global route. The test inputs keep their case
-  # analysis here: scan_en's tree was repaired at global route, and with
-  # the swaps above, releasing and setting the case again left a false
-  # -1,011.6 ps setup slack in the timer (run r4).
-  repair_design -slew_margin 20 -cap_margin 20
-
-  repair_timing -setup -setup_margin $setup_margin(route)
-  repair_timing -hold -hold_margin $hold_margin(route) -setup_margin $setup_margin(route)
+  # The test inputs keep their case analysis here: scan_en's tree was
+  # repaired at global route, and with the swaps above, releasing and
+  # setting the case again left a false -1,011.6 ps setup slack in the
+  # timer (run r4).
+  if {$electrical_run} {
+    repair_design -slew_margin 0 -cap_margin 0
+  }
+  if {$timing_run} {
+    repair_timing -setup -setup_margin $setup_margin(route)
+    repair_timing -hold -hold_margin $hold_margin(route) -setup_margin $setup_margin(route)
+  }
 
   # Only new and resized cells are legalised
   set locked {}
@@ -267,7 +276,7 @@ if {$buffers_run} {
   close $channel
   incr rerouted $cleared
 
-  exec [info nameofexecutable] -exit -no_init $flow_dir/eco_route.tcl >@ stdout 2>@ stderr
+  exec [info nameofexecutable] -python -exit -no_init $flow_dir/eco_route.py >@ stdout 2>@ stderr
   set channel [open $reports/eco_route.txt]
   lassign [read $channel] drc_count attempts unreachable
   close $channel
@@ -315,7 +324,8 @@ dict for {key value} $before {
 puts $out ""
 if {$needed} {
   puts $out [format "%-24s %10d" "Vt swaps" $swapped]
-  puts $out [format "%-24s %10s" "buffer repair" [expr {$buffers_run ? "run" : ($buffers_needed ? "not run" : "not needed")}]]
+  puts $out [format "%-24s %10s" "electrical repair" [expr {$electrical_run ? "run" : "not needed"}]]
+  puts $out [format "%-24s %10s" "timing buffers" [expr {$timing_run ? "run" : ($buffers_needed ? "not run" : "not needed")}]]
   puts $out [format "%-24s %10d" "cells added" $added]
   puts $out [format "%-24s %10d" "cells resized" $resized]
   puts $out [format "%-24s %10d" "cells moved" $moved]

@@ -12,9 +12,9 @@ PLATFORM_TCL   ?= $(BUILD)/tech/platform.tcl
 ROUTE_THREADS  := 8
 DRT_THREADS    := 12
 ECO_THREADS    := 8
-# Buffer repair in the ECO stage, which reroutes: off, since the detailed
-# router takes a reloaded routed block of this size as long as a full route
-# (flow document, section 4.8). Threshold-voltage swaps run either way.
+# Setup and hold buffers in the ECO stage: off (flow document, section
+# 4.8). Threshold-voltage swaps, and slew and capacitance repair with its
+# incremental route, run either way.
 ECO_BUFFERS    ?= 0
 SCAN_SIM_DIR   ?= $(PNR_DIR)/scan_sim
 SCAN_SIM_NETLIST ?= $(PNR_DIR)/5_scan.v
@@ -65,7 +65,7 @@ $(PNR_DIR)/8_route.stamp: FORCE
 
 $(PNR_DIR)/9_eco.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) scripts/hashstamp.py $@ flow/eco.tcl flow/vt_swap.tcl flow/eco_clear.py flow/eco_route.tcl flow/extract.tcl \
+	@$(PYTHON) scripts/hashstamp.py $@ flow/eco.tcl flow/vt_swap.tcl flow/eco_clear.py flow/eco_route.py flow/extract.tcl \
 	    $(ROUTE_COMMON) \
 	    =ECO_THREADS=$(ECO_THREADS) =DRT_THREADS=$(DRT_THREADS) =ECO_BUFFERS=$(ECO_BUFFERS)
 

@@ -436,7 +436,7 @@ def main():
     parser.add_argument("--cts-report", type=pathlib.Path, help="default PNR/reports/cts.rpt")
     parser.add_argument("--margins", default="flow/margins.tcl", type=pathlib.Path)
     parser.add_argument("--platform", default="build/tech/platform.tcl", type=pathlib.Path)
-    parser.add_argument("--kinds", default="build/tech/cell_kinds.txt", type=pathlib.Path)
+    parser.add_argument("--kinds", type=pathlib.Path, help="cell kinds (default cell_kinds.txt beside PLATFORM)")
     parser.add_argument("--sdc", default="constraints/func.sdc", type=pathlib.Path)
     parser.add_argument("--out", default="build/checks", type=pathlib.Path)
     parser.add_argument("--threads", default=3, type=int, help="threads of each tool session")
@@ -453,6 +453,7 @@ def main():
     args.start = args.start or args.pnr / "3_scan_swap.odb"
     args.spef = args.spef or str(args.pnr / "final.spef")
     args.cts_report = args.cts_report or args.pnr / "reports" / "cts.rpt"
+    args.kinds = args.kinds or args.platform.parent / "cell_kinds.txt"
     args.out.mkdir(parents=True, exist_ok=True)
     args.corners = corners(args.platform)
 
