@@ -150,11 +150,14 @@ if {$needed} {
 
 # Slew and capacitance misses come from the wire and the loads, which a
 # swap cannot change (run r5: a 63-load net at 322.9 ps against 320 at the
-# far loads, 321.1 ps with its driver in SLVT). They are repaired on the
-# extracted parasitics with no margin, so that only the nets that miss are
-# buffered and rerouted: a margin would take up every net near the limit.
-set electrical_run [expr {[dict get $after_swaps "max slew violators"]
-                          + [dict get $after_swaps "max cap violators"] > 0}]
+# far loads, 321.1 ps with its driver in SLVT). With ECO_ELECTRICAL at 1
+# they are repaired on the extracted parasitics with no margin, so that
+# only the nets that miss are buffered and rerouted: a margin would take
+# up every net near the limit. It is off by default, since its route has
+# not yet ended on this block (flow document, section 4.8).
+set electrical_needed [expr {[dict get $after_swaps "max slew violators"]
+                             + [dict get $after_swaps "max cap violators"] > 0}]
+set electrical_run [expr {$electrical_needed && $::env(ECO_ELECTRICAL)}]
 
 # Setup and hold buffers touch more nets, each one a reroute. They were
 # tried only before the router held the untouched nets (run r4: 5,423
@@ -165,7 +168,8 @@ set electrical_run [expr {[dict get $after_swaps "max slew violators"]
 set buffers_needed [expr {[misses $after_swaps] || [hold_under_margin] > 0}]
 set timing_run [expr {$buffers_needed && $::env(ECO_BUFFERS)}]
 set buffers_run [expr {$electrical_run || $timing_run}]
-puts "eco: $swapped threshold-voltage swaps, electrical repair [expr {$electrical_run ? {needed} : {not needed}}],\
+puts "eco: $swapped threshold-voltage swaps, electrical repair [expr {$electrical_run ? {run}
+  : ($electrical_needed ? {needed, not run: ECO_ELECTRICAL is 0} : {not needed})}],\
   timing buffers [expr {$timing_run ? {run} : ($buffers_needed ? {needed, not run: ECO_BUFFERS is 0} : {not needed})}]"
 
 set cells_before [dict create]
@@ -324,7 +328,7 @@ dict for {key value} $before {
 puts $out ""
 if {$needed} {
   puts $out [format "%-24s %10d" "Vt swaps" $swapped]
-  puts $out [format "%-24s %10s" "electrical repair" [expr {$electrical_run ? "run" : "not needed"}]]
+  puts $out [format "%-24s %10s" "electrical repair" [expr {$electrical_run ? "run" : ($electrical_needed ? "not run" : "not needed")}]]
   puts $out [format "%-24s %10s" "timing buffers" [expr {$timing_run ? "run" : ($buffers_needed ? "not run" : "not needed")}]]
   puts $out [format "%-24s %10d" "cells added" $added]
   puts $out [format "%-24s %10d" "cells resized" $resized]

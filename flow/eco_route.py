@@ -21,15 +21,15 @@ in 100 minutes before it was halted). After the route, each held net
 gets its original wire back, and the stage fails if the router changed
 a held wire.
 
-The router stops on a routed net's pin without an access point (DRT-1231)
-even when the net is held, and each stop costs the iteration up to there
-(run r5's block: three pins, all SE pins of scan flops, at 20, 60 and 80%
-of the first iteration, about 25 minutes each). The pin access analysis
-therefore runs first, and every routed net with a pin that it leaves
-without an access point is taken up and routed. A stop that still comes
-takes that net up too, at most three times. PNR_DIR/reports/eco_route.txt
-gets the violation count, the restarts and the nets taken up, and
-eco_unreachable.txt the pins; eco_drc.rpt and eco_antennas.rpt are the
+The router stops on a pin without an access point (DRT-1231) even when
+the pin's net is held (run r5's block: the SE pin of one scan flop, 20% into
+the first iteration). Such a stop takes that net's wire up, so that the net
+is routed too, and the route starts again, at most three times; each stop
+costs the iteration up to there. A pass of the pin access analysis ahead
+of the route does not find these pins: on run r5's block it left 2,252 pins
+without a preferred access point, and the pin that stopped the router was
+not among them. PNR_DIR/reports/eco_route.txt gets the violation count, the
+restarts and the nets taken up; eco_drc.rpt and eco_antennas.rpt are the
 router's and the antenna checker's reports.
 """
 
@@ -95,19 +95,6 @@ def hold(block, net):
     return original, entries(held)
 
 
-def unreachable(block):
-    """Pins of routed signal nets that the last pin access analysis left
-    without a preferred access point."""
-    pins = []
-    for net in block.getNets():
-        if net.isSpecial() or net.getWire() is None:
-            continue
-        for iterm in net.getITerms():
-            if not iterm.getPrefAccessPoints():
-                pins.append(iterm)
-    return pins
-
-
 def main():
     pnr_dir = os.environ["PNR_DIR"]
     reports = os.path.join(pnr_dir, "reports")
@@ -125,18 +112,7 @@ def main():
                 "-clock $min_clock_layer-$max_signal_layer")
     block = design.getBlock()
 
-    tcl(design, "pin_access")
     taken_up = []
-    with open(os.path.join(reports, "eco_unreachable.txt"), "w") as handle:
-        handle.write("# pins without an access point before the ECO route, written by flow/eco_route.py\n")
-        for iterm in unreachable(block):
-            net = iterm.getNet()
-            handle.write(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()} {net.getName()}\n")
-            if net.getWire() is not None:
-                odb.dbWire.destroy(net.getWire())
-                taken_up.append(net.getName())
-    print(f"eco_route: {len(taken_up)} nets with a pin without an access point taken up")
-
     originals = {}
     held_entries = {}
     to_route = []

@@ -12,9 +12,12 @@ PLATFORM_TCL   ?= $(BUILD)/tech/platform.tcl
 ROUTE_THREADS  := 8
 DRT_THREADS    := 12
 ECO_THREADS    := 8
-# Setup and hold buffers in the ECO stage: off (flow document, section
-# 4.8). Threshold-voltage swaps, and slew and capacitance repair with its
-# incremental route, run either way.
+# Repairs of the ECO stage that need an incremental route: slew and
+# capacitance repair (ECO_ELECTRICAL) and setup and hold buffers
+# (ECO_BUFFERS). Both are off: the route with held nets has not yet ended
+# on this block (flow document, section 4.8). Threshold-voltage swaps run
+# either way.
+ECO_ELECTRICAL ?= 0
 ECO_BUFFERS    ?= 0
 SCAN_SIM_DIR   ?= $(PNR_DIR)/scan_sim
 SCAN_SIM_NETLIST ?= $(PNR_DIR)/5_scan.v
@@ -67,7 +70,8 @@ $(PNR_DIR)/9_eco.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
 	@$(PYTHON) scripts/hashstamp.py $@ flow/eco.tcl flow/vt_swap.tcl flow/eco_clear.py flow/eco_route.py flow/extract.tcl \
 	    $(ROUTE_COMMON) \
-	    =ECO_THREADS=$(ECO_THREADS) =DRT_THREADS=$(DRT_THREADS) =ECO_BUFFERS=$(ECO_BUFFERS)
+	    =ECO_THREADS=$(ECO_THREADS) =DRT_THREADS=$(DRT_THREADS) =ECO_BUFFERS=$(ECO_BUFFERS) \
+	    =ECO_ELECTRICAL=$(ECO_ELECTRICAL)
 
 $(PNR_DIR)/final.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
@@ -97,7 +101,7 @@ $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(PNR_DIR)/8_route.stamp
 
 # Repair on extracted parasitics, with an incremental route
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/9_eco.stamp
-	$(call route_stage,9_eco,THREADS=$(ECO_THREADS) ECO_ROUTE_THREADS=$(DRT_THREADS) ECO_BUFFERS=$(ECO_BUFFERS) $(OPENROAD) -exit -no_init flow/eco.tcl)
+	$(call route_stage,9_eco,THREADS=$(ECO_THREADS) ECO_ROUTE_THREADS=$(DRT_THREADS) ECO_BUFFERS=$(ECO_BUFFERS) ECO_ELECTRICAL=$(ECO_ELECTRICAL) $(OPENROAD) -exit -no_init flow/eco.tcl)
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/final.stamp
 	$(call route_stage,final,$(OPENROAD) -exit -no_init flow/finish.tcl)
