@@ -235,7 +235,7 @@ repair. ``detailed_route`` runs at most 64 iterations with 12 threads and about
 ``flow/eco.tcl`` extracts ``8_route.odb`` with OpenRCX in a session of its own
 (``flow/extract.tcl``), because extraction rewrites the wires it measures. It
 repairs when a worst slack is negative, a slew or capacitance limit is missed,
-or a hold endpoint lies under the route margin, in two steps:
+or a hold endpoint lies under the route margin, in three steps:
 
 1. Threshold-voltage swaps (``flow/vt_swap.tcl``). The kit's RVT, LVT and SLVT
    cells of one function and size share their outline and pin shapes, so a
@@ -252,33 +252,63 @@ or a hold endpoint lies under the route margin, in two steps:
    Timing is updated correctly after a swap only on loaded parasitics
    (SPEF): on the placement estimate, which a swap invalidates, the same
    swaps read as kept and left the block worse when timed again.
-2. Buffers, only for what the swaps leave and only with ``ECO_BUFFERS=1``:
-   slew and capacitance repair (20% margins), setup and hold repair with the
-   route margins, legalization of new and resized cells only, and a new
-   route. The wires of every net whose pins changed go, and
-   ``flow/eco_clear.py`` also takes up every wire with an M1 or M2 shape
-   within one M2 pitch of a new or moved cell (``reports/eco_cleared.txt``).
-   A router stop on a pin without an access point (DRT-1231) takes that net
-   up too, at most three times.
+2. Slew and capacitance repair, only with ``ECO_ELECTRICAL=1``, when a limit
+   is missed after the swaps. A slew miss on a routed block comes from the
+   wire and its loads, which a swap cannot change: on run r5 the one net
+   that missed had 65 ps at its driver and 322.9 ps at its far loads, and
+   321.1 ps with its driver in SLVT. ``repair_design`` runs on the extracted
+   parasitics with no margin, so that only the nets that miss are buffered.
+3. Setup and hold buffers, only for what the swaps leave and only with
+   ``ECO_BUFFERS=1``. They touch more nets, and they were tried only before
+   the router held the untouched nets (run r4).
 
-Buffer repair is off by default. On run r4 the detailed router, reloading
-the routed block for 198 new cells, left 5,185 violations after its first
-iteration. With 13 new cells and the wires around them taken up, it still
-left 5,423, then 4,769 after the second, and it stopped on DRT-1231 in the
-third and started again from 8,171. The violations therefore come from the
-reloaded block and not from the new cells, and an ECO route costs about as
-much as the full route (2 h 40 min) with the repair session's 4.1 GB beside
-the router's 42.4 GB. The stage therefore keeps the swaps only, and what
-they leave goes to sign-off as it is and is listed there.
+Steps 2 and 3 are off by default, because the route that they need has
+not yet ended on this block (below and the record of the ECO trials on run
+r5's block).
+
+After steps 2 and 3, only new and resized cells are legalized, and the
+wires of every net whose pins changed go. ``flow/eco_clear.py`` also takes
+up every wire with an M1 or M2 shape within one M2 pitch of a new or moved
+cell (``reports/eco_cleared.txt``). ``flow/eco_route.py`` then routes the
+nets without a wire in a session of its own, and holds every other signal
+net meanwhile: each such wire gets a first path of type FIXED, a single
+point on the wire's own first point, ahead of its entries, which are copied
+unchanged. In the detailed router's source, a net whose first path is
+FIXED is read as fixed and is not written back, and every iteration stays
+incremental (only nets without a wire are routed) while a fixed net
+exists. After the route each held net gets its original wire back, and
+the stage fails if the router changed a held wire or left a net without
+one. A router stop on a pin without an access point (DRT-1231) on a held
+net takes that net up too, at most three times.
+
+Without the held nets the router, reloading the routed block, reported
+violations of its own among untouched nets. On run r4 it left 5,185
+violations after its first iteration for 198 new cells, and 5,423 for 13
+new cells with the wires around them taken up, then stopped on DRT-1231
+in its third. On run r5's block, for one new buffer and seven nets, it
+reached 7,334 violations and stopped three times on DRT-1231 at SE pins of
+untouched scan flops within 100 minutes, and was halted.
+
+With the held nets (``ECO_ELECTRICAL=1`` on run r5's block: one buffer that
+splits the 63-load net, eight nets to route, 95,578 held), the router's
+first iteration had no violation at 20%, then stopped on DRT-1231 at the SE
+pin of ``u_outbuf.entry[572]_reg``, whose net was held, and the stage ended
+on a fault in the script's restart (the pin's name was looked up without
+its escapes; mended). A second trial ran the pin access analysis first and
+took up every net with a pin left without a preferred access point: 2,252
+nets, which did not include that pin. The router stopped there again, and
+after the restart the 2,260 nets to route left 2,414 violations at 30% of
+the first iteration. It was halted there, 45 minutes after the swaps,
+since two more stops were to be expected (the unheld trial had stopped at
+60 and 80% too) and each iteration takes about 50 minutes. The pin access
+pass was then removed. A held route that ends on this block, and the cause
+of DRT-1231 on held nets, are open.
 
 On run r5 the stage made 181 swaps (173 capturing scan flops, six clock
 leaf buffers and two data buffers). Hold at FF went from -10.9 to +1.6 ps
 with 24 endpoints mended, setup stayed at +18.6 ps, and no net was routed
-again. Slew misses are not swapped: on a routed block they come from the
-wire (run r4: 52 ps at the driver, 347 ps at the far loads of one 64-load
-net; run r5: 65 and 327.9 ps on one 63-load net). The
-result is extracted again, and ``eco.rpt`` gives every figure before and
-after. The ECO repairs functional mode only.
+again. The result is extracted again, and ``eco.rpt`` gives every figure
+before and after. The ECO repairs functional mode only.
 
 4.9 Finish, GDS and views
 -------------------------

@@ -68,9 +68,13 @@ given as the one it preceded.
 - ``r5_closure.rst``: the build with a tie cell beside each constant pin and
   a 20% slew margin at global route, the ECO stage's threshold-voltage swaps
   on the routed block, the sign-off run and the own checks.
+- ``r5_eco_trials.rst``: the ECO trials on run r5's routed block that split
+  the slew-missing net with a buffer and routed it again, with and without
+  the other nets held; none ended, and the repair is off by default.
 - ``r5_placement.png``, ``r5_congestion.png``, ``r5_drc_first.png`` and
   ``r5_paths.txt``: the pictures and path excerpts of run r5
-  (``make records``).
+  (``make records``); ``r5_ir_vdd.png`` and ``r5_ir_vss.png``: its IR drop
+  maps (``scripts/ir_map.py``).
 - ``r4_placement.png``, ``r4_congestion.png`` and ``r4_drc_first.png``: the
   pictures of run r4 (``make records``).
 - ``r3_placement.png``, ``r3_congestion.png``, ``r3_drc_first.png``,

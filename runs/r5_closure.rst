@@ -252,5 +252,12 @@ section 5.
 - The RC table misses its target (section 7).
 - The router's run time is unchanged, and the AO221 cells that cause most
   of its first-iteration M2 violations are still in the netlist.
-- The IR drop maps of r5 were not drawn. The drop figures come from the
-  sign-off ``ir`` check.
+- The IR drop maps of r5 were drawn afterwards by ``scripts/ir_map.py``
+  from the ``ir`` folder of the sign-off run of section 6 (VDD 7.9 mV,
+  1.13%; VSS 9.7 mV, 1.38%; scale 0 to 3%, bumps as rings). The highest
+  VSS drop lies in the channels between the reference banks by the north
+  edge.
+
+.. image:: r5_ir_vdd.png
+
+.. image:: r5_ir_vss.png

@@ -17,11 +17,14 @@ passed every check on it except one. Setup meets at SS by +19.6 ps and hold
 at FF by +1.7 ps, in both modes and at every corner, DRC, LVS, equivalence,
 the IR drop (1.38% at worst) and the clock limits pass, and the workload
 takes 108.2 mW at TT. The open item is the slew of one 63-load net at the
-FF corner, 322.9 ps against 320 on seven of its loads, which the ECO stage
-cannot mend without rerouting. Of the project's own checks, the RC table
-misses its target (worst path 8.90%, 12 of 1,000 outside +/-5%), and the
-stage margins, the insertion delay and the SLVT share meet theirs
-(`runs/r5_closure.rst`, `signoff/pending`).
+FF corner, 322.9 ps against 320 on seven of its loads, which no
+threshold-voltage swap mends. An ECO repair that splits the net with a
+buffer was built, but its incremental route has not yet ended on this block
+(the router stops on pins of untouched nets that it finds without an access
+point), so it is off by default (`runs/r5_eco_trials.rst`). Of the project's
+own checks, the RC table misses its target (worst path 8.90%, 12 of 1,000
+outside +/-5%), and the stage margins, the insertion delay and the SLVT
+share meet theirs (`runs/r5_closure.rst`, `signoff/pending`).
 
 ![Placement of run r5 by RTL unit, with the ten SRAM macros and the pins](runs/r5_placement.png)
 
@@ -30,7 +33,7 @@ the eight reference banks along the north edge in four facing pairs, the two
 vector macros on the south edge, each standard cell coloured by the RTL unit
 that it belongs to. The run records `runs/r5_closure.rst` and
 `runs/r3_closure.rst` also show the global-route congestion, the router's
-first-iteration violations and, for r3, the IR drop of each rail.
+first-iteration violations and the IR drop of each rail.
 
 ## RTL freeze
 
@@ -70,7 +73,7 @@ where no later run measured again.
 | Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 18.8 ps and hold 21.5 ps under the extracted slack | 8efb743, run r5 | met |
 | DRC, LVS, antennas | no error | sign-off drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 8efb743, run r5 | met |
 | Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 8efb743, run r5 | met |
-| Slew and capacitance | 320 ps and the cells' limits | capacitance passes; slew 322.9 ps on 7 loads of one 63-load net at FF in both modes (305.2 at SS, 307.0 at TT) | 8efb743, run r5 | open |
+| Slew and capacitance | 320 ps and the cells' limits | capacitance passes; slew 322.9 ps on 7 loads of one 63-load net at FF in both modes (305.2 at SS, 307.0 at TT); 321.1 ps with an SLVT driver; the ECO split of the net did not finish routing (runs/r5_eco_trials.rst) | 8efb743, run r5 | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, electrical open; the release run (`--release`) ends SIGNOFF FAIL on the same item (doc/release.rst) | 0d3664f, run r5 | open |
 
 `NUM_PRED` is 3. At 2 the design comes nearest to the first 50,000-cell
@@ -100,9 +103,13 @@ simulation.
 
 Open, each in `signoff/pending`: the slew of one 63-load net at FF (322.9 ps
 against 320 on seven loads), which global-route repair read as met on its
-estimate and the swap-only ECO stage cannot mend, and the RC table (worst
-path 8.90%, 12 of 1,000 paths outside +/-5%), which three fits have missed.
-A fanout limit before routing, aimed at the slew item, has not been built.
+estimate and no swap mends, and the RC table (worst path 8.90%, 12 of 1,000
+paths outside +/-5%), which three fits have missed. The ECO stage can split
+the net with a buffer and route the changed nets while every other net is
+held as FIXED, but the router stopped on pins of untouched nets that it found
+without an access point in each trial, so that repair is off by default
+(`runs/r5_eco_trials.rst`). A fanout limit before routing, aimed at the
+slew item, has not been built.
 The router's first iteration still leaves about 34,000 violations, 44% of
 the M2 ones on AO221 cells (run r4), and routing takes 2 h 54 min at twelve
 threads and 42 GB, so a full rebuild with sign-off takes about five hours.
@@ -180,7 +187,7 @@ and the four-state reset simulation with its failure test. Other targets:
 | `make place-check` | The floorplan check on the placed database |
 | `make grt` | Scan stitching, clock tree and global route |
 | `make route` | Detailed route (12 threads, about 40 GB; run it alone) |
-| `make eco` | Threshold-voltage swaps on extracted parasitics for the last hold misses; buffer repair with an incremental route only with `ECO_BUFFERS=1` (12 router threads; run it alone) |
+| `make eco` | Threshold-voltage swaps on extracted parasitics for the last hold misses; slew and capacitance repair (`ECO_ELECTRICAL=1`) and setup and hold buffers (`ECO_BUFFERS=1`), with an incremental route that holds every untouched net, both off by default since that route has not yet ended on this block (12 router threads; run it alone) |
 | `make finish` | Fill, final database, DEF, netlist, SPEF and GDS |
 | `make signoff` | Everything above, then the sign-off command and the own checks |
 | `make own-checks` | Insertion delay, port registers, SLVT share, RC correlation, stage margin, utilization |
