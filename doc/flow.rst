@@ -73,6 +73,7 @@ Tap, filler, decap                  physical    30     No function, placed by na
 Ties                                flow only   6      Placed by ``hilomap`` after mapping
 Hold delay cells (``HB*``)          flow only   12     Slow by design, for hold repair only
 Fractional drive (``xp``, ``x1p``)  removed     177    Weak at SS, dense pins crowd M1 and M2
+``AO221``                           flow only   6      44% of the router's first M2 violations
 Asynchronous set or reset flops     named only  3      Reset synchronizer only, no scan twin
 Falling-edge flops                  removed     24     Registers and lockup latches use rising edges
 Flops without scan twin             removed     3      ``DFFHQx4`` has Q, ``SDFHx4`` has QN
@@ -80,14 +81,19 @@ Lockup latches (``DLLx1``)          flow only   3      Inserted by scan stitchin
 Latches                             removed     15     No other latch in the design
 Clock gates (``ICG*``)              flow only   30     From the ``tnr_icg`` wrapper only
 Scan flops (``SDFH*``)              flow only   12     Swapped in on the database
-SLVT                                flow only   107    Held to 25% of instances
-Free                                -           214    107 LVT and 107 RVT
+SLVT                                flow only   105    Held to 25% of instances
+Free                                -           210    105 LVT and 105 RVT
 ==================================  ==========  =====  =============================================
 
-``dont_use.txt`` holds 222 cells and ``dont_use_synth.txt`` 392. The plain
+``dont_use.txt`` holds 222 cells and ``dont_use_synth.txt`` 396. The plain
 flops ``DFFHQNx1`` to ``x3`` have the scan twins ``SDFHx1`` to ``x3`` in each
 flavour (``scan_twins.txt``), and synthesis maps every flop but those of the
 reset synchronizer onto the LVT and RVT ones.
+
+``AO221x1`` and ``AO221x2`` are kept out of synthesis since run r6. Their
+five input pins are short M1 shapes on adjacent tracks, and in the router's
+first iteration on run r3's block they carried 44% of the M2 violations on
+4.1% of the cell area (record of run r4, section 6).
 
 SLVT is kept out of synthesis. Repair may add it, and the clock tree stage uses
 it for its gates and buffers (section 4.6). The 25% cap is not enforced during

@@ -106,6 +106,12 @@ CLASSES = [
          lambda cell: re.search(r"x1p\d|xp\d", cell.base),
          "Drive below x1 (xp) or between x1 and x2 (x1p): weak at SS, and their dense pins "
          "crowd M1 and M2 access, which costs routability."),
+    Rule("AO221", FLOW_ONLY,
+         lambda cell: cell.base.startswith("AO221"),
+         "Five short M1 input pins on adjacent tracks. In the router's first iteration on "
+         "run r3's block, the AO221x1 and AO221x2 cells (4.1% of the cell area) carried 44% "
+         "of the M2 violations, 1.78 a cell against 0.23 for SDFHx1 (record of run r4). "
+         "Synthesis maps the function to other cells; the flow never creates them."),
     Rule("asynchronous set/reset flops", NAMED,
          lambda cell: cell.sequential == "flop" and cell.async_pins,
          "No scan flop has an asynchronous set or reset. Only the reset synchronizer "

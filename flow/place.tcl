@@ -81,10 +81,17 @@ proc free_test_inputs {} {
   }
 }
 
-# The margins leave room for the small moves of detailed placement
+# The margins leave room for the small moves of detailed placement. A
+# fanout limit (MAX_FANOUT) splits wide nets here, before any wire exists:
+# the estimate of a wide net's slew falls far short of its extracted slew
+# (run r5: a 63-load net read 220.2 ps on the global-route estimate and
+# 322.9 ps extracted at FF), so no margin at a later stage catches it.
 proc repair_electrical {} {
   estimate_parasitics -placement
   free_test_inputs
+  if {$::env(MAX_FANOUT) ne ""} {
+    set_max_fanout $::env(MAX_FANOUT) [current_design]
+  }
   repair_design -slew_margin 10 -cap_margin 10
   read_sdc $::env(FUNC_SDC)
   detailed_placement

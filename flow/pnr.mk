@@ -16,7 +16,7 @@ RUNS_DIR            ?= runs
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) THREADS=$(PNR_THREADS) PLATFORM_TCL=$(PLATFORM_TCL) \
           NETLIST=$(PNR_NETLIST) FUNC_SDC=$(FUNC_SDC) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
-          $(call settings_env,$(sort $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(TEST_SETTINGS))) \
+          $(call settings_env,$(sort $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(PLACE_SETTINGS) $(TEST_SETTINGS))) \
           QT_QPA_PLATFORM=offscreen
 
 # Runs one stage with its log and run time; a failed stage leaves no database
@@ -58,7 +58,7 @@ $(PNR_DIR)/4_place.stamp: $(PLATFORM_TCL) $(FUNC_SDC) FORCE
 	@mkdir -p $(PNR_DIR)
 	@$(PYTHON) scripts/hashstamp.py $@ flow/place.tcl flow/rc.tcl flow/rc_table.tcl $(MARGINS) $(PLATFORM_TCL) \
 	    $(FUNC_SDC) /opt/signoff/sdc.tcl =PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
-	    $(call settings_stamp,$(TEST_SETTINGS))
+	    $(call settings_stamp,$(PLACE_SETTINGS) $(TEST_SETTINGS))
 
 # ----------------------------------------------------------------------
 # Stages

@@ -49,6 +49,10 @@ GRID_M7            ?= 0.544 0.544 10.80 2.000
 GRID_MESH          ?= 2.000 1.125 6.25 2.000
 GRID_MACRO_M5      ?= 0.120 0.072 2.16 0.540
 
+# Placement. MAX_FANOUT, when set, limits the loads of each net that
+# placement repair buffers; empty leaves fanout free.
+MAX_FANOUT         ?=
+
 # Constraints and sign-off
 SHIFT_SDC          ?=
 SIGNOFF_CONFIG     ?=
@@ -65,6 +69,7 @@ SYNTH_SETTINGS     := SYNTH_PARAMETERS RESET_SYNCHRONIZER
 FLOORPLAN_SETTINGS := TOP CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO \
                       FLOORPLAN_HOOK PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH
 GRID_SETTINGS      := MACRO_HALO GRID_M5 GRID_M6 GRID_M7 GRID_MESH GRID_MACRO_M5
+PLACE_SETTINGS     := MAX_FANOUT
 TEST_SETTINGS      := CLOCKS TEST_INPUTS SCAN_ENABLE SCAN_CHAINS SCAN_IN SCAN_OUT SYNC_FIRST_STAGE MARGINS
 
 settings_env   = $(foreach name,$(1),$(name)='$($(name))')
