@@ -204,6 +204,14 @@ clocks. The SDC holds ``scan_en`` and ``scan_mode`` by case analysis, which
 electrical repair would skip, so every electrical repair of the flow frees
 them, and the SDC is read again for timing repair.
 
+With ``MAX_FANOUT`` set (40 for this block since run r6), each repair of
+this stage limits the loads of a net by ``set_max_fanout``. A wide net's
+slew is estimated far too low before routing (run r5: a 63-load net read
+220.2 ps at global route and 322.9 ps extracted), so it is split here. On
+run r6 the limit acted in the detailed placement step (101 nets, the scan
+enable among them) and not in the global placement step; the record of
+run r6 gives the figures.
+
 4.6 Clock tree
 --------------
 

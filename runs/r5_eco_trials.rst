@@ -49,7 +49,8 @@ buffer, so eight nets had to be routed.
 ===============
 
 Each trial used twelve router threads; trials A to C ran alone on the
-machine, and trial D beside the rerun of section 6. Their course is given
+machine, trial D beside the rerun of section 6, and trial E beside the
+continuous-integration run of commit ff72c2f. Their course is given
 in the table below.
 
 =====  ===============================  ==================================================
@@ -82,6 +83,12 @@ D      As B, with ``detailed_route``    The router stopped at once with an asser
        access points stored in the      (guide not connected to the design) on several
        routed database serve            nets: the stored access points do not cover the
                                         new buffer and the swapped cells.
+E      As B, on the routed block        The same stop on DRT-1231 at the SE pin of
+       without the 181 swaps            ``u_outbuf.entry[572]_reg``, 20% into the first
+                                        iteration, so the swaps are not its cause. After
+                                        the restart, with that net taken up, the router
+                                        was halted at the start of its first iteration to
+                                        free the machine for run r6.
 =====  ===============================  ==================================================
 
 The three stops of trial A are all at SE pins of untouched scan flops, on
@@ -107,8 +114,11 @@ shapes included, whether or not a net there is to be routed.
   missed the pin that stopped the router.
 - Open: the cause of DRT-1231 at held nets' pins, and a held route that
   ends on this block. The slew of ``net15442`` stays in ``signoff/pending``.
-  Splitting the net before routing (a fanout limit at placement) needs a
-  full rebuild, about five hours with sign-off, and has not been built.
+- The estimate of ``net15442`` at global route is 220.2 ps at its worst
+  load (run r5's ``7_grt.odb`` with the flow's RC table), against 322.9 ps
+  extracted at FF, so no slew margin at global route short of about a third
+  would have buffered it. Splitting wide nets before routing, by a fanout
+  limit at placement repair, is the change of run r6 (``MAX_FANOUT``).
 
 6. Build folder after the trials
 ================================

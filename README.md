@@ -108,8 +108,12 @@ paths outside +/-5%), which three fits have missed. The ECO stage can split
 the net with a buffer and route the changed nets while every other net is
 held as FIXED, but the router stopped on pins of untouched nets that it found
 without an access point in each trial, so that repair is off by default
-(`runs/r5_eco_trials.rst`). A fanout limit before routing, aimed at the
-slew item, has not been built.
+(`runs/r5_eco_trials.rst`). Run r6 (stages of commit 0c81075) rebuilds
+the block with a fanout limit of 40 at placement, aimed at the slew item,
+and with AO221 kept out of synthesis, aimed at the router; it had reached
+detailed routing when this README was written, and its figures so far are
+in `runs/r6_build.rst`. The README's figures stay those of run r5 until
+r6 is signed off.
 The router's first iteration still leaves about 34,000 violations, 44% of
 the M2 ones on AO221 cells (run r4), and routing takes 2 h 54 min at twelve
 threads and 42 GB, so a full rebuild with sign-off takes about five hours.
