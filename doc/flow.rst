@@ -273,50 +273,54 @@ or a hold endpoint lies under the route margin, in three steps:
    321.1 ps with its driver in SLVT. ``repair_design`` runs on the extracted
    parasitics with no margin, so that only the nets that miss are buffered.
 3. Setup and hold buffers, only for what the swaps leave and only with
-   ``ECO_BUFFERS=1``. They touch more nets, and they were tried only before
-   the router held the untouched nets (run r4).
+   ``ECO_BUFFERS=1``.
 
-Steps 2 and 3 are off by default, because the route that they need has
-not yet ended on this block (below and the record of the ECO trials on run
-r5's block).
+Steps 2 and 3 are on by default (``ECO_ELECTRICAL`` and ``ECO_BUFFERS``
+in ``flow/route.mk``), since the route that they need ended on run r6's
+block (below).
 
 After steps 2 and 3, only new and resized cells are legalized, and the
 wires of every net whose pins changed go. ``flow/eco_clear.py`` also takes
 up every wire with an M1 or M2 shape within one M2 pitch of a new or moved
 cell (``reports/eco_cleared.txt``). ``flow/eco_route.py`` then routes the
 nets without a wire in a session of its own, and holds every other signal
-net meanwhile: each such wire gets a first path of type FIXED, a single
-point on the wire's own first point, ahead of its entries, which are copied
-unchanged. In the detailed router's source, a net whose first path is
-FIXED is read as fixed and is not written back, and every iteration stays
-incremental (only nets without a wire are routed) while a fixed net
-exists. After the route each held net gets its original wire back, and
-the stage fails if the router changed a held wire or left a net without
-one. A router stop on a pin without an access point (DRT-1231) on a held
-net takes that net up too, at most three times.
+net meanwhile as a special net: each shape of its wire (segments, vias and
+the router's patch rectangles) becomes a special shape, its wire is
+detached and kept in the block, and its guides go. The router takes
+special shapes as fixed obstacles, computes no access point for their
+pins, and routes only the regular nets, which are the nets without a
+wire. The access points stored by the full route are removed first. After
+the route each held net becomes a regular net again with its own wire,
+and the stage fails if the router gave a held net a wire, changed its
+special shapes, or left a net without a wire. A router stop on a pin
+without an access point (DRT-1231) on a held net releases that net and
+takes its wire up, at most three times.
 
-Without the held nets the router, reloading the routed block, reported
-violations of its own among untouched nets. On run r4 it left 5,185
-violations after its first iteration for 198 new cells, and 5,423 for 13
-new cells with the wires around them taken up, then stopped on DRT-1231
-in its third. On run r5's block, for one new buffer and seven nets, it
-reached 7,334 violations and stopped three times on DRT-1231 at SE pins of
-untouched scan flops within 100 minutes, and was halted.
+Three earlier ways failed on this block (record of the ECO trials on run
+r5's block, and the record of run r6, section 5):
 
-With the held nets (``ECO_ELECTRICAL=1`` on run r5's block: one buffer that
-splits the 63-load net, eight nets to route, 95,578 held), the router's
-first iteration had no violation at 20%, then stopped on DRT-1231 at the SE
-pin of ``u_outbuf.entry[572]_reg``, whose net was held, and the stage ended
-on a fault in the script's restart (the pin's name was looked up without
-its escapes; mended). A second trial ran the pin access analysis first and
-took up every net with a pin left without a preferred access point: 2,252
-nets, which did not include that pin. The router stopped there again, and
-after the restart the 2,260 nets to route left 2,414 violations at 30% of
-the first iteration. It was halted there, 45 minutes after the swaps,
-since two more stops were to be expected (the unheld trial had stopped at
-60 and 80% too) and each iteration takes about 50 minutes. The pin access
-pass was then removed. A held route that ends on this block, and the cause
-of DRT-1231 on held nets, are open.
+- Every untouched net kept as routed: the router, reloading the routed
+  block, reported violations of its own among untouched nets. On run r4 it
+  left 5,185 violations after its first iteration for 198 new cells, then
+  stopped on DRT-1231 in its third; on run r5's block, for one new buffer,
+  it reached 7,334 violations and stopped three times on DRT-1231 at SE pins
+  of untouched scan flops within 100 minutes, and was halted.
+- Every untouched wire prefixed by a path of type FIXED: the router still
+  computed access for the held nets' pins and stopped on DRT-1231 at the SE
+  pin of ``u_outbuf.entry[572]_reg``, whose net was held, about 30 minutes
+  into its first iteration. A pin access pass ahead of it took up 2,252 nets
+  and missed that pin.
+- Special nets with the full route's guides and access points still in the
+  database: the router stopped on the held nets' guides (DRT-0218, guide
+  not connected to the design); with the guides gone it routed, and then
+  crashed writing its access points back (a segmentation fault in
+  ``dbITerm::setAccessPoint``). With ``-no_pin_access`` after a pin access
+  pass it stopped on DRT-1231 at a pin of a net to route.
+
+On run r6's block the held route took about three minutes with twelve
+threads: 98,543 nets held, ten routed (two hold buffers and a resized
+driver), nine violations after the first iteration and none after the
+fourth, and no antenna violation.
 
 On run r5 the stage made 181 swaps (173 capturing scan flops, six clock
 leaf buffers and two data buffers). Hold at FF went from -10.9 to +1.6 ps

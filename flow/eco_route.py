@@ -8,29 +8,26 @@ Reads PNR_DIR/9_eco_repair.odb, routes the nets that the ECO left
 without a wire, and writes PNR_DIR/9_eco.odb, with the thread count
 ECO_ROUTE_THREADS and the layers of PLATFORM_TCL.
 
-Every other signal net is held while the router runs: its wire gets a
-first path of type FIXED, one point on the wire's own first point, ahead
-of its entries, which are copied unchanged. The router reads a net whose
-first path is FIXED as fixed: it routes only the nets without a wire,
-keeps every iteration incremental, reports no violation between two
-fixed shapes and writes the held nets back untouched. Without this, the
-router reloading the routed block reported thousands of violations among
-untouched nets and stopped on pins of untouched nets without an access
-point (run r4; on run r5's block, 7,334 violations and three such stops
-in 100 minutes before it was halted). After the route, each held net
-gets its original wire back, and the stage fails if the router changed
-a held wire.
+Every other signal net is held while the router runs: it becomes a
+special net, each shape of its wire a special shape, and its wire is
+detached and kept in the block. The router takes a special net's shapes
+as fixed obstacles and needs no access point for its pins, so it routes
+only the nets without a wire. After the route each held net becomes a
+regular net again with its own wire, and the stage fails if the router
+gave a held net a wire or changed its shapes.
 
-The router stops on a pin without an access point (DRT-1231) even when
-the pin's net is held (run r5's block: the SE pin of one scan flop, 20% into
-the first iteration). Such a stop takes that net's wire up, so that the net
-is routed too, and the route starts again, at most three times; each stop
-costs the iteration up to there. A pass of the pin access analysis ahead
-of the route does not find these pins: on run r5's block it left 2,252 pins
-without a preferred access point, and the pin that stopped the router was
-not among them. PNR_DIR/reports/eco_route.txt gets the violation count, the
-restarts and the nets taken up; eco_drc.rpt and eco_antennas.rpt are the
-router's and the antenna checker's reports.
+Two earlier ways failed on this block (record of the ECO route trials on
+run r5's block): with every net kept as routed, the router reloading the
+block reported thousands of violations among untouched nets (7,334 in 100
+minutes); with each held net's wire prefixed by a FIXED path, it stopped
+on pins of held nets without an access point (DRT-1231), since it still
+computes access for their pins.
+
+Should the router still stop on DRT-1231 at a held net's pin, that net is
+released and its wire taken up, so that the net is routed too, and the
+route starts again, at most three times. PNR_DIR/reports/eco_route.txt
+gets the violation count, the restarts and the nets taken up; eco_drc.rpt
+and eco_antennas.rpt are the router's and the antenna checker's reports.
 """
 
 import os
@@ -60,39 +57,103 @@ def entries(wire):
     return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
 
 
-def hold(block, net):
-    """Gives the net a held copy of its wire and returns the original,
-    detached and kept in the block, with the held copy's entries."""
-    original = net.getWire()
+# Opcode of a patch rectangle in a wire's raw entries (odb's wire codec),
+# whose data and three operands are its corners' offsets from the point
+# before it
+RAW_RECT = 14
+RAW_OPCODE_MASK = 0x1F
+
+
+def patches(wire):
+    """The wire's patch rectangles as (layer, x1, y1, x2, y2). The decoder
+    gives each one's layer and reference point, and the raw entries its
+    offsets, in the same order."""
     decoder = odb.dbWireDecoder()
-    decoder.begin(original)
-    if decoder.next() != odb.dbWireDecoder.PATH:
-        fail(f"the wire of {net.getName()} does not start with a path")
-    if decoder.getWireType() != "ROUTED":
-        fail(f"the wire of {net.getName()} is {decoder.getWireType()}, not ROUTED")
-    layer = decoder.getLayer()
-    op = decoder.next()
-    if op == odb.dbWireDecoder.RULE:
+    decoder.begin(wire)
+    references = []
+    x = y = None
+    while True:
         op = decoder.next()
-    if op == odb.dbWireDecoder.POINT:
-        x, y = decoder.getPoint()
-    elif op == odb.dbWireDecoder.POINT_EXT:
-        x, y = decoder.getPoint_ext()[:2]
-    else:
-        fail(f"the wire of {net.getName()} does not start with a point")
-    held = odb.dbWire.create(block, False)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(held)
-    encoder.newPath(layer, "FIXED")
-    encoder.addPoint(x, y)
-    encoder.end()
-    prefix = held.length()
-    held.append(original)
-    if entries(held)[prefix:] != entries(original):
-        fail(f"the held copy of {net.getName()} differs from its wire")
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            x, y = decoder.getPoint_ext()[:2]
+        elif op == odb.dbWireDecoder.RECT:
+            references.append((decoder.getLayer(), x, y))
+    offsets = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & RAW_OPCODE_MASK == RAW_RECT:
+            offsets.append([wire.getData(index + step) for step in range(4)])
+    if len(offsets) != len(references):
+        fail(f"{len(references)} patches decoded in a wire, {len(offsets)} in its entries")
+    return [(layer, x + dx1, y + dy1, x + dx2, y + dy2)
+            for (layer, x, y), (dx1, dy1, dx2, dy2) in zip(references, offsets)]
+
+
+def expected_shapes(wire):
+    """Segments, vias and patches of a wire, counted from its decoded
+    entries: each point after a path's first makes a segment."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    starts = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+              odb.dbWireDecoder.VWIRE)
+    count = 0
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return count
+        if op in starts:
+            count -= 1
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT, odb.dbWireDecoder.VIA,
+                    odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.RECT):
+            count += 1
+
+
+def hold(block, net):
+    """Makes the net special, with each shape of its wire as a special
+    shape, and returns its wire, detached and kept in the block, with the
+    special wire."""
+    original = net.getWire()
+    swire = odb.dbSWire.create(net, "ROUTED")
+    shapes = 0
+    paths = odb.dbWirePathItr()
+    paths.begin(original)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                if via is None:
+                    fail(f"a via of {net.getName()} has no master")
+                x, y = shape.getViaXY()
+                odb.dbSBox.create(swire, via, x, y, "NONE")
+            else:
+                box = shape.getBox()
+                odb.dbSBox.create(swire, shape.getTechLayer(), box.xMin(), box.yMin(),
+                                  box.xMax(), box.yMax(), "NONE")
+            shapes += 1
+    for layer, x1, y1, x2, y2 in patches(original):
+        odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "NONE")
+        shapes += 1
+    if shapes != expected_shapes(original):
+        fail(f"{shapes} shapes of {net.getName()} read, its wire has {expected_shapes(original)}")
     original.detach()
-    held.attach(net)
-    return original, entries(held)
+    # The router reads every net's guides, and stops on a special net's
+    # (DRT-0218: guide not connected to the design)
+    net.clearGuides()
+    net.setSpecial()
+    return original, swire
+
+
+def release(net, original, swire):
+    """Gives a held net its wire back and makes it a regular net again."""
+    odb.dbSWire.destroy(swire)
+    net.clearSpecial()
+    original.attach(net)
 
 
 def main():
@@ -112,9 +173,18 @@ def main():
                 "-clock $min_clock_layer-$max_signal_layer")
     block = design.getBlock()
 
+    # The access points stored by the full route go: with them, the router
+    # crashed writing its own back (run r6's block)
+    for iterm in block.getITerms():
+        iterm.clearPrefAccessPoints()
+    stored = list(block.getAccessPoints())
+    for point in stored:
+        odb.dbAccessPoint.destroy(point)
+    print(f"eco_route: {len(stored)} stored access points removed")
+
     taken_up = []
     originals = {}
-    held_entries = {}
+    swires = {}
     to_route = []
     for net in block.getNets():
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
@@ -123,7 +193,7 @@ def main():
             if net.getITermCount() + net.getBTermCount() >= 2:
                 to_route.append(net.getName())
             continue
-        originals[net.getName()], held_entries[net.getName()] = hold(block, net)
+        originals[net.getName()], swires[net.getName()] = hold(block, net)
     if not to_route:
         fail("no net without a wire: nothing to route")
     print(f"eco_route: {len(originals)} nets held, {len(to_route)} to route")
@@ -148,9 +218,8 @@ def main():
             net = iterm.getNet() if iterm is not None else None
             if net is None or net.getName() not in originals:
                 fail(f"{pin} has no access point and its net is not a held one")
+            release(net, originals.pop(net.getName()), swires.pop(net.getName()))
             odb.dbWire.destroy(net.getWire())
-            odb.dbWire.destroy(originals.pop(net.getName()))
-            del held_entries[net.getName()]
             taken_up.append(net.getName())
             print(f"eco_route: {pin} has no access point, {net.getName()} to route")
 
@@ -159,15 +228,16 @@ def main():
     with open(drc_report) as handle:
         drc_count = len(re.findall(r"violation type", handle.read()))
 
-    # The held wires come back; a held wire that the router changed ends
-    # the stage
+    # The held nets get their wires back; a held net that the router gave
+    # a wire of its own, or whose special shapes changed, ends the stage
     for name, original in originals.items():
         net = block.findNet(name)
-        held = net.getWire()
-        if held is None or entries(held) != held_entries[name]:
-            fail(f"the router changed the held wire of {name}")
-        odb.dbWire.destroy(held)
-        original.attach(net)
+        swire = swires[name]
+        if net.getWire() is not None:
+            fail(f"the router routed the held net {name}")
+        if len(net.getSWires()) != 1 or len(swire.getWires()) != expected_shapes(original):
+            fail(f"the special shapes of the held net {name} changed")
+        release(net, original, swire)
     for name in set(to_route + taken_up):
         if block.findNet(name).getWire() is None:
             fail(f"net {name} is still without a wire")

@@ -14,11 +14,10 @@ DRT_THREADS    := 12
 ECO_THREADS    := 8
 # Repairs of the ECO stage that need an incremental route: slew and
 # capacitance repair (ECO_ELECTRICAL) and setup and hold buffers
-# (ECO_BUFFERS). Both are off: the route with held nets has not yet ended
-# on this block (flow document, section 4.8). Threshold-voltage swaps run
-# either way.
-ECO_ELECTRICAL ?= 0
-ECO_BUFFERS    ?= 0
+# (ECO_BUFFERS), with the untouched nets held as special nets (flow
+# document, section 4.8). Threshold-voltage swaps run either way.
+ECO_ELECTRICAL ?= 1
+ECO_BUFFERS    ?= 1
 SCAN_SIM_DIR   ?= $(PNR_DIR)/scan_sim
 SCAN_SIM_NETLIST ?= $(PNR_DIR)/5_scan.v
 
