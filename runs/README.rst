@@ -19,8 +19,9 @@ block, hold in functional mode and, after the slash, in shift mode; r3's are
 those of the routed block before its ECO stage. Run r4 gives the flow's own
 OpenRCX figures of the routed block before ECO repair, func mode only. Run r5
 gives the sign-off command's figures on its final database, after the ECO
-stage. Run r6 gives the flow's global-route estimates (r5 there: +34.3 ps,
--14.3 ps hold, 27,160 um2).
+stage. Run r6 gives the sign-off command's figures on its final database
+with an ECO stage that made swaps only (commit db9ac7f); the design area is
+the flow's final report.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -38,7 +39,8 @@ r4      003d1eb     detailed route,     +16.8 ps   0 ps       -8.0 ps      0    
                     ECO stopped
 r5      8efb743     sign-off            +19.6 ps   0 ps       +1.7 ps /    0         0      26,984 (57.9%)
                                                               +1.7 ps
-r6      0c81075     global route        +35.0 ps   0 ps       -3.9 ps      0         n/a    27,418 (58%)
+r6      0c81075     sign-off before     +4.4 ps    0 ps       -17.2 ps /   0         0      27,418 (58%)
+                    the ECO repair                            -17.2 ps
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -71,8 +73,9 @@ given as the one it preceded.
   a 20% slew margin at global route, the ECO stage's threshold-voltage swaps
   on the routed block, the sign-off run and the own checks.
 - ``r6_build.rst``: the build with AO221 kept out of synthesis and a fanout
-  limit of 40 at placement repair; its figures up to the stage that it had
-  reached when the record was written.
+  limit of 40 at placement repair; the detailed route, the sign-off run
+  before the ECO repair (SIGNOFF FAIL), and the ECO repair with a route that
+  holds every untouched net as a special net.
 - ``r5_eco_trials.rst``: the ECO trials on run r5's routed block that split
   the slew-missing net with a buffer and routed it again, with and without
   the other nets held; none ended, and the repair is off by default.

@@ -10,21 +10,29 @@ eight 256x128 single-port SRAMs and the vectors of the block row above in two
 256x32 SRAMs. The block is implemented on ASAP7 with the project's own
 OpenROAD flow, which is meant to be reused by the next ASAP7 blocks.
 
-The block is **not signed off**: one item is open. Run r5 built the block
-from an empty folder through synthesis, placement, scan, the clock tree,
-routing, the ECO stage and the hand-off views, and the sign-off command
-passed every check on it except one. Setup meets at SS by +19.6 ps and hold
-at FF by +1.7 ps, in both modes and at every corner, DRC, LVS, equivalence,
-the IR drop (1.38% at worst) and the clock limits pass, and the workload
-takes 108.2 mW at TT. The open item is the slew of one 63-load net at the
-FF corner, 322.9 ps against 320 on seven of its loads, which no
-threshold-voltage swap mends. An ECO repair that splits the net with a
-buffer was built, but its incremental route has not yet ended on this block
-(the router stops on pins of untouched nets that it finds without an access
-point), so it is off by default (`runs/r5_eco_trials.rst`). Of the project's
-own checks, the RC table misses its target (worst path 8.90%, 12 of 1,000
-outside +/-5%), and the stage margins, the insertion delay and the SLVT
-share meet theirs (`runs/r5_closure.rst`, `signoff/pending`).
+The block is **not signed off**. Run r5 built the block from an empty
+folder through synthesis, placement, scan, the clock tree, routing, the ECO
+stage and the hand-off views, and the sign-off command passed every check on
+it except one: setup meets at SS by +19.6 ps and hold at FF by +1.7 ps, in
+both modes and at every corner, DRC, LVS, equivalence, the IR drop (1.38% at
+worst) and the clock limits pass, and the workload takes 108.2 mW at TT. Its
+open item is the slew of one 63-load net at FF, 322.9 ps against 320.
+
+Run r6 (stages of commit 0c81075: AO221 kept out of synthesis, a fanout
+limit of 40 at placement) routed with 26% fewer violations in the router's
+first iteration, but its sign-off, with the ECO stage making swaps only,
+ends SIGNOFF FAIL: hold misses by 17.2 ps at FF on the first flops of two
+scan chains (`scan_in[6]` and `scan_in[7]`), two loads of one 121 um net
+read 321.1 ps of slew at SS, setup meets by +4.4 ps, and of the own checks
+the register clock insertion reads 352.6 ps at SS against 350
+(`runs/r6_build.rst`). The ECO stage now routes its repairs while every
+other net is held as a special net; on r6's routed block it inserted the
+two hold buffers, resized the slow net's driver and routed ten nets with no
+violation in about three minutes. That repaired block has not yet been
+through sign-off. Of the project's own checks, the RC table misses its
+target on both runs (r6: worst path 9.89%, 12 of 1,000 outside +/-5%).
+The figures of the table below stay those of run r5, the best run signed
+so far, where a row does not name run r6.
 
 ![Placement of run r5 by RTL unit, with the ten SRAM macros and the pins](runs/r5_placement.png)
 
@@ -75,6 +83,7 @@ where no later run measured again.
 | Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 8efb743, run r5 | met |
 | Slew and capacitance | 320 ps and the cells' limits | capacitance passes; slew 322.9 ps on 7 loads of one 63-load net at FF in both modes (305.2 at SS, 307.0 at TT); 321.1 ps with an SLVT driver; the ECO split of the net did not finish routing (runs/r5_eco_trials.rst) | 8efb743, run r5 | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, electrical open; the release run (`--release`) ends SIGNOFF FAIL on the same item (doc/release.rst) | 0d3664f, run r5 | open |
+| Sign-off, run r6 | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; slack fails (hold -17.2 ps at FF, -10.8 at TT, -0.04 at SS on the heads of scan chains 6 and 7, both modes), electrical open (321.1 ps at SS on two loads of `net13933`); setup +4.4 ps at SS; own checks: insertion 352.6 ps at SS against 350, stage hold margin -14.3 ps, RC 9.89% | stages of 0c81075, run at db9ac7f, run r6 (before the ECO repair) | open |
 
 `NUM_PRED` is 3. At 2 the design comes nearest to the first 50,000-cell
 estimate (67,720), but the upper predictor, the only reader of the vector
@@ -101,22 +110,19 @@ utilization pass. CI runs the bench, the function checks, global placement
 with `signoff --early`, the floorplan check and the four-state reset
 simulation.
 
-Open, each in `signoff/pending`: the slew of one 63-load net at FF (322.9 ps
-against 320 on seven loads), which global-route repair read as met on its
-estimate and no swap mends, and the RC table (worst path 8.90%, 12 of 1,000
-paths outside +/-5%), which three fits have missed. The ECO stage can split
-the net with a buffer and route the changed nets while every other net is
-held as FIXED, but the router stopped on pins of untouched nets that it found
-without an access point in each trial, so that repair is off by default
-(`runs/r5_eco_trials.rst`). Run r6 (stages of commit 0c81075) rebuilds
-the block with a fanout limit of 40 at placement, aimed at the slew item,
-and with AO221 kept out of synthesis, aimed at the router; it had reached
-detailed routing when this README was written, and its figures so far are
-in `runs/r6_build.rst`. The README's figures stay those of run r5 until
-r6 is signed off.
-The router's first iteration still leaves about 34,000 violations, 44% of
-the M2 ones on AO221 cells (run r4), and routing takes 2 h 54 min at twelve
-threads and 42 GB, so a full rebuild with sign-off takes about five hours.
+Open, each in `signoff/pending`: the slew item (run r5: one 63-load net
+at FF, 322.9 ps against 320; run r6: two loads of one 121 um net at SS,
+321.1 ps) and the RC table (r5: worst path 8.90%; r6: 9.89%; 12 of 1,000
+paths outside +/-5% on both), which three fits have missed. Run r6 also
+fails hold on two scan-chain heads (-17.2 ps at FF) and the own insertion
+check (352.6 ps at SS against 350), and its stage hold margin check reads
+-14.3 ps (`runs/r6_build.rst`). The ECO stage's repair with a held route
+now ends on the block (flow document, section 4.8); run r6's database after
+that repair is the next sign-off run.
+The router's first iteration leaves 25,201 violations on run r6 (34,002 on
+r5, with AO221 cells), and routing takes 2 h 46 min at twelve threads and
+42 GB (r5: 2 h 54 min), so a full rebuild with sign-off takes about five
+hours.
 
 Known weaknesses: bit 14 of the status snapshot's 16-bit frame counter is
 reached only by `make bench-counter` (about two minutes, outside CI), and bit
