@@ -101,8 +101,9 @@ from floorplan through the ECO stage to GDS and hand-off views. On run r5 the
 sign-off command passes timing in both modes at every corner, the clock
 limits, the port-register spread, equivalence, the RTL match, the structure
 and crossings, DRC, LVS, the grid, the IR drop and the power run. The ECO
-stage mends hold by threshold-voltage swaps on extracted parasitics, with no
-new routing. The shift constraints except exactly the fabric-to-core hold
+stage mends hold by threshold-voltage swaps on extracted parasitics (run
+r5), and now also by buffers and electrical repair with a route that holds
+every untouched net (run r6, not yet signed off). The shift constraints except exactly the fabric-to-core hold
 checks that cannot capture, with a netlist proof (`make shift-proof`). Every
 review finding with a probe is planted by the sign-off `faults` check and
 caught (18 of 18). The own checks' insertion, stage margins, SLVT share and
