@@ -202,13 +202,19 @@ The two scan-chain heads are mended on the flow's figures. The slew of
 ``net13933`` is not: the four loads read 322.1 to 323.7 ps on the flow's
 extracted parasitics after the repair as before it, so the resize that
 ``repair_design`` chose did not act on this net, and why was not looked
-into. The repaired block had not been through the sign-off command when
-this record was written; it is the next sign-off run.
+into. On the repaired block (final database and views of commit c6a1fd0),
+``signoff run signoff/frevo_tnr.toml -D build=build/r6 --only
+slack,electrical --out build/r6/signoff_eco -j 8`` ended SIGNOFF PARTIAL:
+``slack`` passes 42 of 42 items (setup +15.6 ps at SS, hold +2.0 ps, both
+modes, every corner), and ``electrical`` is open on the same two slew pins
+(321.1 ps at SS). The other checks were not run on it; the full sign-off
+run on the repaired block is next.
 
 7. Open
 =======
 
-- Sign-off of run r6 after the ECO repair.
+- The full sign-off run of run r6 after the ECO repair (only slack and
+  electrical were run).
 - The slew of ``net13933``: a slew repair after timing repair at global
   route, as at placement, would have caught it on the estimate (325.3 ps).
 - The clock insertion growth from the clock tree stage to extraction

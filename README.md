@@ -28,8 +28,10 @@ the register clock insertion reads 352.6 ps at SS against 350
 (`runs/r6_build.rst`). The ECO stage now routes its repairs while every
 other net is held as a special net; on r6's routed block it inserted the
 two hold buffers, resized the slow net's driver and routed ten nets with no
-violation in about three minutes. That repaired block has not yet been
-through sign-off. Of the project's own checks, the RC table misses its
+violation in about three minutes. On that repaired block the sign-off
+command's timing checks alone (`--only slack,electrical`) pass setup
+(+15.6 ps) and hold (+2.0 ps) in both modes at every corner, and the slew
+item stays open; the full sign-off run on it is next. Of the project's own checks, the RC table misses its
 target on both runs (r6: worst path 9.89%, 12 of 1,000 outside +/-5%).
 The figures of the table below stay those of run r5, the best run signed
 so far, where a row does not name run r6.
@@ -84,6 +86,7 @@ where no later run measured again.
 | Slew and capacitance | 320 ps and the cells' limits | capacitance passes; slew 322.9 ps on 7 loads of one 63-load net at FF in both modes (305.2 at SS, 307.0 at TT); 321.1 ps with an SLVT driver; the ECO split of the net did not finish routing (runs/r5_eco_trials.rst) | 8efb743, run r5 | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, electrical open; the release run (`--release`) ends SIGNOFF FAIL on the same item (doc/release.rst) | 0d3664f, run r5 | open |
 | Sign-off, run r6 | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; slack fails (hold -17.2 ps at FF, -10.8 at TT, -0.04 at SS on the heads of scan chains 6 and 7, both modes), electrical open (321.1 ps at SS on two loads of `net13933`); setup +4.4 ps at SS; own checks: insertion 352.6 ps at SS against 350, stage hold margin -14.3 ps, RC 9.89% | stages of 0c81075, run at db9ac7f, run r6 (before the ECO repair) | open |
+| Sign-off, run r6 after the ECO repair | SIGNOFF PASS | `signoff run --only slack,electrical` (SIGNOFF PARTIAL): slack passes 42 of 42 items (setup +15.6 ps at SS, hold +2.0 ps), electrical open on the same two slew pins (321.1 ps at SS); the other checks not yet run | ECO stage of 1d70795, run r6 | open |
 
 `NUM_PRED` is 3. At 2 the design comes nearest to the first 50,000-cell
 estimate (67,720), but the upper predictor, the only reader of the vector
