@@ -270,14 +270,34 @@ or a hold endpoint lies under the route margin, in three steps:
    is missed after the swaps. A slew miss on a routed block comes from the
    wire and its loads, which a swap cannot change: on run r5 the one net
    that missed had 65 ps at its driver and 322.9 ps at its far loads, and
-   321.1 ps with its driver in SLVT. ``repair_design`` runs on the extracted
-   parasitics with no margin, so that only the nets that miss are buffered.
+   321.1 ps with its driver in SLVT. ``repair_design`` runs with no margin,
+   so that only the nets that miss are buffered. This session times with
+   the extracted SPEF, which is no estimate, so ``repair_design`` sees no
+   wire on the nets (EST-0027) and leaves a slew that the wire makes: on
+   run r6 it left ``net13933`` (four loads 121 um from a ``BUFx10`` LVT,
+   323.7 ps at SS) as it was. Each net that still misses on the SPEF
+   therefore gets one ``BUFx10`` LVT half-way between its driver and the
+   centre of its far loads (those beyond half the distance to the
+   farthest), which drives those loads.
 3. Setup and hold buffers, only for what the swaps leave and only with
    ``ECO_BUFFERS=1``.
+4. Clock leaves, only with ``ECO_CLOCK=1``, when a register or SRAM clock
+   pin of ``clk`` is clocked later than 340 ps at SS (midway between early
+   and late, as the own checks read it): the requirements cap the
+   insertion delay at 350 ps and the clock item keeps 10 ps of it. A leaf
+   buffer of such a pin that stands farther than 60 um from its driver, a
+   buffer, gets a ``BUFx16f`` SLVT of its own half-way to that driver's
+   place, fed from the net that feeds the driver, so the path keeps its
+   number of buffers and each wire is about half as long. On run r6 the
+   twelve latest registers (352.6 ps) hung on a leaf buffer 108 um from a
+   buffer that the clock tree stage had put beside the net above for four
+   far leaves in different directions. The leaf is left if its registers
+   have less than 40 ps of setup at SS as capturing flops, or, in a
+   later pass, of hold at FF as launching flops.
 
-Steps 2 and 3 are on by default (``ECO_ELECTRICAL`` and ``ECO_BUFFERS``
-in ``flow/route.mk``), since the route that they need ended on run r6's
-block (below).
+Steps 2 to 4 are on by default (``ECO_ELECTRICAL``, ``ECO_BUFFERS`` and
+``ECO_CLOCK`` in ``flow/route.mk``), since the route that they need ended
+on run r6's block (below).
 
 After steps 2 and 3, only new and resized cells are legalized, and the
 wires of every net whose pins changed go. ``flow/eco_clear.py`` also takes
@@ -296,26 +316,37 @@ special shapes, or left a net without a wire. A router stop on a pin
 without an access point (DRT-1231) on a held net releases that net and
 takes its wire up, at most three times.
 
-Three earlier ways failed on this block (record of the ECO trials on run
-r5's block, and the record of run r6, section 5):
+The router does not keep every rule against a held net's shapes: on run
+r6's block, in the first ECO route, a rerouted net ended within M3's
+corner spacing (20 nm) of a held net's via with no violation in the
+router's own report, and the sign-off ``routing`` check found it. After
+the route, ``flow/eco_route.py`` therefore lists every pair of a held net
+and a new net whose metal on one layer has corners diagonally within the
+layer's corner spacing (``LEF58_CORNERSPACING`` of the technology LEF),
+touching spans included, or lies nearer than the minimum spacing along a
+side (``reports/eco_near.txt``). A box corner that the net's other boxes
+cover or continue is no corner of its metal: counted at every box corner,
+the list held 64 pairs where sign-off found 12 markers, and with that
+rule it held exactly those 12 (the second ECO run on run r6's block,
+record of run r6, section 8). Two ways to route a pair again in the same
+session failed: a held net released with its guides copied back, its
+wire kept or taken up, stopped the router on DRT-0218 (guide not
+connected to the design), and obstructions over the held shapes, grown by
+the corner spacing, left the same pairs after three routes. The pairs go
+to the next pass instead.
 
-- Every untouched net kept as routed: the router, reloading the routed
-  block, reported violations of its own among untouched nets. On run r4 it
-  left 5,185 violations after its first iteration for 198 new cells, then
-  stopped on DRT-1231 in its third; on run r5's block, for one new buffer,
-  it reached 7,334 violations and stopped three times on DRT-1231 at SE pins
-  of untouched scan flops within 100 minutes, and was halted.
-- Every untouched wire prefixed by a path of type FIXED: the router still
-  computed access for the held nets' pins and stopped on DRT-1231 at the SE
-  pin of ``u_outbuf.entry[572]_reg``, whose net was held, about 30 minutes
-  into its first iteration. A pin access pass ahead of it took up 2,252 nets
-  and missed that pin.
-- Special nets with the full route's guides and access points still in the
-  database: the router stopped on the held nets' guides (DRT-0218, guide
-  not connected to the design); with the guides gone it routed, and then
-  crashed writing its access points back (a segmentation fault in
-  ``dbITerm::setAccessPoint``). With ``-no_pin_access`` after a pin access
-  pass it stopped on DRT-1231 at a pin of a net to route.
+The stage runs in passes, each a session of its own, at most
+``ECO_PASSES`` (4). The first repairs ``8_route.odb``. When a pass's
+extracted result still misses, when it fed a clock leaf (whose launching
+registers lose hold that the pass cannot time, since the changed clock
+wires have no parasitics in its session), or when its route left pairs,
+the result becomes ``9_eco_passN.odb`` and the next pass repairs it on its
+own extraction, with both nets of each pair taken up and routed again as
+nets without a wire, so that the router judges them against each other.
+Its reports are ``reports/eco_passN*``; the pairs that the last pass
+leaves are only listed, for sign-off to judge. At the end of each route
+the held nets get their global-route guides back from the database that
+the route read, so that the own checks' correlation has its estimate.
 
 On run r6's block the held route took about three minutes with twelve
 threads: 98,543 nets held, ten routed (two hold buffers and a resized

@@ -8,6 +8,29 @@ set reports $pnr_dir/reports
 set flow_dir [file dirname [info script]]
 file mkdir $reports
 
+# The stage runs in passes, each a session, at most ECO_PASSES. The first
+# repairs the routed block; when a pass's extracted result still misses,
+# when it fed clock leaves, whose launching registers lost hold that the
+# pass could not time (the changed wires have no parasitics in its
+# session), or when its route left nets near each other, the next pass
+# repairs that result on its own extraction. Reports of pass N after the
+# first are named eco_passN*.
+set pass   [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set passes $::env(ECO_PASSES)
+if {$pass == 1} {
+  set input  8_route
+  set prefix $reports/eco
+} else {
+  set input  9_eco_pass[expr {$pass - 1}]
+  set prefix $reports/eco_pass$pass
+}
+set previous_prefix [expr {$pass == 2 ? "$reports/eco" : "$reports/eco_pass[expr {$pass - 1}]"}]
+# Results of the later passes of an earlier run go
+if {$pass == 1} {
+  file delete -force {*}[glob -nocomplain $reports/eco_pass* $pnr_dir/9_eco_pass* $pnr_dir/9_eco_repair_pass*]
+}
+set repair_odb $pnr_dir/9_eco_repair[expr {$pass == 1 ? "" : "_pass$pass"}].odb
+
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_TCL)
 
@@ -18,9 +41,12 @@ source $::env(PLATFORM_TCL)
 # Extraction rewrites the wires that it measures, and would take its layer
 # resistances from the estimate table that this session loads. It runs in
 # a session of its own, before and after repair alike.
-set ::env(EXTRACT_ODB)  $pnr_dir/8_route.odb
-set ::env(EXTRACT_SPEF) $pnr_dir/8_route.spef
-exec [info nameofexecutable] -exit -no_init $flow_dir/extract.tcl >@ stdout 2>@ stderr
+# A later pass reads the extraction of the pass before.
+if {$pass == 1} {
+  set ::env(EXTRACT_ODB)  $pnr_dir/8_route.odb
+  set ::env(EXTRACT_SPEF) $pnr_dir/8_route.spef
+  exec [info nameofexecutable] -exit -no_init $flow_dir/extract.tcl >@ stdout 2>@ stderr
+}
 
 # ----------------------------------------------------------------------
 # Corners and design
@@ -33,9 +59,9 @@ foreach corner {ss ff} {
   }
 }
 
-read_db $pnr_dir/8_route.odb
+read_db $pnr_dir/$input.odb
 foreach corner {ss ff} {
-  read_spef -corner $corner $pnr_dir/8_route.spef
+  read_spef -corner $corner $pnr_dir/$input.spef
 }
 
 # Port delays count from the extracted clock arrivals
@@ -65,6 +91,16 @@ proc failing_endpoints {corner side} {
     -group_path_count 100000 -endpoint_path_count 1]
 }
 
+# Largest clock latency of a register or SRAM clock pin, midway between
+# early and late (the SDC's helper, as the own checks read it), ps
+proc max_insertion {clock corner} {
+  set high 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    set high [expr {max($high, [dict get $corners $corner] * 1e12)}]
+  }
+  return $high
+}
+
 # Scan inputs are timed for hold in this mode too: the test inputs' case
 # analysis does not disable the flops' SI checks. A path is read before
 # the next search, which frees it.
@@ -79,6 +115,7 @@ proc figures {} {
     dict set found "scan SI hold ff ps" [format %.1f [get_property [lindex $scan_paths 0] slack]]
   }
   return [dict merge $found [dict create \
+    "clk insertion ss ps"     [format %.1f [max_insertion clk ss]] \
     "setup endpoints ss < 0"  [failing_endpoints ss max] \
     "hold endpoints ff < 0"   [failing_endpoints ff min] \
     "max slew violators"      [sta::max_slew_violation_count] \
@@ -101,9 +138,9 @@ proc pin_list {net} {
 
 set before [figures]
 report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/eco_before_setup_ss.rpt
-report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $reports/eco_before_hold_ff.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.rpt
+  -fields {slew cap fanout} -digits 1 > ${prefix}_before_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > ${prefix}_before_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -violators > ${prefix}_before_electrical.rpt
 
 # Any miss at all, the margins aside; the slacks are rounded to 0.1 ps,
 # so a miss of less than 0.05 ps shows only in the endpoint counts
@@ -130,7 +167,29 @@ proc hold_under_margin {} {
     -group_path_count 100000 -endpoint_path_count 1]
 }
 
-set needed [expr {[misses $before] || [hold_under_margin] > 0}]
+# The requirements cap the core clock's insertion delay at 350 ps, macro
+# clock pins included, and the clock item keeps 10 ps of it
+set insertion_target 340.0
+
+# Both nets of each pair that the route of the pass before left near each
+# other (flow/eco_route.py) are routed again
+set near_nets {}
+if {$pass > 1 && [file exists ${previous_prefix}_near.txt]} {
+  set channel [open ${previous_prefix}_near.txt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    # split keeps the backslashes of the database's names
+    set fields [split [string trim $line]]
+    lappend near_nets [lindex $fields 0] [lindex $fields 1]
+  }
+  close $channel
+  set near_nets [lsort -unique $near_nets]
+}
+
+set needed [expr {[misses $before] || [hold_under_margin] > 0 || [llength $near_nets] > 0
+                  || [dict get $before "clk insertion ss ps"] > $insertion_target}]
 
 # ----------------------------------------------------------------------
 # Repair
@@ -144,7 +203,7 @@ set after_swaps $before
 if {$needed} {
   source $flow_dir/vt_swap.tcl
   incr swapped [vt_swap::hold $hold_margin(route) $setup_margin(route) $dont_use]
-  vt_swap::write_list $reports/eco_vt_swaps.txt
+  vt_swap::write_list ${prefix}_vt_swaps.txt
   set after_swaps [figures]
 }
 
@@ -167,10 +226,20 @@ set electrical_run [expr {$electrical_needed && $::env(ECO_ELECTRICAL)}]
 # sign-off as it is.
 set buffers_needed [expr {[misses $after_swaps] || [hold_under_margin] > 0}]
 set timing_run [expr {$buffers_needed && $::env(ECO_BUFFERS)}]
-set buffers_run [expr {$electrical_run || $timing_run}]
+
+# Clock leaves whose registers are clocked later than the target at SS
+# (run r6: twelve registers at 352.6 ps under one leaf buffer 109 um from
+# its driver, a buffer that the clock tree stage had put beside the net
+# above for four far leaves; the next latest registers read 335.5 ps)
+# are fed again, with ECO_CLOCK at 1, as the flow document's ECO section
+# describes.
+set clock_needed [expr {[dict get $after_swaps "clk insertion ss ps"] > $insertion_target}]
+set clock_run [expr {$clock_needed && $::env(ECO_CLOCK)}]
+set buffers_run [expr {$electrical_run || $timing_run || $clock_run || [llength $near_nets] > 0}]
 puts "eco: $swapped threshold-voltage swaps, electrical repair [expr {$electrical_run ? {run}
   : ($electrical_needed ? {needed, not run: ECO_ELECTRICAL is 0} : {not needed})}],\
-  timing buffers [expr {$timing_run ? {run} : ($buffers_needed ? {needed, not run: ECO_BUFFERS is 0} : {not needed})}]"
+  timing buffers [expr {$timing_run ? {run} : ($buffers_needed ? {needed, not run: ECO_BUFFERS is 0} : {not needed})}],\
+  clock leaves [expr {$clock_run ? {run} : ($clock_needed ? {needed, not run: ECO_CLOCK is 0} : {not needed})}]"
 
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -183,12 +252,200 @@ foreach net [$block getNets] {
   }
 }
 
+# ----------------------------------------------------------------------
+# Slew misses that the wire makes
+# ----------------------------------------------------------------------
+
+# The buffer that splits a net: the drive of the timing-repair buffer that
+# missed in run r6, in the first threshold voltage of the flow
+set slew_buffer BUFx10_ASAP7_75t_L
+
+# Pins over their slew limit at any corner, from the timer's own report;
+# a line that names a violation and cannot be read stops the stage
+proc slew_violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      error "eco: slew report line not understood: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    error "eco: pin [get_full_name $pin] has no location"
+  }
+  return [list $x $y]
+}
+
+# One buffer for each net with a slew miss. It drives the loads that lie
+# more than half the distance to the farthest load from the driver, and
+# stands half-way between the driver and their centre, so that each half
+# of the wire carries about half its length. Returns the buffers added.
+proc split_slew_nets {buffer_cell} {
+  set nets [dict create]
+  foreach name [slew_violating_pins] {
+    set net [get_nets -of_objects [get_pins $name]]
+    dict set nets [get_full_name $net] $net
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  dict for {name net} $nets {
+    set driver {}
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend driver $pin
+      } else {
+        lappend loads $pin
+      }
+    }
+    if {[llength $driver] != 1 || ![llength $loads]} {
+      error "eco: net $name has [llength $driver] drivers and [llength $loads] loads"
+    }
+    lassign [pin_xy [lindex $driver 0]] dx dy
+    set far 0
+    foreach pin $loads {
+      lassign [pin_xy $pin] x y
+      set distance($pin) [expr {abs($x - $dx) + abs($y - $dy)}]
+      set far [expr {max($far, $distance($pin))}]
+    }
+    set chosen {}
+    set sx 0.0
+    set sy 0.0
+    foreach pin $loads {
+      if {$distance($pin) >= 0.5 * $far} {
+        lappend chosen $pin
+        lassign [pin_xy $pin] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set n [llength $chosen]
+    set bx [expr {($dx + $sx / $n) / 2.0 / $dbu}]
+    set by [expr {($dy + $sy / $n) / 2.0 / $dbu}]
+    incr count
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $chosen \
+      -location [list $bx $by] -buffer_name eco_slew_${::pass}_$count -net_name eco_slew_net_${::pass}_$count
+    puts [format "eco: net %s split, buffer eco_slew_%d_%d at (%.1f, %.1f) um drives %d of %d loads, farthest %.1f um" \
+      $name $::pass $count $bx $by $n [llength $loads] [expr {$far / double($dbu)}]]
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------
+# Clock leaves later than the insertion target
+# ----------------------------------------------------------------------
+
+# A leaf buffer farther than leaf_reach from its driver, a buffer, gets a
+# BUFx16f SLVT of its own half-way to that driver's place, fed from the net
+# that feeds the driver: the path keeps its number of buffers and each wire
+# is about half as long. It is fed again only if its registers have
+# clock_allowance of setup at SS as capturing flops and of hold at FF as
+# launching flops, since they are then clocked earlier and no repair
+# follows (the new wires have no parasitics until the route is extracted).
+set leaf_reach      [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
+set clock_allowance 40.0
+set clock_master    [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+proc late_leaves {target} {
+  set leaves [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set ps [expr {[dict get $corners ss] * 1e12}]
+      if {$ps <= $target} {
+        continue
+      }
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "eco: clock pin [get_full_name $pin] has no driver"
+      }
+      set leaf [[$driver getInst] getName]
+      if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $ps} {
+        dict set leaves $leaf $ps
+      }
+    }
+  }
+  return $leaves
+}
+
+proc leaf_slack {inst corner side} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend sinks [get_cells [[$iterm getInst] getName]]
+    }
+  }
+  set option [expr {$side eq "min" ? "-from" : "-to"}]
+  set paths [find_timing_paths $option $sinks -corner $corner -path_delay $side -group_path_count 1]
+  if {![llength $paths]} {
+    return inf
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc feed_late_leaves {target} {
+  global block leaf_reach clock_allowance clock_master pass
+  set fed 0
+  dict for {name ps} [late_leaves $target] {
+    set leaf [$block findInst $name]
+    set master [[$leaf getMaster] getName]
+    set driver_iterm [[[$leaf findITerm A] getNet] getFirstOutput]
+    set driver [$driver_iterm getInst]
+    lassign [$leaf getLocation] lx ly
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    set note [format "eco: clock leaf %s at %.1f ps, %.1f um from %s" $name $ps \
+      [expr {$distance / double([$block getDbUnitsPerMicron])}] [$driver getName]]
+    if {![string match BUF* $master] || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "$note: not a buffer pair, left"
+      continue
+    }
+    if {$distance <= $leaf_reach} {
+      puts "$note: within reach, left"
+      continue
+    }
+    set setup [leaf_slack $leaf ss max]
+    set hold  [leaf_slack $leaf ff min]
+    if {$setup < $clock_allowance || ($pass > 1 && $hold < $clock_allowance)} {
+      puts [format "%s: setup %.1f ps, hold %.1f ps under the allowance, left" $note $setup $hold]
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $clock_master eco_clock_${pass}_$fed]
+    set net [odb::dbNet_create $block eco_clknet_${pass}_$fed]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $net
+    $buffer setLocation [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: fed from %s by %s (setup %.1f ps, hold %.1f ps)" $note \
+      [$parent getName] [$buffer getName] $setup $hold]
+    incr fed
+  }
+  return $fed
+}
+
 set added     0
+set split     0
+set fed       0
 set resized   0
 set moved     0
 set rerouted  0
 set drc_count 0
 set attempts  0
+set near_left 0
 
 if {$buffers_run} {
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
@@ -200,10 +457,20 @@ if {$buffers_run} {
   # timer (run r4).
   if {$electrical_run} {
     repair_design -slew_margin 0 -cap_margin 0
+    # This session times with the extracted SPEF, which is no estimate, so
+    # repair_design sees no wire on the nets (EST-0027) and leaves a slew
+    # that the wire makes (run r6: net13933, four loads 121 um from a
+    # BUFx10 LVT, 323.7 ps at SS against 320, left as it was). Each net
+    # that still misses on the SPEF gets one buffer half-way to its far
+    # loads.
+    set split [split_slew_nets $slew_buffer]
   }
   if {$timing_run} {
     repair_timing -setup -setup_margin $setup_margin(route)
     repair_timing -hold -hold_margin $hold_margin(route) -setup_margin $setup_margin(route)
+  }
+  if {$clock_run} {
+    set fed [feed_late_leaves $insertion_target]
   }
 
   # Only new and resized cells are legalised
@@ -245,7 +512,8 @@ if {$buffers_run} {
       continue
     }
     set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pin_list $net]} {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pin_list $net]
+        || $name in $near_nets} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
@@ -254,16 +522,16 @@ if {$buffers_run} {
 
   # Every routed wire counts against the global router's capacity, so it
   # may report overflow that the detailed router clears
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file ${prefix}_congestion.rpt
   global_connect
 
   # The detailed router runs in a session of its own, which holds no timing
   # data: beside this one it needed more memory than the machine has.
-  write_db $pnr_dir/9_eco_repair.odb
+  write_db $repair_odb
 
   # Wires that cross a new, resized or moved cell go too, in a session of
   # its own: the router keeps them through its first pass otherwise
-  set channel [open $reports/eco_cells.txt w]
+  set channel [open ${prefix}_cells.txt w]
   puts $channel "# cells added, resized or moved by the ECO stage, written by flow/eco.tcl"
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -274,15 +542,17 @@ if {$buffers_run} {
   }
   close $channel
   exec [info nameofexecutable] -python -exit -no_init $flow_dir/eco_clear.py \
-    $pnr_dir/9_eco_repair.odb $reports/eco_cells.txt $reports/eco_cleared.txt >@ stdout 2>@ stderr
-  set channel [open $reports/eco_cleared.txt]
+    $repair_odb ${prefix}_cells.txt ${prefix}_cleared.txt >@ stdout 2>@ stderr
+  set channel [open ${prefix}_cleared.txt]
   regexp {(\d+) taken up} [gets $channel] match cleared
   close $channel
   incr rerouted $cleared
 
+  set ::env(ECO_REPAIR_ODB) $repair_odb
+  set ::env(ECO_REPORTS)    $prefix
   exec [info nameofexecutable] -python -exit -no_init $flow_dir/eco_route.py >@ stdout 2>@ stderr
-  set channel [open $reports/eco_route.txt]
-  lassign [read $channel] drc_count attempts unreachable
+  set channel [open ${prefix}_route.txt]
+  lassign [read $channel] drc_count attempts unreachable near_left
   close $channel
   incr rerouted $unreachable
 }
@@ -314,12 +584,12 @@ if {$needed} {
   set after $before
 }
 report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/eco_setup_ss.rpt
-report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $reports/eco_hold_ff.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
+  -fields {slew cap fanout} -digits 1 > ${prefix}_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > ${prefix}_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -violators > ${prefix}_electrical.rpt
 
-set out [open $reports/eco.rpt w]
-puts $out "ECO on 8_route.odb with OpenRCX parasitics, margins setup $setup_margin(route) ps, hold $hold_margin(route) ps"
+set out [open $prefix.rpt w]
+puts $out "ECO pass $pass on $input.odb with OpenRCX parasitics, margins setup $setup_margin(route) ps, hold $hold_margin(route) ps"
 puts $out ""
 puts $out [format "%-24s %10s %10s" figure before after]
 dict for {key value} $before {
@@ -330,14 +600,33 @@ if {$needed} {
   puts $out [format "%-24s %10d" "Vt swaps" $swapped]
   puts $out [format "%-24s %10s" "electrical repair" [expr {$electrical_run ? "run" : ($electrical_needed ? "not run" : "not needed")}]]
   puts $out [format "%-24s %10s" "timing buffers" [expr {$timing_run ? "run" : ($buffers_needed ? "not run" : "not needed")}]]
+  puts $out [format "%-24s %10s" "clock leaves" [expr {$clock_run ? "run" : ($clock_needed ? "not run" : "not needed")}]]
+  puts $out [format "%-24s %10d" "slew nets split" $split]
+  puts $out [format "%-24s %10d" "clock leaves fed" $fed]
   puts $out [format "%-24s %10d" "cells added" $added]
   puts $out [format "%-24s %10d" "cells resized" $resized]
   puts $out [format "%-24s %10d" "cells moved" $moved]
   puts $out [format "%-24s %10d" "nets rerouted" $rerouted]
   puts $out [format "%-24s %10d" "route DRC violations" $drc_count]
   puts $out [format "%-24s %10d" "route restarts DRT-1231" $attempts]
+  puts $out [format "%-24s %10d" "nets near new wires" $near_left]
 } else {
   puts $out "no repair needed"
 }
 close $out
-puts [exec cat $reports/eco.rpt]
+puts [exec cat $prefix.rpt]
+
+# ----------------------------------------------------------------------
+# Next pass
+# ----------------------------------------------------------------------
+
+# The result goes to the next pass under its own name
+if {$pass < $passes && $needed && ([misses $after] || $fed > 0 || $near_left > 0)} {
+  foreach kind {odb spef} {
+    file rename -force $pnr_dir/9_eco.$kind $pnr_dir/9_eco_pass$pass.$kind
+  }
+  set ::env(ECO_PASS) [expr {$pass + 1}]
+  exec [info nameofexecutable] -exit -no_init [info script] >@ stdout 2>@ stderr
+} else {
+  puts "eco: last pass $pass of at most $passes"
+}

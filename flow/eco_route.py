@@ -4,9 +4,10 @@
 # ----------------------------------------------------------------------
 """usage: openroad -python -exit -no_init flow/eco_route.py
 
-Reads PNR_DIR/9_eco_repair.odb, routes the nets that the ECO left
-without a wire, and writes PNR_DIR/9_eco.odb, with the thread count
-ECO_ROUTE_THREADS and the layers of PLATFORM_TCL.
+Reads ECO_REPAIR_ODB, routes the nets that the ECO left without a wire,
+and writes PNR_DIR/9_eco.odb, with the thread count ECO_ROUTE_THREADS
+and the layers of PLATFORM_TCL; ECO_REPORTS is the prefix of the ECO
+pass's reports.
 
 Every other signal net is held while the router runs: it becomes a
 special net, each shape of its wire a special shape, and its wire is
@@ -25,9 +26,32 @@ computes access for their pins.
 
 Should the router still stop on DRT-1231 at a held net's pin, that net is
 released and its wire taken up, so that the net is routed too, and the
-route starts again, at most three times. PNR_DIR/reports/eco_route.txt
-gets the violation count, the restarts and the nets taken up; eco_drc.rpt
-and eco_antennas.rpt are the router's and the antenna checker's reports.
+route starts again, at most three times.
+
+The router does not keep every rule against a held net's shapes: on run
+r6's block a rerouted net ended within M3's corner spacing (20 nm) of a
+held net's via, with no violation in its own report, and sign-off's
+routing check found it. So after the route every held shape with a
+corner of its net's metal diagonally within the layer's corner spacing
+(LEF58_CORNERSPACING of the technology LEF) of a corner of a new net's
+metal, or nearer than the minimum spacing along a side, marks a pair,
+written to ECO_REPORTS_near.txt; the ECO stage's next pass routes both
+nets of each pair again, as nets without a wire, so that the router
+judges them against each other. A box corner that the net's other boxes
+cover or continue is no corner: counted at every box corner, the pairs
+were 64 where sign-off found three (run r6, second pass).
+
+Two ways to route a pair again within this session failed: a held net
+released with its guides copied back from the databases before, its wire
+kept or taken up, stopped the router on DRT-0218 (guide not connected to
+the design) for every such net; and the held shapes of a pair made
+obstructions, grown by the corner spacing, left the same pairs after
+three routes.
+
+ECO_REPORTS_route.txt gets the violation count, the restarts, the nets
+taken up and the pairs; ECO_REPORTS_drc.rpt and
+ECO_REPORTS_antennas.rpt are the router's and the antenna checker's
+reports.
 """
 
 import os
@@ -156,9 +180,197 @@ def release(net, original, swire):
     original.attach(net)
 
 
+def wire_boxes(wire):
+    """The wire's metal as (layer name, x1, y1, x2, y2), vias as their
+    metal enclosures."""
+    boxes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                for box in via.getBoxes():
+                    layer = box.getTechLayer()
+                    if layer.getType() == "ROUTING":
+                        boxes.append((layer.getName(), x + box.xMin(), y + box.yMin(),
+                                      x + box.xMax(), y + box.yMax()))
+            else:
+                box = shape.getBox()
+                boxes.append((shape.getTechLayer().getName(), box.xMin(), box.yMin(),
+                              box.xMax(), box.yMax()))
+    for layer, x1, y1, x2, y2 in patches(wire):
+        boxes.append((layer.getName(), x1, y1, x2, y2))
+    return boxes
+
+
+def swire_boxes(swire):
+    """A held net's special shapes, in the form of wire_boxes."""
+    boxes = []
+    for sbox in swire.getWires():
+        if sbox.isVia():
+            via = sbox.getTechVia() or sbox.getBlockVia()
+            x, y = sbox.getViaXY()
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer.getType() == "ROUTING":
+                    boxes.append((layer.getName(), x + box.xMin(), y + box.yMin(),
+                                  x + box.xMax(), y + box.yMax()))
+        else:
+            layer = sbox.getTechLayer()
+            boxes.append((layer.getName(), sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()))
+    return boxes
+
+
+def corner_spacings(path, dbu):
+    """Each layer's largest corner spacing (LEF58_CORNERSPACING) in the
+    technology LEF, in database units."""
+    found = {}
+    with open(path) as handle:
+        text = handle.read()
+    for block_match in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        name, body = block_match.groups()
+        for rule in re.finditer(r'LEF58_CORNERSPACING\s+"([^"]*)"', body, re.S):
+            for value in re.findall(r"\bSPACING\s+([0-9.]+)", rule.group(1)):
+                found[name] = max(found.get(name, 0), round(float(value) * dbu))
+    if not found:
+        fail(f"no LEF58_CORNERSPACING rule read from {path}")
+    return found
+
+
+def covered(boxes, x, y):
+    return any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in boxes)
+
+
+def convex(boxes, x, y, sx, sy):
+    """Whether (x, y), a corner of one of the boxes, is a corner of their
+    union that points to (sx, sy): the union holds none of the three
+    points just beyond it in that quadrant."""
+    return not (covered(boxes, x + sx, y + sy) or covered(boxes, x + sx, y - sy)
+                or covered(boxes, x - sx, y + sy))
+
+
+def near_pairs(block, routed, swires, corners):
+    """(held net, routed net, layer, held shape's corners) for each held
+    shape with a corner of its net's metal diagonally within the layer's
+    corner spacing of a corner of a routed net's metal, or nearer than the
+    minimum spacing along a side. A box corner that the net's other boxes
+    cover or continue is no corner of its metal."""
+    spacing = {layer.getName(): layer.getSpacing() for layer in block.getTech().getLayers()
+               if layer.getType() == "ROUTING"}
+    bin_size = 2000
+    new_shapes = {}
+    new_boxes = {}
+    for name in routed:
+        for layer, x1, y1, x2, y2 in wire_boxes(block.findNet(name).getWire()):
+            new_boxes.setdefault((name, layer), []).append((x1, y1, x2, y2))
+            reach = max(spacing[layer], corners.get(layer, 0))
+            for bx in range((x1 - reach) // bin_size, (x2 + reach) // bin_size + 1):
+                for by in range((y1 - reach) // bin_size, (y2 + reach) // bin_size + 1):
+                    new_shapes.setdefault((layer, bx, by), []).append((name, x1, y1, x2, y2))
+    pairs = set()
+    for held, swire in swires.items():
+        held_shapes = swire_boxes(swire)
+        held_boxes = {}
+        for layer, x1, y1, x2, y2 in held_shapes:
+            held_boxes.setdefault(layer, []).append((x1, y1, x2, y2))
+        for layer, x1, y1, x2, y2 in held_shapes:
+            candidates = []
+            for bx in range(x1 // bin_size, x2 // bin_size + 1):
+                for by in range(y1 // bin_size, y2 // bin_size + 1):
+                    candidates.extend(new_shapes.get((layer, bx, by), ()))
+            for name, a1, b1, a2, b2 in candidates:
+                # Overlap of the two boxes' spans; corners face each other
+                # when neither span overlaps, touching ones included
+                ox = min(x2, a2) - max(x1, a1)
+                oy = min(y2, b2) - max(y1, b1)
+                dx = max(0, -ox)
+                dy = max(0, -oy)
+                corner = corners.get(layer, 0)
+                if ox <= 0 and oy <= 0:
+                    if dx * dx + dy * dy >= corner * corner:
+                        continue
+                    sx = 1 if a1 >= x2 else -1
+                    sy = 1 if b1 >= y2 else -1
+                    hx, hy = (x2 if sx > 0 else x1), (y2 if sy > 0 else y1)
+                    nx, ny = (a1 if sx > 0 else a2), (b1 if sy > 0 else b2)
+                    if not (convex(held_boxes[layer], hx, hy, sx, sy)
+                            and convex(new_boxes[(name, layer)], nx, ny, -sx, -sy)):
+                        continue
+                elif max(dx, dy) >= spacing[layer]:
+                    continue
+                pairs.add((held, name, layer, x1, y1, x2, y2))
+    return sorted(pairs)
+
+
+def copy_guides(block, names, path):
+    """Gives each named net, or with names None every net that has guides
+    there, the guides that it has in the database at path."""
+    source = odb.dbDatabase.create()
+    odb.read_db(source, path)
+    source_block = source.getChip().getBlock()
+    layers = {layer.getName(): layer for layer in block.getTech().getLayers()}
+    if names is None:
+        names = [net.getName() for net in source_block.getNets() if net.getGuides()]
+    for name in names:
+        net = block.findNet(name)
+        guides = list(source_block.findNet(name).getGuides())
+        if net is None or not guides:
+            fail(f"{name} has no net or no guides in {path}")
+        net.clearGuides()
+        for guide in guides:
+            via_layer = guide.getViaLayer()
+            copy = odb.dbGuide.create(net, layers[guide.getLayer().getName()],
+                                      layers[via_layer.getName()] if via_layer else None,
+                                      guide.getBox(), guide.isCongested())
+            copy.setIsConnectedToTerm(guide.isConnectedToTerm())
+            copy.setIsJumper(guide.isJumper())
+    odb.dbDatabase.destroy(source)
+    return len(names)
+
+
+def clear_access_points(block):
+    """Removes the stored access points: with them, the router crashed
+    writing its own back (run r6's block)."""
+    for iterm in block.getITerms():
+        iterm.clearPrefAccessPoints()
+    stored = list(block.getAccessPoints())
+    for point in stored:
+        odb.dbAccessPoint.destroy(point)
+    return len(stored)
+
+
+def route(design, block, command, originals, swires, taken_up):
+    """One detailed route; a stop on DRT-1231 at a held net's pin releases
+    that net and starts again. Returns the restarts."""
+    attempts = 0
+    while True:
+        code = design.evalTclString(f"set ::eco_code [catch {{tee -variable ::eco_log {{{command}}}}} ::eco_result]")
+        if code == "0":
+            return attempts
+        message = design.evalTclString("set ::eco_result")
+        log = design.evalTclString("set ::eco_log")
+        pins = re.findall(r"DRT-1231\] Pin (\S+) does not have", log)
+        attempts += 1
+        if "DRT-1231" not in message or not pins or attempts > ATTEMPTS:
+            fail(f"detailed route failed: {message}")
+        for pin in pins:
+            iterm = block.findITerm(pin)
+            net = iterm.getNet() if iterm is not None else None
+            if net is None or net.getName() not in originals:
+                fail(f"{pin} has no access point and its net is not a held one")
+            release(net, originals.pop(net.getName()), swires.pop(net.getName()))
+            odb.dbWire.destroy(net.getWire())
+            taken_up.append(net.getName())
+            print(f"eco_route: {pin} has no access point, {net.getName()} to route")
+
+
 def main():
     pnr_dir = os.environ["PNR_DIR"]
-    reports = os.path.join(pnr_dir, "reports")
     threads = int(os.environ["ECO_ROUTE_THREADS"])
     # The design holds its technology, which must outlive it
     tech = openroad.Tech()
@@ -166,21 +378,18 @@ def main():
 
     tcl(design, f"set_thread_count {threads}")
     tcl(design, f"source {os.environ['PLATFORM_TCL']}")
-    tcl(design, f"read_db {pnr_dir}/9_eco_repair.odb")
+    repair_odb = os.environ["ECO_REPAIR_ODB"]
+    prefix = os.environ["ECO_REPORTS"]
+    tcl(design, f"read_db {repair_odb}")
     if tcl(design, "grt::have_routes") != "1":
-        fail("9_eco_repair.odb holds no global routes")
+        fail(f"{repair_odb} holds no global routes")
     tcl(design, "set_routing_layers -signal $min_signal_layer-$max_signal_layer "
                 "-clock $min_clock_layer-$max_signal_layer")
     block = design.getBlock()
+    corners = corner_spacings(tcl(design, "set tech_lef"), block.getDbUnitsPerMicron())
+    print("eco_route: corner spacings " + ", ".join(f"{name} {value}" for name, value in sorted(corners.items())))
 
-    # The access points stored by the full route go: with them, the router
-    # crashed writing its own back (run r6's block)
-    for iterm in block.getITerms():
-        iterm.clearPrefAccessPoints()
-    stored = list(block.getAccessPoints())
-    for point in stored:
-        odb.dbAccessPoint.destroy(point)
-    print(f"eco_route: {len(stored)} stored access points removed")
+    print(f"eco_route: {clear_access_points(block)} stored access points removed")
 
     taken_up = []
     originals = {}
@@ -198,30 +407,21 @@ def main():
         fail("no net without a wire: nothing to route")
     print(f"eco_route: {len(originals)} nets held, {len(to_route)} to route")
 
-    drc_report = os.path.join(reports, "eco_drc.rpt")
+    drc_report = f"{prefix}_drc.rpt"
     if os.path.exists(drc_report):
         os.remove(drc_report)
     command = f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1"
-    attempts = 0
-    while True:
-        code = design.evalTclString(f"set ::eco_code [catch {{tee -variable ::eco_log {{{command}}}}} ::eco_result]")
-        if code == "0":
-            break
-        message = design.evalTclString("set ::eco_result")
-        log = design.evalTclString("set ::eco_log")
-        pins = re.findall(r"DRT-1231\] Pin (\S+) does not have", log)
-        attempts += 1
-        if "DRT-1231" not in message or not pins or attempts > ATTEMPTS:
-            fail(f"detailed route failed: {message}")
-        for pin in pins:
-            iterm = block.findITerm(pin)
-            net = iterm.getNet() if iterm is not None else None
-            if net is None or net.getName() not in originals:
-                fail(f"{pin} has no access point and its net is not a held one")
-            release(net, originals.pop(net.getName()), swires.pop(net.getName()))
-            odb.dbWire.destroy(net.getWire())
-            taken_up.append(net.getName())
-            print(f"eco_route: {pin} has no access point, {net.getName()} to route")
+    attempts = route(design, block, command, originals, swires, taken_up)
+    routed = set(to_route + taken_up)
+    near = near_pairs(block, routed, swires, corners)
+    with open(f"{prefix}_near.txt", "w") as handle:
+        handle.write("# held net, new net, layer and the held shape's corners in um, written by flow/eco_route.py\n")
+        dbu = block.getDbUnitsPerMicron()
+        for held, name, layer, x1, y1, x2, y2 in near:
+            handle.write(f"{held} {name} {layer} {x1 / dbu:.3f} {y1 / dbu:.3f} {x2 / dbu:.3f} {y2 / dbu:.3f}\n")
+    for held, name, layer, x1, y1, x2, y2 in near:
+        print(f"eco_route: held net {held} lies near the new wire of {name} on {layer}"
+              f" at ({x1 / block.getDbUnitsPerMicron():.3f}, {y1 / block.getDbUnitsPerMicron():.3f}) um")
 
     if not os.path.exists(drc_report):
         fail("the router wrote no violation report")
@@ -238,16 +438,21 @@ def main():
         if len(net.getSWires()) != 1 or len(swire.getWires()) != expected_shapes(original):
             fail(f"the special shapes of the held net {name} changed")
         release(net, original, swire)
-    for name in set(to_route + taken_up):
+    for name in routed:
         if block.findNet(name).getWire() is None:
             fail(f"net {name} is still without a wire")
-    print(f"eco_route: {len(originals)} held wires restored, {len(set(to_route + taken_up))} nets routed")
+    print(f"eco_route: {len(originals)} held wires restored, {len(routed)} nets routed")
 
-    tcl(design, f"check_antennas -report_file {reports}/eco_antennas.rpt")
+    # The held nets' guides come back, so that the block keeps its global
+    # routes for the estimate that the own checks correlate with extraction
+    restored = copy_guides(block, None, repair_odb)
+    print(f"eco_route: guides of {restored} nets restored")
+
+    tcl(design, f"check_antennas -report_file {prefix}_antennas.rpt")
     tcl(design, "report_design_area")
     tcl(design, f"write_db {pnr_dir}/9_eco.odb")
-    with open(os.path.join(reports, "eco_route.txt"), "w") as handle:
-        handle.write(f"{drc_count} {attempts} {len(taken_up)}\n")
+    with open(f"{prefix}_route.txt", "w") as handle:
+        handle.write(f"{drc_count} {attempts} {len(taken_up)} {len(near)}\n")
 
 
 main()

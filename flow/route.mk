@@ -13,11 +13,15 @@ ROUTE_THREADS  := 8
 DRT_THREADS    := 12
 ECO_THREADS    := 8
 # Repairs of the ECO stage that need an incremental route: slew and
-# capacitance repair (ECO_ELECTRICAL) and setup and hold buffers
-# (ECO_BUFFERS), with the untouched nets held as special nets (flow
+# capacitance repair (ECO_ELECTRICAL), setup and hold buffers
+# (ECO_BUFFERS) and clock leaves later than the insertion target
+# (ECO_CLOCK), with the untouched nets held as special nets (flow
 # document, section 4.8). Threshold-voltage swaps run either way.
 ECO_ELECTRICAL ?= 1
 ECO_BUFFERS    ?= 1
+ECO_CLOCK      ?= 1
+# Passes of the ECO stage at most, each with its own extraction and route
+ECO_PASSES     ?= 4
 SCAN_SIM_DIR   ?= $(PNR_DIR)/scan_sim
 SCAN_SIM_NETLIST ?= $(PNR_DIR)/5_scan.v
 
@@ -70,7 +74,7 @@ $(PNR_DIR)/9_eco.stamp: FORCE
 	@$(PYTHON) scripts/hashstamp.py $@ flow/eco.tcl flow/vt_swap.tcl flow/eco_clear.py flow/eco_route.py flow/extract.tcl \
 	    $(ROUTE_COMMON) \
 	    =ECO_THREADS=$(ECO_THREADS) =DRT_THREADS=$(DRT_THREADS) =ECO_BUFFERS=$(ECO_BUFFERS) \
-	    =ECO_ELECTRICAL=$(ECO_ELECTRICAL)
+	    =ECO_ELECTRICAL=$(ECO_ELECTRICAL) =ECO_CLOCK=$(ECO_CLOCK) =ECO_PASSES=$(ECO_PASSES)
 
 $(PNR_DIR)/final.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
@@ -100,7 +104,7 @@ $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(PNR_DIR)/8_route.stamp
 
 # Repair on extracted parasitics, with an incremental route
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/9_eco.stamp
-	$(call route_stage,9_eco,THREADS=$(ECO_THREADS) ECO_ROUTE_THREADS=$(DRT_THREADS) ECO_BUFFERS=$(ECO_BUFFERS) ECO_ELECTRICAL=$(ECO_ELECTRICAL) $(OPENROAD) -exit -no_init flow/eco.tcl)
+	$(call route_stage,9_eco,THREADS=$(ECO_THREADS) ECO_ROUTE_THREADS=$(DRT_THREADS) ECO_BUFFERS=$(ECO_BUFFERS) ECO_ELECTRICAL=$(ECO_ELECTRICAL) ECO_CLOCK=$(ECO_CLOCK) ECO_PASSES=$(ECO_PASSES) $(OPENROAD) -exit -no_init flow/eco.tcl)
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/final.stamp
 	$(call route_stage,final,$(OPENROAD) -exit -no_init flow/finish.tcl)
