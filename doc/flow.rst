@@ -348,7 +348,13 @@ leaves are only listed, for sign-off to judge. At the end of each route
 the held nets get their global-route guides back from the database that
 the route read, so that the own checks' correlation has its estimate.
 
-On run r6's block the held route took about three minutes with twelve
+With the stage of commit 44a8542 run r6's block took three passes (26
+minutes): 21, 14 and 2 nets routed, 7, 1 and no pairs left, hold at FF
+from -25.5 to +2.0 ps, the slew net split, the latest clock leaf fed from
+the net above (352.6 to 344.4 ps at SS), and the sign-off command then
+passed every check (record of run r6, section 9).
+
+On run r6's block the first held route took about three minutes with twelve
 threads: 98,543 nets held, ten routed (two hold buffers and a resized
 driver), nine violations after the first iteration and none after the
 fourth, and no antenna violation.

@@ -20,8 +20,9 @@ those of the routed block before its ECO stage. Run r4 gives the flow's own
 OpenRCX figures of the routed block before ECO repair, func mode only. Run r5
 gives the sign-off command's figures on its final database, after the ECO
 stage. Run r6 gives the sign-off command's figures on its final database
-with an ECO stage that made swaps only (commit db9ac7f); the design area is
-the flow's final report.
+with an ECO stage that made swaps only (commit db9ac7f), and then with the
+ECO stage of commit 44a8542 (SIGNOFF PASS); the design area is the flow's
+final report.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -41,6 +42,8 @@ r5      8efb743     sign-off            +19.6 ps   0 ps       +1.7 ps /    0    
                                                               +1.7 ps
 r6      0c81075     sign-off before     +4.4 ps    0 ps       -17.2 ps /   0         0      27,418 (58%)
                     the ECO repair                            -17.2 ps
+r6      44a8542     sign-off after      +15.6 ps   0 ps       +2.0 ps /    0         0      27,420 (58%)
+                    the ECO stage                             +2.0 ps
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -74,8 +77,10 @@ given as the one it preceded.
   on the routed block, the sign-off run and the own checks.
 - ``r6_build.rst``: the build with AO221 kept out of synthesis and a fanout
   limit of 40 at placement repair; the detailed route, the sign-off run
-  before the ECO repair (SIGNOFF FAIL), and the ECO repair with a route that
-  holds every untouched net as a special net.
+  before the ECO repair (SIGNOFF FAIL), the ECO repairs with a route that
+  holds every untouched net as a special net, the sign-off run after the
+  ECO stage of commit 44a8542 (SIGNOFF PASS), the drop maps, and a trial of
+  three stage changes to global route.
 - ``r5_eco_trials.rst``: the ECO trials on run r5's routed block that split
   the slew-missing net with a buffer and routed it again, with and without
   the other nets held; none ended, and the repair is off by default.

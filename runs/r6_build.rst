@@ -16,7 +16,8 @@ record. Detailed routing was cut off once by the end of a working session
 and ran again from ``7_grt.odb`` (section 4). The sign-off command ran on
 its final database with the ECO stage of that commit, which makes
 threshold-voltage swaps only (section 5); the ECO stage's repair with a held
-route then ran on the routed database (section 6).
+route then ran on the routed database (sections 6 to 9). With the ECO stage
+of commit 44a8542 (section 9) the block signs off: SIGNOFF PASS.
 
 2. Changes and their reasons
 ============================
@@ -210,14 +211,224 @@ modes, every corner), and ``electrical`` is open on the same two slew pins
 (321.1 ps at SS). The other checks were not run on it; the full sign-off
 run on the repaired block is next.
 
-7. Open
-=======
+7. Full sign-off after the first ECO repair
+===========================================
 
-- The full sign-off run of run r6 after the ECO repair (only slack and
-  electrical were run).
-- The slew of ``net13933``: a slew repair after timing repair at global
-  route, as at placement, would have caught it on the estimate (325.3 ps).
-- The clock insertion growth from the clock tree stage to extraction
-  (336.7 to 352.6 ps at SS).
-- Hold at the scan-chain heads: the flow's estimate of their clock arrival
-  at global route fell short of the extracted one.
+``make signoff BUILD=build/r6`` on the block of section 6 (ECO stage of
+commit 1d70795), without ``--record``, ended SIGNOFF FAIL: 29 checks pass,
+``routing`` fails on one marker and ``electrical`` is open on the slew of
+``net13933`` (321.1 ps at SS). The routing marker is a corner spacing on
+M3 at (88.407, 70.405) um between ``net16396``, which the ECO routed again
+because its load ``place16395`` was resized, and the held net
+``u_decide.best_block[134]``: the rerouted M3 shape ends on the track next
+to the held net's via, 18 nm across and a few nm along, against a corner
+spacing of 20 nm, and the router's own report had no violation. Slack
+passes 42 of 42 items (setup +15.6 ps, hold +2.0 ps). Of the own checks,
+the stage hold margin now passes (+5.3 ps: post-CTS -2.3 ps less 1 ps
+against +2.0 ps extracted), the register clock insertion still reads
+352.6 ps at SS, and the RC correlation could not run: the held route had
+left the held nets without their global-route guides, so ``final.odb``
+held no global routes for the estimate (the check failed, as a check that
+cannot run must).
+
+Three causes were taken from this run into the ECO stage (flow document,
+section 4.8):
+
+- ``repair_design`` in the ECO session sees no wire on the nets, since the
+  SPEF loaded there is no estimate (EST-0027), so it found the slew miss
+  and did nothing to it. A probe session confirmed it: ``repair_design``
+  reported one slew violation and no buffer or resize, and after
+  ``estimate_parasitics -global_routing`` the same pins read 325.3 ps.
+  Each net that still misses on the SPEF now gets one buffer half-way to
+  its far loads.
+- The latest registers of the block, the twelve select registers of
+  ``u_refwin.g_pair[1]`` at 352.6 ps at SS (the next latest 335.5 ps),
+  hang on ``clkbuf_leaf_19``, 108 um from ``clkbuf_reach_4``. The clock
+  tree stage puts one such reach buffer beside a bottom-level net for all
+  of its far leaf buffers; this one drives four, 61 to 109 um off in
+  different directions, through 39.4 fF, with 106.6 ps of slew and 31.2 ps
+  of wire delay at ``clkbuf_leaf_19``. The estimate at the clock tree
+  stage had the latest register at 336.7 ps. The ECO stage now feeds such
+  a leaf from the net above through a buffer half-way along.
+- The router does not keep the corner spacing against held shapes. The
+  stage now lists every held shape within a layer's corner spacing of a
+  new wire and routes both nets again in a second pass, and gives the held
+  nets their guides back at the end.
+
+8. Second ECO repair: slew split, clock leaf and two passes
+===========================================================
+
+A two-pass version of the ECO stage (not committed: it counted a pair
+at every box corner and ran two passes at most) ran on ``8_route.odb``
+of run r6 in 21 min 32 s (eight threads, twelve for the router). Its two reports
+(``reports/eco.rpt`` and ``reports/eco_pass2.rpt``, func mode, extracted
+again after each route) give:
+
+=========================  ==========  ============  ============
+Figure                     Before      After pass 1  After pass 2
+=========================  ==========  ============  ============
+``clk`` setup at SS        +3.5 ps     +14.9 ps      +14.9 ps
+``clk`` hold at FF         -25.5 ps    -5.2 ps       +2.0 ps
+``hclk`` hold at FF        +0.2 ps     +2.0 ps       +2.0 ps
+Scan SI hold at FF         -25.5 ps    -0.4 ps       +2.0 ps
+``clk`` insertion at SS    352.6 ps    344.4 ps      344.4 ps
+Hold endpoints under 0     41          12            0
+Slew violators             4           0             0
+=========================  ==========  ============  ============
+
+Pass 1 made the 277 swaps of the earlier runs, split ``net13933`` with
+``eco_slew_1_124462`` at (118.0, 69.1) um driving all four loads, resized
+``place16395`` and added two hold buffers, and fed ``clkbuf_leaf_19``
+from ``clknet_5_11_0_clk_root19379_regs`` through ``eco_clock_1_0``
+half-way along (its registers had 382.9 ps of setup and 12.1 ps of hold
+as launching flops). It routed 25 nets with 98,530 held, and listed 34
+held shapes near new wires, among them the via of
+``u_decide.best_block[134]`` next to ``net16396`` again. The fed leaf
+moved its registers from 352.6 to 344.4 ps, less than the buffer and half
+the wire saved, and their launches lost hold: 12 endpoints under zero,
+-5.2 ps at worst. Pass 2 made 21 swaps and three hold buffers, routed the
+39 nets of the near pairs and of its own changes again with 98,519 held, and
+listed 64 near pairs of its own route. Neither route left a violation in
+the router's report, and neither stopped on DRT-1231.
+
+``make signoff BUILD=build/r6 SIGNOFF_ARGS=--record`` on that block (ECO
+stage of the two-pass version, with the pair list counted at every box
+corner) ended SIGNOFF FAIL: 28 checks pass, ``routing`` fails on 12
+corner-spacing markers (10 on M3, 2 on M2) and ``drc`` on three of the
+same places (M3.S.6, corner to corner 20 nm). Every marker lies between a
+net that one of the two ECO routes made and a net held meanwhile. Slack
+passes 42 of 42 items (setup +15.6 ps at SS, hold +2.0 ps), and
+``electrical`` passes 13 of 13: the slew item is closed on this block.
+The clocks, IR drop, LVS, equivalence and the rest pass as before. The
+own checks: register clock insertion 344.4 ps at SS (pass, 5.6 ps under
+350, so the 10 ps reserve of the clock item is not kept), stage margins
+setup 14.0 ps and hold 5.3 ps (pass), SLVT share 6.78%, utilization
+52.53% at the start and 58.11% final; the RC correlation ran again (the
+guides are back) and misses as before: worst path 9.86%, 10 of 1,000
+outside +/-5%, mean -0.55%. Cell area 15,305 um2, wire length 746,590 um,
+power 108.7 mW. The figures went to ``runs/signoff.csv`` and were
+replaced by the run of section 9.
+
+The second pass had listed 64 pairs. Counted only where both boxes'
+corners are corners of their nets' metal (a box corner that the net's
+other boxes cover or continue is none), with touching spans taken as
+corners, and taken on the final block with the nets that the second pass
+routed as new and every other net near them as held, the list gives
+exactly the 12 pairs that the ``routing`` check reported, net for net. The listing now counts so, and
+the stage runs up to four passes, each routing both nets of every pair
+of the pass before again.
+
+9. Third ECO run: passes until no pair is left
+==============================================
+
+The ECO stage of commit 44a8542 ran on ``8_route.odb`` of run r6 in
+26 min 12 s and ended after its third pass:
+
+=========================  ==========  ============  ============  ============
+Figure                     Before      After pass 1  After pass 2  After pass 3
+=========================  ==========  ============  ============  ============
+``clk`` setup at SS        +3.5 ps     +14.9 ps      +14.9 ps      +14.9 ps
+``clk`` hold at FF         -25.5 ps    -5.2 ps       +2.0 ps       +2.0 ps
+``clk`` insertion at SS    352.6 ps    344.4 ps      344.4 ps      344.4 ps
+Hold endpoints under 0     41          12            0             0
+Slew violators             4           0             0             0
+Nets rerouted              -           21            14            2
+Pairs near new wires       -           7             1             0
+=========================  ==========  ============  ============  ============
+
+Pass 1 made the same changes as in section 8 (277 swaps, the split of
+``net13933``, one resize, two hold buffers, the fed clock leaf) and listed
+7 pairs, the via of ``u_decide.best_block[134]`` next to ``net16396``
+among them; pass 2 made 21 swaps and three hold buffers and routed the
+pairs' nets again, leaving one pair (``_005735_`` and ``net11732`` on
+M3); pass 3 routed those two nets again and left none. No route left a
+violation in the router's report or stopped on DRT-1231.
+
+``make signoff BUILD=build/r6 SIGNOFF_ARGS=--record`` on that block ran
+from a clone of commit 44a8542 (the same files; the clone stood in the
+build cache, so that the checkout stayed free for the records) and ended
+**SIGNOFF PASS**: 29 checks pass; ``lock`` was not applicable there,
+since the lock folder lies beside the checkout only, and
+``signoff run signoff/frevo_tnr.toml -D build=build/r6 --only lock`` from
+the checkout passes it (2 of 2). The figures went to ``runs/signoff.csv``.
+
+- Timing: setup +15.6 ps at SS, hold +2.0 ps at FF (+16.1 ps at SS), in
+  both modes and at every corner (``slack``, 42 of 42).
+- Electrical: no slew or capacitance miss; the worst slew is 314.1 ps at
+  SS against 320.
+- Routing and DRC: no marker (``routing`` 7 of 7, ``drc`` 3 of 3); LVS,
+  the grid, the macros and the antenna rules' absence as before.
+- Clocks: ``clocks`` 16 of 16; the port registers' spread at SS is
+  33.1 ps against 50.
+- IR drop: VDD 1.14%, VSS 1.38% (maps below).
+- Power 108.7 mW at TT on the workload; cell area 15,304.8 um2; wire
+  length 746,586 um; 83,019 cells in synthesis.
+- Own checks (``make own-checks``, on the same database): 31 pass and the
+  two RC figures fail. Register clock insertion 344.4 ps at SS (gated
+  331.1, SRAM pins 326.6; 250.1 at FF, 281.2 at TT), under 350 but 5.6 ps
+  from it, so the clock item's 10 ps reserve is not kept; stage margins
+  setup 14.0 ps and hold 5.3 ps under the extracted slack (window 0 to
+  30); SLVT share 6.78%; utilization 52.53% at the start, 58.11% final;
+  RC worst path 9.86%, 8 of 1,000 paths outside +/-5%, mean -0.52%.
+
+.. image:: r6_ir_vdd.png
+
+.. image:: r6_ir_vss.png
+
+The drop maps of the signed-off block, drawn by ``scripts/ir_map.py`` from
+the sign-off run's ``ir`` folder: VDD worst 7.96 mV at a vector SRAM,
+VSS 9.68 mV at a reference bank, each on a scale from no drop to the 3%
+limit, with the 15 bumps of each rail as rings. ``runs/r6_paths.txt``
+gives the ten worst setup paths at SS and hold paths at FF of this block
+(``make records-paths``), and ``runs/r6_placement.png``,
+``runs/r6_congestion.png`` and ``runs/r6_drc_first.png`` the placement by
+unit, the global-route congestion on M2 and M3 and the router's
+first-iteration violations (``make records``).
+
+
+10. Trial of three stage changes, to global route
+=================================================
+
+Three changes to the stages before routing were tried on a copy of the
+flow at commit 51b9db2, built to global route in its own folder (four
+threads) and judged there; they are not in the flow:
+
+- ``set_max_fanout`` before global placement, so that the timing-driven
+  placer's own repair splits wide nets (it found 225 fanout violations
+  there, against none on run r6);
+- at the clock tree stage, one reach buffer for each far leaf, half-way
+  to it, in place of one beside the driver for all far leaves of a net;
+- at global route, a second slew and capacitance repair after timing
+  repair.
+
+=============================  ==============  ==============
+Figure (flow's estimate)       Run r6          Trial
+=============================  ==============  ==============
+Placement step                 745 s           1,180 s
+``clk`` setup at SS, placed    +14.7 ps        +14.9 ps
+Clock insertion at SS, CTS     336.7 ps max,   357.7 ps max,
+                               292.8 mean      307.2 mean
+Buffers root to leaf, fewest   6               7
+``clk`` setup, global route    +35.0 ps        +34.2 ps
+``clk`` hold, global route     -3.9 ps         -3.0 ps
+Slew misses, global route      4 pins          none
+=============================  ==============  ==============
+
+The slew repair after timing repair does what it was meant to. The tree,
+though, came out one buffer deeper from root to leaf, and the insertion
+estimate 21 ps later at its worst and 14 ps later on the mean, so the
+trial was not routed: with the clock item's reserve already short on run
+r6, a rebuild needs the tree's depth understood first. Which of the first
+two changes made the tree deeper was not separated.
+
+11. Open
+========
+
+- The RC table: worst path 9.86%, 8 of 1,000 outside +/-5% (mean -0.52%
+  meets its 2%), in ``signoff/pending``.
+- The clock item's reserve: 344.4 ps at SS against the 340 ps that keeps
+  10 ps of the 350 ps cap; the clock tree stage's reach buffers (section
+  7) are the cause, and the trial of section 10 made the tree deeper.
+- The ECO stage's pair list is a reroute trigger, not a rule check; on
+  this block it named exactly the sign-off markers, and sign-off is the
+  judge of every route.

@@ -59,9 +59,9 @@ set_load 4 [all_outputs]
 # Clock arrival, ps, run r6: late and early at the reference register,
 # and the mean of all registers
 #   clock   corner  late     early    mean
-#   clk     SS      301.7    259.9    280.8
-#   clk     TT      243.0    210.2    226.6
-#   clk     FF      214.0    185.4    199.7
+#   clk     SS      301.4    260.1    280.8
+#   clk     TT      242.9    210.3    226.6
+#   clk     FF      214.0    185.5    199.7
 #   hclk    SS      158.4    135.9    147.1
 #   hclk    TT      125.6    108.1    116.8
 #   hclk    FF      109.2    94.1     101.7
@@ -73,31 +73,31 @@ set_load 4 [all_outputs]
 # Block input and side-info from the adjacent decoder
 set decoder_in  [get_ports {blk_valid blk_data[*] side_valid side_data[*]}]
 set decoder_out [get_ports {blk_ready side_ready}]
-set_input_delay  -clock clk  -max   701.7 $decoder_in
-set_input_delay  -clock clk  -min   185.4 $decoder_in
-set_output_delay -clock clk  -max    98.3 $decoder_out
-set_output_delay -clock clk  -min  -185.4 $decoder_out
+set_input_delay  -clock clk  -max   701.4 $decoder_in
+set_input_delay  -clock clk  -min   185.5 $decoder_in
+set_output_delay -clock clk  -max    98.6 $decoder_out
+set_output_delay -clock clk  -min  -185.5 $decoder_out
 
 # Reference fill from the distant fetcher
 set fetcher_in  [get_ports {ref_valid ref_data[*]}]
 set fetcher_out [get_ports {ref_credit}]
-set_input_delay  -clock clk  -max   851.7 $fetcher_in
-set_input_delay  -clock clk  -min   185.4 $fetcher_in
-set_output_delay -clock clk  -max   248.3 $fetcher_out
-set_output_delay -clock clk  -min  -185.4 $fetcher_out
+set_input_delay  -clock clk  -max   851.4 $fetcher_in
+set_input_delay  -clock clk  -min   185.5 $fetcher_in
+set_output_delay -clock clk  -max   248.6 $fetcher_out
+set_output_delay -clock clk  -min  -185.5 $fetcher_out
 
 # Output stream to the scaler and writeback
 set scaler_in  [get_ports {out_ready}]
 set scaler_out [get_ports {out_valid out_data[*]}]
-set_input_delay  -clock clk  -max   751.7 $scaler_in
-set_input_delay  -clock clk  -min   185.4 $scaler_in
-set_output_delay -clock clk  -max   148.3 $scaler_out
-set_output_delay -clock clk  -min  -185.4 $scaler_out
+set_input_delay  -clock clk  -max   751.4 $scaler_in
+set_input_delay  -clock clk  -min   185.5 $scaler_in
+set_output_delay -clock clk  -max   148.6 $scaler_out
+set_output_delay -clock clk  -min  -185.5 $scaler_out
 
 # Scan ports, idle in this mode, at half the core period
 set test_in  [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay  -clock clk  -max   801.7 $test_in
-set_input_delay  -clock clk  -min   185.4 $test_in
+set_input_delay  -clock clk  -max   801.4 $test_in
+set_input_delay  -clock clk  -min   185.5 $test_in
 
 # The last chain ends on fabric clock registers, so its output is timed
 # with the fabric ports below
@@ -105,8 +105,8 @@ set test_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend test_out [get_ports "scan_out\[$chain\]"]
 }
-set_output_delay -clock clk  -max   198.3 $test_out
-set_output_delay -clock clk  -min  -185.4 $test_out
+set_output_delay -clock clk  -max   198.6 $test_out
+set_output_delay -clock clk  -min  -185.5 $test_out
 
 # ----------------------------------------------------------------------
 # Fabric clock interface

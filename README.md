@@ -10,35 +10,29 @@ eight 256x128 single-port SRAMs and the vectors of the block row above in two
 256x32 SRAMs. The block is implemented on ASAP7 with the project's own
 OpenROAD flow, which is meant to be reused by the next ASAP7 blocks.
 
-The block is **not signed off**. Run r5 built the block from an empty
-folder through synthesis, placement, scan, the clock tree, routing, the ECO
-stage and the hand-off views, and the sign-off command passed every check on
-it except one: setup meets at SS by +19.6 ps and hold at FF by +1.7 ps, in
-both modes and at every corner, DRC, LVS, equivalence, the IR drop (1.38% at
-worst) and the clock limits pass, and the workload takes 108.2 mW at TT. Its
-open item is the slew of one 63-load net at FF, 322.9 ps against 320.
+The block is **signed off** on run r6: `make signoff` on its final
+database ends SIGNOFF PASS (29 checks pass; the run stood in a clone of
+commit 44a8542, where the `lock` check had no lock folder beside it, and
+`--only lock` from the checkout passes it). Setup meets at SS by +15.6 ps
+and hold at FF by +2.0 ps, in both modes and at every corner; slew,
+capacitance, DRC, LVS, routing, equivalence, the clocks and the IR drop
+(1.38% at worst) pass, and the workload takes 108.7 mW at TT
+(`runs/r6_build.rst`, section 9). The ECO stage of that commit closed the
+last misses on the routed block: it split the one slew net half-way, fed
+the latest clock leaf from the net above, repaired hold, and routed its
+changes with every other net held, in three passes until no new wire lay
+within a corner spacing of a held one.
 
-Run r6 (stages of commit 0c81075: AO221 kept out of synthesis, a fanout
-limit of 40 at placement) routed with 26% fewer violations in the router's
-first iteration, but its sign-off, with the ECO stage making swaps only,
-ends SIGNOFF FAIL: hold misses by 17.2 ps at FF on the first flops of two
-scan chains (`scan_in[6]` and `scan_in[7]`), two loads of one 121 um net
-read 321.1 ps of slew at SS, setup meets by +4.4 ps, and of the own checks
-the register clock insertion reads 352.6 ps at SS against 350
-(`runs/r6_build.rst`). The ECO stage now routes its repairs while every
-other net is held as a special net; on r6's routed block it inserted the
-two hold buffers, resized the slow net's driver and routed ten nets with no
-violation in about three minutes. On that repaired block the sign-off
-command's timing checks alone (`--only slack,electrical`) pass setup
-(+15.6 ps) and hold (+2.0 ps) in both modes at every corner, and the slew
-item stays open; the full sign-off run on it is next. Of the project's own checks, the RC table misses its
-target on both runs (r6: worst path 9.89%, 12 of 1,000 outside +/-5%).
-The figures of the table below stay those of run r5, the best run signed
-so far, where a row does not name run r6.
+Of the project's own checks, the RC table still misses its target (worst
+path 9.86%, 8 of 1,000 outside +/-5%; three fits have missed, listed in
+`signoff/pending`), and the register clock insertion, 344.4 ps at SS,
+meets the 350 ps cap but not the 10 ps reserve of the clock item. The
+figures of the table below are those of run r6 where a row names it, and
+of run r5 elsewhere.
 
-![Placement of run r5 by RTL unit, with the ten SRAM macros and the pins](runs/r5_placement.png)
+![Placement of run r6 by RTL unit, with the ten SRAM macros and the pins](runs/r6_placement.png)
 
-The picture is the placed block of run r5 (`make records`): 276.0 x 173.3 um,
+The picture is the placed block of run r6 (`make records`): 276.0 x 173.3 um,
 the eight reference banks along the north edge in four facing pairs, the two
 vector macros on the south edge, each standard cell coloured by the RTL unit
 that it belongs to. The run records `runs/r5_closure.rst` and
@@ -57,11 +51,11 @@ by synthesis (commit 4b132b6). The outline is fixed at the die of run r2
 ## Targets and results
 
 Each figure names the commit and the run that made it (runs/README.rst).
-Run r5's figures come from the sign-off command on its final database
-(stages of commit 8efb743, built in `build/r4`; views and sign-off inputs
-of commit 0d3664f), and its insertion, margin and RC figures from the
-project's own checks on the same database. Run r2 and r3 figures are kept
-where no later run measured again.
+Run r6's figures come from the sign-off command on its final database
+(stages of commit 0c81075, built in `build/r6`; ECO stage, views and
+sign-off inputs of commit 44a8542), and its insertion, margin and RC
+figures from the project's own checks on the same database. Run r5, r3 and
+r2 figures are kept where no later run measured again.
 
 | Target (requirements) | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -69,24 +63,24 @@ where no later run measured again.
 | Block time with a left predictor on every block | 16 cycles | 16 cycles at `NUM_PRED` 2, 3, 4 | 45bde7d, `make bench`, `make bench-np` | met in simulation |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench (16 items), coverage and mutants pass on r5 as on r3; 28 of 30 and 17 of 20 mutants caught on r3 | c65778a, runs r3 and r5 | met |
 | Size | the plan's estimate, corrected to the measured size of about 81,500 cells; 100,000 in the limits | 82,177 cells (77,355 logic), 16,887 flip-flops, 10 macros at `NUM_PRED` 3, sign-off `size` passes | 8efb743, run r5 | met |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | setup +19.6 ps at SS (sign-off `slack`, 42 of 42 items, both modes, every corner) | 8efb743, run r5 | met |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | setup +15.6 ps at SS (sign-off `slack`, 42 of 42 items, both modes, every corner) | 44a8542, run r6 | met |
 | Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | setup +273.7 ps at SS, hold +2.2 ps at FF (flow's final report); sign-off `slack` passes | 8efb743, run r5 | met |
-| Hold | every mode, every corner | +1.7 ps at FF, +3.7 at TT, +4.0 at SS, in func and shift mode (sign-off), after 181 threshold-voltage swaps in the ECO stage | 8efb743, run r5 | met |
+| Hold | every mode, every corner | +2.0 ps at FF, +16.1 at SS, in func and shift mode (sign-off), after the ECO stage's swaps and five hold buffers in three passes | 44a8542, run r6 | met |
 | Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | sign-off sdc, constrained and exceptions pass; the port registers' clock spread is 32.9 ps at FF against 50 | 8efb743, run r5 | met |
-| Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 276.048 x 173.340 um (locked goal, sign-off `goals` passes), 52.30% at the start, 57.55% final | 8efb743, run r5 | met |
+| Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 276.048 x 173.340 um (locked goal, sign-off `goals` passes), 52.53% at the start, 58.11% final | 44a8542, run r6 | met |
 | Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | facc163, CI run | met |
-| SLVT share | 25% of instances or fewer | 6.77% | 8efb743, run r5 | met |
+| SLVT share | 25% of instances or fewer | 6.78% | 44a8542, run r6 | met |
 | Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,055 or 1,056 flops, the lockup latch among them; shift simulation on the final netlist passes | 8efb743, run r5 | met |
-| Core insertion delay | 350 ps or less, macro clock pins included | 332.1 ps at SS (gated 328.3, SRAM pins 324.1), 270.4 at TT, 242.7 at FF, extracted; 17.9 ps of reserve | 8efb743, run r5 | met |
-| Static IR drop | 3% per rail or less | VDD 1.13%, VSS 1.38% (sign-off `ir`) | 8efb743, run r5 | met |
-| RC correlation | path delay within +/-5%, mean within 2% | worst 8.90%, 12 of 1,000 paths outside; mean +0.13% (r3: 18.47%, 33 outside; on r2, where the table was fitted: +4.67%, 0 outside) | 8efb743, run r5 | open after three attempts: the estimate cannot follow those nets |
-| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 18.8 ps and hold 21.5 ps under the extracted slack | 8efb743, run r5 | met |
-| DRC, LVS, antennas | no error | sign-off drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 8efb743, run r5 | met |
+| Core insertion delay | 350 ps or less, macro clock pins included; the clock item keeps 10 ps | 344.4 ps at SS (gated 331.1, SRAM pins 326.6), 281.2 at TT, 250.1 at FF, extracted; 5.6 ps of reserve, not 10 (run r5: 332.1) | 44a8542, run r6 | cap met, reserve open |
+| Static IR drop | 3% per rail or less | VDD 1.14%, VSS 1.38% (sign-off `ir`; maps in `runs/r6_build.rst`) | 44a8542, run r6 | met |
+| RC correlation | path delay within +/-5%, mean within 2% | worst 9.86%, 8 of 1,000 paths outside; mean -0.52% (r5: 8.90%, 12 outside; r3: 18.47%; on r2, where the table was fitted: +4.67%, 0 outside) | 44a8542, run r6 | open after three attempts: the estimate cannot follow those nets |
+| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 14.0 ps and hold 5.3 ps under the extracted slack | 44a8542, run r6 | met |
+| DRC, LVS, antennas | no error | sign-off drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 44a8542, run r6 | met |
 | Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 8efb743, run r5 | met |
-| Slew and capacitance | 320 ps and the cells' limits | capacitance passes; slew 322.9 ps on 7 loads of one 63-load net at FF in both modes (305.2 at SS, 307.0 at TT); 321.1 ps with an SLVT driver; the ECO split of the net did not finish routing (runs/r5_eco_trials.rst) | 8efb743, run r5 | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, electrical open; the release run (`--release`) ends SIGNOFF FAIL on the same item (doc/release.rst) | 0d3664f, run r5 | open |
-| Sign-off, run r6 | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; slack fails (hold -17.2 ps at FF, -10.8 at TT, -0.04 at SS on the heads of scan chains 6 and 7, both modes), electrical open (321.1 ps at SS on two loads of `net13933`); setup +4.4 ps at SS; own checks: insertion 352.6 ps at SS against 350, stage hold margin -14.3 ps, RC 9.89% | stages of 0c81075, run at db9ac7f, run r6 (before the ECO repair) | open |
-| Sign-off, run r6 after the ECO repair | SIGNOFF PASS | `signoff run --only slack,electrical` (SIGNOFF PARTIAL): slack passes 42 of 42 items (setup +15.6 ps at SS, hold +2.0 ps), electrical open on the same two slew pins (321.1 ps at SS); the other checks not yet run | ECO stage of 1d70795, run r6 | open |
+| Slew and capacitance | 320 ps and the cells' limits | sign-off `electrical` passes 13 of 13: worst slew 314.1 ps at SS after the ECO stage split the one net over the limit (321.1 ps before) | 44a8542, run r6 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `lock` passes from the checkout (`--only lock`) | 44a8542, run r6 | met |
+| Sign-off, run r6 before the ECO repair | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; hold -17.2 ps at FF on the heads of scan chains 6 and 7, electrical open (321.1 ps at SS) | stages of 0c81075, run at db9ac7f, run r6 | superseded |
+| Sign-off, run r6 after the earlier ECO repairs | SIGNOFF PASS | first ECO repair: SIGNOFF FAIL, routing 1 corner-spacing marker, electrical open; two-pass ECO: SIGNOFF FAIL, routing 12 and drc 3 corner-spacing markers, all else passes (`runs/r6_build.rst`, sections 7 and 8) | 1d70795 and an uncommitted two-pass stage, run r6 | superseded |
 
 `NUM_PRED` is 3. At 2 the design comes nearest to the first 50,000-cell
 estimate (67,720), but the upper predictor, the only reader of the vector
@@ -100,13 +94,15 @@ Closed: the specification and interface, the review record with a covering
 test for each finding, the bit-exact reference model, the full RTL at full
 size, the self-checking testbench, coverage and mutants, the constraints of
 both modes, the technology set-up, cell list, synthesis, and every flow stage
-from floorplan through the ECO stage to GDS and hand-off views. On run r5 the
-sign-off command passes timing in both modes at every corner, the clock
-limits, the port-register spread, equivalence, the RTL match, the structure
-and crossings, DRC, LVS, the grid, the IR drop and the power run. The ECO
-stage mends hold by threshold-voltage swaps on extracted parasitics (run
-r5), and now also by buffers and electrical repair with a route that holds
-every untouched net (run r6, not yet signed off). The shift constraints except exactly the fabric-to-core hold
+from floorplan through the ECO stage to GDS and hand-off views. On run r6
+the sign-off command passes every check (SIGNOFF PASS): timing in both
+modes at every corner, slew and capacitance, the clock limits and the
+port-register spread, equivalence, the RTL match, the structure and
+crossings, DRC, LVS, routing, the grid, the IR drop and the power run. The
+ECO stage mends the last misses on extracted parasitics with
+threshold-voltage swaps, hold buffers, a slew split and a clock leaf fed
+from the net above, routed with every untouched net held (run r6).
+The shift constraints except exactly the fabric-to-core hold
 checks that cannot capture, with a netlist proof (`make shift-proof`). Every
 review finding with a probe is planted by the sign-off `faults` check and
 caught (18 of 18). The own checks' insertion, stage margins, SLVT share and
@@ -114,19 +110,18 @@ utilization pass. CI runs the bench, the function checks, global placement
 with `signoff --early`, the floorplan check and the four-state reset
 simulation.
 
-Open, each in `signoff/pending`: the slew item (run r5: one 63-load net
-at FF, 322.9 ps against 320; run r6: two loads of one 121 um net at SS,
-321.1 ps) and the RC table (r5: worst path 8.90%; r6: 9.89%; 12 of 1,000
-paths outside +/-5% on both), which three fits have missed. Run r6 also
-fails hold on two scan-chain heads (-17.2 ps at FF) and the own insertion
-check (352.6 ps at SS against 350), and its stage hold margin check reads
--14.3 ps (`runs/r6_build.rst`). The ECO stage's repair with a held route
-now ends on the block (flow document, section 4.8); run r6's database after
-that repair is the next sign-off run.
-The router's first iteration leaves 25,201 violations on run r6 (34,002 on
-r5, with AO221 cells), and routing takes 2 h 46 min at twelve threads and
-42 GB (r5: 2 h 54 min), so a full rebuild with sign-off takes about five
-hours.
+Open, each in `signoff/pending`: the RC table (r6: worst path 9.86%, 8 of
+1,000 paths outside +/-5%; r5: 8.90%, 12 outside), which three fits have
+missed. Open outside it: the clock item's 10 ps reserve (344.4 ps at SS on
+r6; the clock tree stage's reach buffers leave far leaves late, and a trial
+with a reach buffer for each far leaf made the tree one level deeper,
+`runs/r6_build.rst`, section 10). The router's first iteration leaves
+25,201 violations on run r6 (34,002 on r5, with AO221 cells), and routing
+takes 2 h 46 min at twelve threads and 42 GB, so a full rebuild with
+sign-off takes about five hours. The ECO stage routes its repairs with
+every untouched net held; the router does not keep the corner spacing
+against held shapes, so the stage lists the pairs that come within it and
+routes them again in a further pass (flow document, section 4.8).
 
 Known weaknesses: bit 14 of the status snapshot's 16-bit frame counter is
 reached only by `make bench-counter` (about two minutes, outside CI), and bit
