@@ -347,13 +347,33 @@ proc split_slew_nets {buffer_cell} {
 # ----------------------------------------------------------------------
 
 # A leaf buffer farther than leaf_reach from its driver, a buffer, gets a
-# BUFx16f SLVT of its own half-way to that driver's place, fed from the net
-# that feeds the driver: the path keeps its number of buffers and each wire
-# is about half as long. It is fed again only if its registers have
-# clock_allowance of setup at SS as capturing flops and of hold at FF as
-# launching flops, since they are then clocked earlier and no repair
-# follows (the new wires have no parasitics until the route is extracted).
+# BUFx16f SLVT of its own, in one of two ways:
+#  - If that driver stands within leaf_beside of its own driver, a buffer,
+#    it is a reach buffer that the clock tree stage put beside the level
+#    above, and it adds a stage without covering distance (run r6: the
+#    twelve latest registers hung on a leaf 108 um from clkbuf_reach_4,
+#    which stood 0.3 um from clkbuf_5_11_0). The new buffer then stands
+#    beside that level's buffer and is fed from the net that feeds it, so
+#    that the path loses one buffer and its long wire stays as long.
+#  - Otherwise the new buffer stands half-way to the driver's place and is
+#    fed from the net that feeds the driver: the path keeps its number of
+#    buffers and each wire is about half as long. On run r6 this took the
+#    leaf above from 352.6 to only 344.4 ps, since the half-way wire then
+#    hung on the level buffer's net of eight loads (97 ps of slew at its
+#    far end).
+# A leaf is fed only if its registers have clock_allowance of setup at SS
+# as capturing flops, since they are then clocked earlier and no repair
+# follows in the same pass (the new wires have no parasitics until the
+# route is extracted). The hold that their launching paths lose at FF is
+# repaired by the next pass, so only the last pass also asks for
+# clock_allowance of hold. A feed reroutes the net above, which moves the
+# other leaves under it: on run r8, feeding clkbuf_leaf_19 beside
+# clkbuf_5_11_0 took it from 352.6 to about 313 ps, and the new route
+# of clknet_3_2_0 (49 vias against 26) took clkbuf_leaf_18, behind a reach
+# buffer beside clkbuf_5_10_0, from 332.9 to 341.8 ps; the second pass
+# then feeds that leaf too.
 set leaf_reach      [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
+set leaf_beside     [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
 set clock_allowance 40.0
 set clock_master    [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
@@ -394,7 +414,7 @@ proc leaf_slack {inst corner side} {
 }
 
 proc feed_late_leaves {target} {
-  global block leaf_reach clock_allowance clock_master pass
+  global block leaf_reach leaf_beside clock_allowance clock_master pass passes
   set fed 0
   dict for {name ps} [late_leaves $target] {
     set leaf [$block findInst $name]
@@ -416,11 +436,28 @@ proc feed_late_leaves {target} {
     }
     set setup [leaf_slack $leaf ss max]
     set hold  [leaf_slack $leaf ff min]
-    if {$setup < $clock_allowance || ($pass > 1 && $hold < $clock_allowance)} {
+    if {$setup < $clock_allowance || ($pass == $passes && $hold < $clock_allowance)} {
       puts [format "%s: setup %.1f ps, hold %.1f ps under the allowance, left" $note $setup $hold]
       continue
     }
     set parent [[$driver findITerm A] getNet]
+    set bx [expr {($lx + $dx) / 2}]
+    set by [expr {($ly + $dy) / 2}]
+    set way "half-way"
+    set upper_iterm [$parent getFirstOutput]
+    if {$upper_iterm ne "NULL"} {
+      set upper [$upper_iterm getInst]
+      lassign [$upper getLocation] ux uy
+      set upper_input [$upper findITerm A]
+      if {[string match BUF* [[$upper getMaster] getName]] && $upper_input ne "NULL"
+          && [$upper_input getNet] ne "NULL"
+          && abs($dx - $ux) + abs($dy - $uy) <= $leaf_beside} {
+        set parent [$upper_input getNet]
+        set bx $ux
+        set by $uy
+        set way "beside [$upper getName]"
+      }
+    }
     set buffer [odb::dbInst_create $block $clock_master eco_clock_${pass}_$fed]
     set net [odb::dbNet_create $block eco_clknet_${pass}_$fed]
     $net setSigType CLOCK
@@ -428,10 +465,10 @@ proc feed_late_leaves {target} {
     [$buffer findITerm Y] connect $net
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $net
-    $buffer setLocation [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}]
+    $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
-    puts [format "%s: fed from %s by %s (setup %.1f ps, hold %.1f ps)" $note \
-      [$parent getName] [$buffer getName] $setup $hold]
+    puts [format "%s: fed from %s by %s %s (setup %.1f ps, hold %.1f ps)" $note \
+      [$parent getName] [$buffer getName] $way $setup $hold]
     incr fed
   }
   return $fed
