@@ -336,7 +336,7 @@ the corner spacing, left the same pairs after three routes. The pairs go
 to the next pass instead.
 
 The stage runs in passes, each a session of its own, at most
-``ECO_PASSES`` (4). The first repairs ``8_route.odb``. When a pass's
+``ECO_PASSES`` (6). The first repairs ``8_route.odb``. When a pass's
 extracted result still misses, when it fed a clock leaf (whose launching
 registers lose hold that the pass cannot time, since the changed clock
 wires have no parasitics in its session), or when its route left pairs,

@@ -20,8 +20,9 @@ ECO_THREADS    := 8
 ECO_ELECTRICAL ?= 1
 ECO_BUFFERS    ?= 1
 ECO_CLOCK      ?= 1
-# Passes of the ECO stage at most, each with its own extraction and route
-ECO_PASSES     ?= 4
+# Passes of the ECO stage at most, each with its own extraction and route.
+# Run r8 needed four to repair and left three near pairs after the fourth.
+ECO_PASSES     ?= 6
 SCAN_SIM_DIR   ?= $(PNR_DIR)/scan_sim
 SCAN_SIM_NETLIST ?= $(PNR_DIR)/5_scan.v
 
