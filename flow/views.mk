@@ -9,7 +9,7 @@ OPENROAD       ?= openroad
 PNR_DIR        ?= $(BUILD)/pnr
 PLATFORM_TCL   ?= $(BUILD)/tech/platform.tcl
 VIEWS_DIR      ?= $(BUILD)/views
-VIEWS_RUN      ?= r5
+VIEWS_RUN      ?= $(error views: name the run of $(PNR_DIR) with VIEWS_RUN)
 VIEWS_THREADS  := 3
 VIEWS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 

@@ -356,7 +356,7 @@ the checkout passes it (2 of 2). The figures went to ``runs/signoff.csv``.
   both modes and at every corner (``slack``, 42 of 42).
 - Electrical: no slew or capacitance miss; the worst slew is 314.1 ps at
   SS against 320.
-- Routing and DRC: no marker (``routing`` 7 of 7, ``drc`` 3 of 3); LVS,
+- Routing and DRC: no marker (``routing`` 6 of 6, ``drc`` 3 of 3); LVS,
   the grid, the macros and the antenna rules' absence as before.
 - Clocks: ``clocks`` 16 of 16; the port registers' spread at SS is
   33.1 ps against 50.
