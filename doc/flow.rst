@@ -286,14 +286,20 @@ or a hold endpoint lies under the route margin, in three steps:
    and late, as the own checks read it): the requirements cap the
    insertion delay at 350 ps and the clock item keeps 10 ps of it. A leaf
    buffer of such a pin that stands farther than 60 um from its driver, a
-   buffer, gets a ``BUFx16f`` SLVT of its own half-way to that driver's
-   place, fed from the net that feeds the driver, so the path keeps its
-   number of buffers and each wire is about half as long. On run r6 the
-   twelve latest registers (352.6 ps) hung on a leaf buffer 108 um from a
-   buffer that the clock tree stage had put beside the net above for four
-   far leaves in different directions. The leaf is left if its registers
-   have less than 40 ps of setup at SS as capturing flops, or, in a
-   later pass, of hold at FF as launching flops.
+   buffer, gets a ``BUFx16f`` SLVT of its own. If that driver stands within
+   10 um of its own driver, it is a reach buffer that the clock tree stage
+   put beside the level above, and the new buffer stands beside that
+   upper buffer, fed from the net that feeds it, so that the path loses
+   one buffer stage and its long wire stays as long. Otherwise the new
+   buffer stands half-way to the driver, fed from the net that feeds the
+   driver. On run r6 the twelve latest registers (352.6 ps) hung on a leaf
+   buffer 108 um from a reach buffer 0.3 um from its level buffer. The
+   half-way feed took them only to 344.4 ps, because its wire then hung on
+   the level buffer's net of eight loads. Fed beside the level buffer (run
+   r8) they came to about 313 ps. The leaf is left if its registers have
+   less than 40 ps of setup at SS as capturing flops, or, in the last
+   pass, of hold at FF as launching flops. In earlier passes the next pass
+   repairs that hold.
 
 Steps 2 to 4 are on by default (``ECO_ELECTRICAL``, ``ECO_BUFFERS`` and
 ``ECO_CLOCK`` in ``flow/route.mk``), since the route that they need ended
@@ -353,6 +359,16 @@ minutes): 21, 14 and 2 nets routed, 7, 1 and no pairs left, hold at FF
 from -25.5 to +2.0 ps, the slew net split, the latest clock leaf fed from
 the net above (352.6 to 344.4 ps at SS), and the sign-off command then
 passed every check (record of run r6, section 9).
+
+A feed routes the net above again. On run r8 the new pin on
+``clknet_3_2_0`` gave that net 49 vias against 26, which took the leaf
+behind the reach buffer beside ``clkbuf_5_10_0`` from 332.9 to 341.8 ps,
+and the second pass fed that leaf in the same way. With the stage of
+commit 7a30500 run r6's routed block took five passes (46 minutes): hold
+at FF from -25.5 to +2.0 ps, 17 hold buffers, insertion 352.6 to 333.5 ps
+at SS, and 3 pairs left by the fourth pass routed clean by the fifth
+(record of run r8, section 3). With at most four passes those 3 pairs
+stayed, and the sign-off ``routing`` check reported exactly them.
 
 On run r6's block the first held route took about three minutes with twelve
 threads: 98,543 nets held, ten routed (two hold buffers and a resized

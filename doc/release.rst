@@ -79,3 +79,11 @@ TT and FF, integration SDC), and the sign-off ``rebuilt`` check compares
 each with a fresh build. GDS, DEF, netlist and SPEF are build results of
 ``make views``. The integration notes are the Frevo-TNR Integration Notes,
 and the flow hand-off is the Frevo-TNR ASAP7 Flow.
+
+5. Later runs
+=============
+
+The views in ``views/`` and the figures of the README now belong to run r8,
+which the sign-off command passed (SIGNOFF PASS) after this release. No
+release run has been made on run r8, so release 1.0 remains the last
+release, with the items of section 3 open in it.

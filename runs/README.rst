@@ -22,7 +22,8 @@ gives the sign-off command's figures on its final database, after the ECO
 stage. Run r6 gives the sign-off command's figures on its final database
 with an ECO stage that made swaps only (commit db9ac7f), and then with the
 ECO stage of commit 44a8542 (SIGNOFF PASS); the design area is the flow's
-final report.
+final report. Run r8 is run r6's routed block with the ECO stage of commit
+7a30500 and gives the sign-off command's figures.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -44,6 +45,8 @@ r6      0c81075     sign-off before     +4.4 ps    0 ps       -17.2 ps /   0    
                     the ECO repair                            -17.2 ps
 r6      44a8542     sign-off after      +15.6 ps   0 ps       +2.0 ps /    0         0      27,420 (58%)
                     the ECO stage                             +2.0 ps
+r8      7a30500     sign-off, ECO       +15.2 ps   0 ps       +2.0 ps /    0         0      27,421 (58%)
+                    on r6's route                             +2.0 ps
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -81,6 +84,13 @@ given as the one it preceded.
   holds every untouched net as a special net, the sign-off run after the
   ECO stage of commit 44a8542 (SIGNOFF PASS), the drop maps, and a trial of
   three stage changes to global route.
+- ``r8_build.rst``: run r6's routed block with the ECO stage that feeds a
+  late clock leaf behind a reach buffer one level up, in up to six passes;
+  the sign-off run (SIGNOFF PASS), the own checks and the drop maps.
+- ``r8_ir_vdd.png``, ``r8_ir_vss.png`` and ``r8_paths.txt``: the drop maps
+  and path excerpts of run r8. Its placement, congestion and first-iteration
+  pictures are run r6's, since the two runs share every stage up to
+  detailed routing.
 - ``r5_eco_trials.rst``: the ECO trials on run r5's routed block that split
   the slew-missing net with a buffer and routed it again, with and without
   the other nets held; none ended, and the repair is off by default.

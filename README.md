@@ -10,34 +10,34 @@ eight 256x128 single-port SRAMs and the vectors of the block row above in two
 256x32 SRAMs. The block is implemented on ASAP7 with the project's own
 OpenROAD flow, which is meant to be reused by the next ASAP7 blocks.
 
-The block is **signed off** on run r6: `make signoff` on its final
-database ends SIGNOFF PASS (29 checks pass; the run stood in a clone of
-commit 44a8542, where the `lock` check had no lock folder beside it, and
-`--only lock` from the checkout passes it). Setup meets at SS by +15.6 ps
-and hold at FF by +2.0 ps, in both modes and at every corner; slew,
-capacitance, DRC, LVS, routing, equivalence, the clocks and the IR drop
-(1.38% at worst) pass, and the workload takes 108.7 mW at TT
-(`runs/r6_build.rst`, section 9). The ECO stage of that commit closed the
-last misses on the routed block: it split the one slew net half-way, fed
-the latest clock leaf from the net above, repaired hold, and routed its
-changes with every other net held, in three passes until no new wire lay
-within a corner spacing of a held one.
+The block is **signed off** on run r8: `make signoff` on its final
+database ends SIGNOFF PASS, lock included. Run r8 is run r6's routed block
+(stages of commit 0c81075) with the ECO stage of commit 7a30500. Setup
+meets at SS by +15.2 ps and hold at FF by +2.0 ps, in both modes and at
+every corner; slew, capacitance, DRC, LVS, routing, equivalence, the
+clocks and the IR drop pass, and the workload takes 108.7 mW at TT
+(`runs/r8_build.rst`). The ECO stage split the one slew net, fed the two
+latest clock leaves one level up the tree, beside the level buffer that
+their reach buffers stood next to, repaired hold with 17 buffers, and
+routed its changes with every other net held, in five passes until no new
+wire lay within a corner spacing of a held one.
 
-Of the project's own checks, the RC table still misses its target (worst
-path 9.86%, 8 of 1,000 outside +/-5%; three fits have missed, listed in
-`signoff/pending`), and the register clock insertion, 344.4 ps at SS,
-meets the 350 ps cap but not the 10 ps reserve of the clock item. The
-figures of the table below are those of run r6 where a row names it, and
-of run r5 elsewhere.
+The register clock insertion is 333.5 ps at SS (238.2 at FF, 269.3 at TT),
+which keeps 16.5 ps of the 350 ps cap, more than the 10 ps of the clock
+item. Of the project's own checks only the RC table misses its target
+(worst path 9.86%, 7 of 1,000 outside +/-5%; three fits have missed,
+listed in `signoff/pending`). The figures of the table below are those of
+run r8 where a row names it, and of earlier runs elsewhere.
 
 ![Placement of run r6 by RTL unit, with the ten SRAM macros and the pins](runs/r6_placement.png)
 
-The picture is the placed block of run r6 (`make records`): 276.0 x 173.3 um,
+The picture is the placed block of run r6, which run r8 shares
+(`make records`): 276.0 x 173.3 um,
 the eight reference banks along the north edge in four facing pairs, the two
 vector macros on the south edge, each standard cell coloured by the RTL unit
-that it belongs to. The run records `runs/r5_closure.rst` and
-`runs/r3_closure.rst` also show the global-route congestion, the router's
-first-iteration violations and the IR drop of each rail.
+that it belongs to. The run record `runs/r6_build.rst` also shows the
+global-route congestion and the router's first-iteration violations, and
+`runs/r8_build.rst` the IR drop of each rail of the signed-off block.
 
 ## RTL freeze
 
@@ -51,11 +51,12 @@ by synthesis (commit 4b132b6). The outline is fixed at the die of run r2
 ## Targets and results
 
 Each figure names the commit and the run that made it (runs/README.rst).
-Run r6's figures come from the sign-off command on its final database
-(stages of commit 0c81075, built in `build/r6`; ECO stage, views and
-sign-off inputs of commit 44a8542), and its insertion, margin and RC
-figures from the project's own checks on the same database. Run r5, r3 and
-r2 figures are kept where no later run measured again.
+Run r8's figures come from the sign-off command on its final database
+(stages of commit 0c81075, built in `build/r6` and copied to `build/r8`;
+ECO stage of commit 7a30500; views and sign-off inputs of commit 19a8c24), and its
+insertion, margin and RC figures from the project's own checks on the same
+database. Run r6, r5, r3 and r2 figures are kept where no later run
+measured again.
 
 | Target (requirements) | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -63,22 +64,23 @@ r2 figures are kept where no later run measured again.
 | Block time with a left predictor on every block | 16 cycles | 16 cycles at `NUM_PRED` 2, 3, 4 | 45bde7d, `make bench`, `make bench-np` | met in simulation |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench (16 items), coverage and mutants pass on r5 as on r3; 28 of 30 and 17 of 20 mutants caught on r3 | c65778a, runs r3 and r5 | met |
 | Size | the plan's estimate, corrected to the measured size of about 81,500 cells; 100,000 in the limits | 82,177 cells (77,355 logic), 16,887 flip-flops, 10 macros at `NUM_PRED` 3, sign-off `size` passes | 8efb743, run r5 | met |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | setup +15.6 ps at SS (sign-off `slack`, 42 of 42 items, both modes, every corner) | 44a8542, run r6 | met |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | setup +15.2 ps at SS (sign-off `slack`, 42 of 42 items, both modes, every corner) | 7a30500, run r8 | met |
 | Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | setup +273.7 ps at SS, hold +2.2 ps at FF (flow's final report); sign-off `slack` passes | 8efb743, run r5 | met |
-| Hold | every mode, every corner | +2.0 ps at FF, +16.1 at SS, in func and shift mode (sign-off), after the ECO stage's swaps and five hold buffers in three passes | 44a8542, run r6 | met |
+| Hold | every mode, every corner | +2.0 ps at FF in func and shift mode (sign-off), after the ECO stage's swaps and 17 hold buffers in five passes | 7a30500, run r8 | met |
 | Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | sign-off sdc, constrained and exceptions pass; the port registers' clock spread is 32.9 ps at FF against 50 | 8efb743, run r5 | met |
-| Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 276.048 x 173.340 um (locked goal, sign-off `goals` passes), 52.53% at the start, 58.11% final | 44a8542, run r6 | met |
+| Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 276.048 x 173.340 um (locked goal, sign-off `goals` passes), 52.53% at the start, 58.11% final | 7a30500, run r8 | met |
 | Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | facc163, CI run | met |
-| SLVT share | 25% of instances or fewer | 6.78% | 44a8542, run r6 | met |
+| SLVT share | 25% of instances or fewer | 6.77% | 7a30500, run r8 | met |
 | Scan | 16 balanced chains, clock gating throughout | 16 chains of 1,055 or 1,056 flops, the lockup latch among them; shift simulation on the final netlist passes | 8efb743, run r5 | met |
-| Core insertion delay | 350 ps or less, macro clock pins included; the clock item keeps 10 ps | 344.4 ps at SS (gated 331.1, SRAM pins 326.6), 281.2 at TT, 250.1 at FF, extracted; 5.6 ps of reserve, not 10 (run r5: 332.1) | 44a8542, run r6 | cap met, reserve open |
-| Static IR drop | 3% per rail or less | VDD 1.14%, VSS 1.38% (sign-off `ir`; maps in `runs/r6_build.rst`) | 44a8542, run r6 | met |
-| RC correlation | path delay within +/-5%, mean within 2% | worst 9.86%, 8 of 1,000 paths outside; mean -0.52% (r5: 8.90%, 12 outside; r3: 18.47%; on r2, where the table was fitted: +4.67%, 0 outside) | 44a8542, run r6 | open after three attempts: the estimate cannot follow those nets |
-| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 14.0 ps and hold 5.3 ps under the extracted slack | 44a8542, run r6 | met |
-| DRC, LVS, antennas | no error | sign-off drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 44a8542, run r6 | met |
+| Core insertion delay | 350 ps or less, macro clock pins included; the clock item keeps 10 ps | 333.5 ps at SS (gated 331.1, SRAM pins 327.7), 269.3 at TT, 238.2 at FF, extracted; 16.5 ps of reserve (run r6: 344.4, 5.6 ps) | 7a30500, run r8 | met |
+| Static IR drop | 3% per rail or less | VDD 1.14%, VSS 1.38% (sign-off `ir`; maps in `runs/r8_build.rst`) | 7a30500, run r8 | met |
+| RC correlation | path delay within +/-5%, mean within 2% | worst 9.86%, 7 of 1,000 paths outside; mean -0.52% (r6: 9.86%, 8 outside; r5: 8.90%, 12 outside; r3: 18.47%; on r2, where the table was fitted: +4.67%, 0 outside) | 7a30500, run r8 | open after three attempts: the estimate cannot follow those nets |
+| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 13.8 ps and hold 5.3 ps under the extracted slack | 7a30500, run r8 | met |
+| DRC, LVS, antennas | no error | sign-off drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 7a30500, run r8 | met |
 | Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 8efb743, run r5 | met |
-| Slew and capacitance | 320 ps and the cells' limits | sign-off `electrical` passes 13 of 13: worst slew 314.1 ps at SS after the ECO stage split the one net over the limit (321.1 ps before) | 44a8542, run r6 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `lock` passes from the checkout (`--only lock`) | 44a8542, run r6 | met |
+| Slew and capacitance | 320 ps and the cells' limits | sign-off `electrical` passes 13 of 13: worst slew 314.1 ps at SS after the ECO stage split the one net over the limit | 7a30500, run r8 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, `lock` included | 7a30500, run r8 | met |
+| Sign-off, run r6 | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (lock from the checkout); setup +15.6 ps, hold +2.0 ps, insertion 344.4 ps at SS | 44a8542, run r6 | superseded by run r8 |
 | Sign-off, run r6 before the ECO repair | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; hold -17.2 ps at FF on the heads of scan chains 6 and 7, electrical open (321.1 ps at SS) | stages of 0c81075, run at db9ac7f, run r6 | superseded |
 | Sign-off, run r6 after the earlier ECO repairs | SIGNOFF PASS | first ECO repair: SIGNOFF FAIL, routing 1 corner-spacing marker, electrical open; two-pass ECO: SIGNOFF FAIL, routing 12 and drc 3 corner-spacing markers, all else passes (`runs/r6_build.rst`, sections 7 and 8) | 1d70795 and an uncommitted two-pass stage, run r6 | superseded |
 
@@ -94,34 +96,38 @@ Closed: the specification and interface, the review record with a covering
 test for each finding, the bit-exact reference model, the full RTL at full
 size, the self-checking testbench, coverage and mutants, the constraints of
 both modes, the technology set-up, cell list, synthesis, and every flow stage
-from floorplan through the ECO stage to GDS and hand-off views. On run r6
+from floorplan through the ECO stage to GDS and hand-off views. On run r8
 the sign-off command passes every check (SIGNOFF PASS): timing in both
 modes at every corner, slew and capacitance, the clock limits and the
 port-register spread, equivalence, the RTL match, the structure and
 crossings, DRC, LVS, routing, the grid, the IR drop and the power run. The
 ECO stage mends the last misses on extracted parasitics with
-threshold-voltage swaps, hold buffers, a slew split and a clock leaf fed
-from the net above, routed with every untouched net held (run r6).
+threshold-voltage swaps, hold buffers, a slew split and late clock leaves
+fed one level up, routed with every untouched net held (run r8).
 The shift constraints except exactly the fabric-to-core hold
 checks that cannot capture, with a netlist proof (`make shift-proof`). Every
 review finding with a probe is planted by the sign-off `faults` check and
-caught (18 of 18). The own checks' insertion, stage margins, SLVT share and
+caught (18 of 18). The own checks' insertion with the clock item's 10 ps
+reserve (16.5 ps kept on run r8), stage margins, SLVT share and
 utilization pass. CI runs the bench, the function checks, global placement
 with `signoff --early`, the floorplan check and the four-state reset
 simulation.
 
-Open, each in `signoff/pending`: the RC table (r6: worst path 9.86%, 8 of
-1,000 paths outside +/-5%; r5: 8.90%, 12 outside), which three fits have
-missed. Open outside it: the clock item's 10 ps reserve (344.4 ps at SS on
-r6; the clock tree stage's reach buffers leave far leaves late, and a trial
-with a reach buffer for each far leaf made the tree one level deeper,
-`runs/r6_build.rst`, section 10). The router's first iteration leaves
+Open, each in `signoff/pending`: the RC table (r8: worst path 9.86%, 7 of
+1,000 paths outside +/-5%; r6: 9.86%, 8 outside; r5: 8.90%, 12 outside),
+which three fits have missed. Run r8 is no full rebuild: it shares run r6's
+stages up to detailed routing, and its ECO stage feeds two clock leaves
+that the clock tree stage left late behind reach buffers; the tree stage
+itself is unchanged. The router's first iteration leaves
 25,201 violations on run r6 (34,002 on r5, with AO221 cells), and routing
 takes 2 h 46 min at twelve threads and 42 GB, so a full rebuild with
 sign-off takes about five hours. The ECO stage routes its repairs with
 every untouched net held; the router does not keep the corner spacing
 against held shapes, so the stage lists the pairs that come within it and
-routes them again in a further pass (flow document, section 4.8).
+routes them again in a further pass, up to six passes (flow document,
+section 4.8). A feed of a clock leaf routes the net above again, which on
+run r8 moved a neighbouring leaf by 8.9 ps before the next pass fed it
+too.
 
 Known weaknesses: bit 14 of the status snapshot's 16-bit frame counter is
 reached only by `make bench-counter` (about two minutes, outside CI), and bit
