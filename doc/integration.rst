@@ -19,23 +19,27 @@ port protocols are specified in the Frevo-TNR Block Specification and the
 Frevo-TNR Interface Specification. These notes give what the chip needs to
 place, connect, time, power and test the block.
 
-Every figure below comes from run r5, the final routed block, which was
-built in the build folder ``build/r4`` with the stages of commit 8efb743.
-Each table and figure names its run and its source, which is a report of the
-flow, a view, the sign-off report or a command. A figure that was not
-measured on run r5 is marked so. Run r5 is not signed off (section 10).
-Figures that depend on the SRAM models are estimates, because those models
-are typical only.
+Every figure below comes from run r8, the final routed block, which was
+built in the build folder ``build/r8``. Run r8 is run r6's routed block. Its
+stages up to detailed routing are those of commit 0c81075, and their
+databases were copied from ``build/r6``. The ECO stage and finish are
+those of commit 7a30500, and the views and sign-off inputs those of commit
+19a8c24. The ECO stage fed two late clock leaves one level up the tree. Each table and figure names its run and its
+source, which is a report of the flow, a view, the sign-off report or a
+command. A figure that was not measured on run r8 is marked so. Run r8 is
+signed off, because the sign-off command ended SIGNOFF PASS on it
+(section 10). Figures that depend on the SRAM models are estimates, because
+those models are typical only.
 
 2. Hand-off views
 =================
 
 ``make views`` writes the text views from the final database into the build
-folder's ``views`` (``build/r4/views`` for run r5) and copies them into
+folder's ``views`` (``build/r8/views`` for run r8) and copies them into
 ``views/``, where they are committed. ``make views-check`` writes them afresh
 and fails on any difference from the committed copies. The first line of
 every view names the run that wrote it. The table below lists the views of
-run r5.
+run r8.
 
 ==================================  ==================================================
 View                                Content
@@ -46,10 +50,10 @@ View                                Content
 ``views/frevo_tnr_tt.lib``          Timing model at TT (0.70 V, 0 C)
 ``views/frevo_tnr_ff.lib``          Timing model at FF (0.77 V, 25 C)
 ``views/frevo_tnr.sdc``             Integration constraints, port delays as numbers
-``build/r4/pnr/final.gds``          Layout
-``build/r4/pnr/final.def``          Placed and routed design
-``build/r4/pnr/final.v``            Netlist, without fillers and taps
-``build/r4/pnr/final.spef``         Extracted parasitics
+``build/r8/pnr/final.gds``          Layout
+``build/r8/pnr/final.def``          Placed and routed design
+``build/r8/pnr/final.v``            Netlist, without fillers and taps
+``build/r8/pnr/final.spef``         Extracted parasitics
 ==================================  ==================================================
 
 The abstract blocks every layer from M1 to M9 over the whole block, so the chip
@@ -63,9 +67,9 @@ from every loaded corner, so a fast model would otherwise get the slow
 corner's and hide hold misses at the chip. The models are written from the
 functional constraints without their ``set_driving_cell``, because the tool
 would otherwise add the delay of the clock pin's driver to every arc, 13.5 ps
-at SS in run r5 (the mean ``clk`` arrival of 298.1 ps in
-``build/r4/pnr/reports/final.rpt``, with the driver, less the 284.6 ps of
-``build/r4/views/arrival_ss.txt``, without it). ``make views`` with the run's
+at SS in run r8 (the mean ``clk`` arrival of 294.4 ps in
+``build/r8/pnr/reports/final.rpt``, with the driver, less the 280.9 ps of
+``build/r8/views/arrival_ss.txt``, without it). ``make views`` with the run's
 ``VIEWS_RUN``, ``PNR_DIR`` and ``PLATFORM_TCL`` writes the views of another
 run.
 
@@ -75,9 +79,9 @@ run.
 The signal pins are 0.48 um deep, on M4 at the west and east edges and on M5 at
 the north and south edges. The table below gives each port's edge and layer,
 and its span along the edge (y on the west and east edges, x on the north and
-south), as placed in run r5. It is the output of
-``openroad -python -exit -no_init scripts/pin_table.py build/r4/pnr/final.odb``,
-without the supply rows (section 7.2).
+south), as placed in run r8. It is the output of ``openroad -python -exit
+-no_init scripts/pin_table.py build/r8/pnr/final.odb``, without the supply
+rows (section 7.2).
 
 ================  =======  =======  ======  ================
 Port              Edge     Layer    Pins    Position (um)
@@ -118,7 +122,7 @@ Port              Edge     Layer    Pins    Position (um)
 
 The logic reads no value from ``haddr[1:0]``, ``htrans[0]``, ``hsize``,
 ``hburst``, ``hprot``, ``hwdata[31:28]`` and ``side_data`` bits 0, 12, 29 and
-31, so these inputs have no arc in the timing models of run r5. ``scan_en``
+31, so these inputs have no arc in the timing models of run r8. ``scan_en``
 and ``scan_mode`` have no arc either, because the functional constraints hold
 them at 0. ``hreadyout`` is tied to 1 and ``hresp`` to 0, and neither has an
 arc.
@@ -138,39 +142,40 @@ Clock      Pin         Period       Uncertainty setup / hold  Edge
 
 Insertion delay counts from the clock pin to the clock pins of the registers
 and the SRAMs, extracted and with 5% on-chip variation, midway between early
-and late. The table below gives it for run r5, from the flow's final report
-(``build/r4/pnr/reports/final.rpt``), with a BUFx2 driving the clock pin as
+and late. The table below gives it for run r8, from the flow's final report
+(``build/r8/pnr/reports/final.rpt``), with a BUFx2 driving the clock pin as
 the functional constraints assume.
 
 =========  ======  =====  ========  =========  ========  =========
 Clock      Corner  Sinks  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =========  ======  =====  ========  =========  ========  =========
-``clk``    SS      15937  271.8     298.1      332.1     60.3
-``clk``    TT      15937  215.3     238.8      270.4     55.2
-``clk``    FF      15937  186.8     208.9      242.7     56.0
-``hclk``   SS      961    149.1     163.4      167.9     18.8
-``hclk``   TT      961    116.5     128.1      132.1     15.6
-``hclk``   FF      961    100.0     110.1      114.0     14.0
+``clk``    SS      15937  271.1     294.4      333.5     62.4
+``clk``    TT      15937  214.9     235.7      269.3     54.4
+``clk``    FF      15937  186.2     206.2      238.2     52.0
+``hclk``   SS      961    147.9     160.7      166.7     18.8
+``hclk``   TT      961    115.1     125.9      131.4     16.3
+``hclk``   FF      961    98.5      108.1      113.5     15.0
 =========  ======  =====  ========  =========  ========  =========
 
-The core clock meets its insertion limit of 350 ps at every corner in run r5.
-At SS its latest register is at 332.1 ps, its latest gated register at
-328.3 ps and its latest SRAM clock pin at 324.1 ps, from
-``scripts/clock_report.tcl`` run on the final database and SPEF at SS.
+The core clock meets its insertion limit of 350 ps at every corner in run r8,
+at SS by 16.5 ps. At SS its latest register is at 333.5 ps, its latest gated
+register at 331.1 ps and its latest SRAM clock pin at 327.7 ps, from
+``scripts/clock_report.tcl`` run on the final database and SPEF at SS
+(``build/r8/checks/clock_ss.rpt``).
 
 Without the driver, as in the timing models and the integration constraints,
-the mean arrival of ``clk`` is 284.6 ps at SS, 229.7 ps at TT and 202.5 ps at
-FF, and that of ``hclk`` 149.8, 119.0 and 103.7 ps (run r5,
-``build/r4/views/arrival_*.txt``). The chip's tree must balance the decoder,
+the mean arrival of ``clk`` is 280.9 ps at SS, 226.7 ps at TT and 199.8 ps at
+FF, and that of ``hclk`` 147.1, 116.8 and 101.7 ps (run r8,
+``build/r8/views/arrival_*.txt``). The chip's tree must balance the decoder,
 the fetcher and the scaler against these arrivals, because the port budgets
 count from a register near the mean (section 6.1). The models also give the
 tree's range at the clock pin, from the earliest to the latest sink, in their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge,
-``clk``: 252.4 to 324.4 ps at SS, 176.5 to 242.9 ps at FF, run r5). The
-registers at the ``clk`` ports lie within 28.9 ps of the mean arrival at SS
-and 32.9 ps at FF, against 50 ps, and those at the ``hclk`` ports within
-14.3 ps at SS, from the ``clocks`` check of the sign-off report
-(``build/r4/signoff/frevo_tnr/report.json``).
+``clk``: 251.1 to 327.9 ps at SS, 176.0 to 237.7 ps at FF, run r8). The
+registers at the ``clk`` ports lie within 38.9 ps of the mean arrival at SS
+and 31.8 ps at FF, against 50 ps, and those at the ``hclk`` ports within
+12.8 ps at SS, from the ``clocks`` check of the sign-off report
+(``build/r8/signoff/frevo_tnr/report.json``).
 
 5. Resets
 =========
@@ -229,32 +234,33 @@ and an output delay is the budget less it. The ``-max`` delays take the late
 arrival at SS and the ``-min`` delays the early arrival at FF, the corners of
 setup and hold sign-off. ``scan_out[15]`` ends the chain that holds the fabric
 registers (section 8.2), so it is timed against ``hclk`` with the AHB-Lite
-budget. The table below gives the delays of run r5 in ps, from the
+budget. The table below gives the delays of run r8 in ps, from the
 ``set_input_delay`` and ``set_output_delay`` lines of
-``build/r4/views/frevo_tnr.sdc``.
+``build/r8/views/frevo_tnr.sdc``.
 
 ==================================  =====  ======  =========  =========  ==========  ==========
 Interface                           Clock  Budget  Input max  Input min  Output max  Output min
 ==================================  =====  ======  =========  =========  ==========  ==========
-Block input and side-info           clk    400     706.0      188.0      94.0        -188.0
-Reference fill and credit           clk    550     856.0      188.0      244.0       -188.0
-Output stream                       clk    450     756.0      188.0      144.0       -188.0
-Test inputs and ``scan_out[14:0]``  clk    500     806.0      188.0      194.0       -188.0
-AHB-Lite and ``hresetn``            hclk   1250    1411.5     96.0       1088.5      -96.0
-``scan_out[15]``                    hclk   1250    none       none       1088.5      -96.0
+Block input and side-info           clk    400     702.1      185.0      97.9        -185.0
+Reference fill and credit           clk    550     852.1      185.0      247.9       -185.0
+Output stream                       clk    450     752.1      185.0      147.9       -185.0
+Test inputs and ``scan_out[14:0]``  clk    500     802.1      185.0      197.9       -185.0
+AHB-Lite and ``hresetn``            hclk   1250    1408.4     94.1       1091.6      -94.1
+``scan_out[15]``                    hclk   1250    none       none       1091.6      -94.1
 ==================================  =====  ======  =========  =========  ==========  ==========
 
-The reference register of ``clk`` is reached 306.0 ps (late) after the clock
-pin at SS and 188.0 ps (early) at FF, and that of ``hclk`` 161.5 and 96.0 ps
-(run r5, ``build/r4/views/arrival_ss.txt`` and ``arrival_ff.txt``). Every
+The reference register of ``clk`` is reached 302.1 ps (late) after the clock
+pin at SS and 185.0 ps (early) at FF, and that of ``hclk`` 158.4 and 94.1 ps
+(run r8, ``build/r8/views/arrival_ss.txt`` and ``arrival_ff.txt``). Every
 input except the clocks is driven by a BUFx2_ASAP7_75t_R, and every output
 drives 4 fF. Both test inputs are held at 0, and the scan ports are idle in
 the functional mode.
 
-Timed flat on the routed block of run r5, the integration constraints give the
+Timed flat on the routed block of run r8, the integration constraints give the
 same worst slack on every interface as the functional constraints, within
-4.2 ps for setup at SS and 2.2 ps for hold at FF (``scripts/compare_views.py``,
-the command of ``make views-compare``). The integration constraints are the
+4.2 ps for setup at SS and 1.8 ps for hold at FF (``scripts/compare_views.py``,
+the command of ``make views-compare``, written to
+``build/r8/views/compare.txt``). The integration constraints are the
 optimistic side for inputs, by those amounts. At TT, and for setup at FF or
 hold at SS, they do not stand for the functional constraints, because their
 numbers belong to the sign-off corners.
@@ -266,32 +272,32 @@ The models give, for each input, its setup and hold against the rising edge
 at the clock pin, and for each output its delay from that edge, as a table
 over the load. Each figure is the worst over all paths of the port, with no
 on-chip variation and no uncertainty. The table below gives the worst of each
-interface in run r5, with clock-to-output at 4 fF.
+interface in run r8, with clock-to-output at 4 fF.
 
 =========================  ======  ==========  =========  ====================
 Interface                  Corner  Setup (ps)  Hold (ps)  Clock to output (ps)
 =========================  ======  ==========  =========  ====================
-Block input and side-info  SS      174.7       235.3      660.4
-Block input and side-info  TT      89.5        189.3      496.9
-Block input and side-info  FF      46.0        171.9      406.7
-Reference fill             SS      -7.8        196.0      513.9
-Reference fill             TT      -51.9       170.7      391.7
-Reference fill             FF      -71.1       160.9      328.1
-Output stream              SS      106.4       174.3      487.2
-Output stream              TT      58.7        146.7      370.4
-Output stream              FF      32.6        136.4      309.5
-AHB-Lite                   SS      346.1       101.4      1023.9
-AHB-Lite                   TT      256.2       85.3       699.2
-AHB-Lite                   FF      204.6       81.7       529.4
-Scan                       SS      -66.7       230.1      453.1
-Scan                       TT      -87.1       183.8      362.1
-Scan                       FF      -93.9       161.7      315.8
+Block input and side-info  SS      167.8       180.9      638.8
+Block input and side-info  TT      94.3        163.4      480.8
+Block input and side-info  FF      57.0        161.9      393.1
+Reference fill             SS      -3.9        194.7      473.8
+Reference fill             TT      -31.4       171.1      362.1
+Reference fill             FF      -46.1       161.5      302.9
+Output stream              SS      103.3       181.4      472.1
+Output stream              TT      55.9        155.0      354.7
+Output stream              FF      27.0        145.3      297.7
+AHB-Lite                   SS      502.7       98.5       1028.9
+AHB-Lite                   TT      328.6       83.7       711.5
+AHB-Lite                   FF      240.4       80.4       540.9
+Scan                       SS      -57.3       202.6      468.0
+Scan                       TT      -70.3       168.8      366.1
+Scan                       FF      -82.8       159.5      314.1
 =========================  ======  ==========  =========  ====================
 
-``python3 scripts/model_table.py build/r4/views/frevo_tnr_ss.lib
-build/r4/views/frevo_tnr_tt.lib build/r4/views/frevo_tnr_ff.lib`` prints this
+``python3 scripts/model_table.py build/r8/views/frevo_tnr_ss.lib
+build/r8/views/frevo_tnr_tt.lib build/r8/views/frevo_tnr_ff.lib`` prints this
 table. The hold figures are large because the clock reaches the registers
-about 285 ps after the pin at SS, so an input must stay valid until then.
+about 281 ps after the pin at SS, so an input must stay valid until then.
 
 6.3 Model against flat timing
 -----------------------------
@@ -299,10 +305,10 @@ about 285 ps after the pin at SS, so an input must stay valid until then.
 ``make views-compare`` times a few ports flat, with the SPEF, and through the
 models, at each corner, with the ports at the clock edge, no drive, no
 uncertainty and 4 fF on the outputs. The table below gives the model's figure
-at SS and the model's figure less the flat one at each corner for run r5, in
+at SS and the model's figure less the flat one at each corner for run r8, in
 ps, first without and then with the 5% on-chip variation of sign-off (OCV).
-The figures come from ``python3 scripts/compare_views.py --pnr build/r4/pnr
---views build/r4/views --platform build/r4/tech/platform.tcl --sdc
+The figures come from ``python3 scripts/compare_views.py --pnr build/r8/pnr
+--views build/r8/views --platform build/r8/tech/platform.tcl --sdc
 constraints/func.sdc``, the command of ``make views-compare``. For setup, hold
 and the latest output a negative difference means that the model is
 optimistic, and for the earliest output a positive one does.
@@ -310,28 +316,28 @@ optimistic, and for the earliest output a positive one does.
 =================  ================  ========  =====  ======  =====  ======  =====  ======
 Port               Arc               Model SS  SS     SS OCV  TT     TT OCV  FF     FF OCV
 =================  ================  ========  =====  ======  =====  ======  =====  ======
-``blk_valid``      Setup             174.7     0.0    -28.1   0.0    -20.6   0.0    -16.7
-``blk_valid``      Hold              109.9     0.0    -26.9   0.0    -20.9   0.0    -17.6
-``ref_data[255]``  Setup             -118.5    0.0    -20.2   0.0    -15.3   0.0    -12.8
-``ref_data[255]``  Hold              175.0     0.0    -19.4   0.0    -15.0   0.0    -13.1
-``hsel``           Setup             18.3      0.0    -13.7   0.0    -9.8    0.0    -8.0
-``hwdata[0]``      Hold              89.1      0.0    -10.9   0.0    -8.3    0.0    -7.0
-``blk_ready``      Output, latest    625.6     11.7   -19.0   7.6    -15.3   5.5    -13.2
-``blk_ready``      Output, earliest  623.6     31.0   60.7    22.5   44.5    18.0   35.8
-``out_data[0]``    Output, latest    439.3     11.7   -9.7    7.6    -8.7    5.3    -8.3
-``out_data[0]``    Output, earliest  430.9     28.3   48.5    20.7   36.2    16.2   29.2
-``hrdata[0]``      Output, latest    946.1     9.4    -37.5   6.6    -26.6   4.9    -20.6
-``hrdata[0]``      Output, earliest  896.8     527.6  546.1   359.1  372.4   267.8  278.3
+``blk_valid``      Setup             167.8     0.0    -28.0   0.0    -24.1   0.0    -20.0
+``blk_valid``      Hold              180.9     0.0    -21.0   0.0    -16.3   0.0    -13.9
+``ref_data[255]``  Setup             -117.7    0.0    -21.4   0.0    -16.1   0.0    -13.4
+``ref_data[255]``  Hold              170.4     0.0    -20.5   0.0    -15.8   0.0    -13.7
+``hsel``           Setup             35.2      0.0    -13.6   0.0    -10.0   0.0    -8.2
+``hwdata[0]``      Hold              81.5      0.0    -11.1   0.0    -8.6    0.0    -7.1
+``blk_ready``      Output, latest    645.6     10.8   -20.9   7.1    -16.9   5.0    -14.6
+``blk_ready``      Output, earliest  637.4     29.2   59.6    21.9   44.5    17.3   35.8
+``out_data[0]``    Output, latest    439.1     11.5   -9.9    7.5    -8.7    5.2    -8.3
+``out_data[0]``    Output, earliest  429.7     27.3   47.4    19.9   35.4    15.6   28.6
+``hrdata[0]``      Output, latest    974.5     12.2   -35.9   7.6    -25.6   5.5    -19.9
+``hrdata[0]``      Output, earliest  952.7     562.6  582.1   387.4  401.6   281.9  293.0
 =================  ================  ========  =====  ======  =====  ======  =====  ======
 
 Input setup and hold agree exactly without variation. The tool leaves the
 derates out of the models, so against sign-off's timing they are optimistic
-by 7 to 35 ps on the inputs and by 8 to 38 ps on the latest outputs, over the
+by 7 to 30 ps on the inputs and by 8 to 36 ps on the latest outputs, over the
 ten ports that the command probes. The chip must therefore derate the block's
 arcs or keep a matching margin at these ports. The models give each output
 one delay, that of its latest path, for hold as well as for setup. For hold
-they are optimistic by 16 to 31 ps without variation, and 29 to 61 ps with it,
-on a registered output such as ``blk_ready``, and by up to 546 ps on
+they are optimistic by 16 to 29 ps without variation, and 29 to 60 ps with it,
+on a registered output such as ``blk_ready``, and by up to 582 ps on
 ``hrdata``, whose read paths differ in length. The chip must check hold at the
 block's outputs flat, with the netlist and SPEF.
 
@@ -344,20 +350,20 @@ block's outputs flat, with the netlist and SPEF.
 Power is computed by the sign-off command at TT in the functional mode, with
 the switching activity of the testbench's sustained workload run (25.66 us,
 fetch latency of two cycles, 16.35 cycles per block). The table below gives
-the result of run r5, from the figures of the sign-off report
-(``build/r4/signoff/frevo_tnr/report.json``).
+the result of run r8, from the figures of the sign-off report
+(``build/r8/signoff/frevo_tnr/report.json``).
 
 ===========================  ==========
 Part                         Power (mW)
 ===========================  ==========
-Clock network                16.6
+Clock network                16.4
 Registers                    12.8
-Logic                        16.2
+Logic                        16.9
 SRAM macros (estimate)       62.6
-Total                        108.2
+Total                        108.7
 ===========================  ==========
 
-Leakage makes up 1.7 mW of the total. The activity comes from a simulation
+Leakage makes up 1.8 mW of the total. The activity comes from a simulation
 without cell delays, so glitch power is left out. The SRAM figure is the power
 of the macros' typical-only Liberty views plus the allowance of the locked
 limits, 4 mW for each 256x128 bank and 1 mW for each 256x32 macro, so it is an
@@ -366,7 +372,7 @@ estimate.
 7.2 Grid and bumps
 ------------------
 
-The block's grid uses the layers in the table below, as set for run r5 by the
+The block's grid uses the layers in the table below, as set for run r8 by the
 block's settings (``GRID_`` values in ``blocks/frevo_tnr.mk``, applied by
 ``flow/pdn.tcl``). The M5 straps run at half the platform's pitch, each SRAM
 gets M5 straps of its own across its M4 supply pins (0.120 um on a 2.16 um
@@ -386,7 +392,7 @@ M9     Vertical    2.000       6.25        Mesh and supply pins
 
 The supply pins are the full-height M9 straps, 2.0 um wide, 44 of ``VDD``
 (centres from x = 6.205 to 274.955 um) and 44 of ``VSS`` (3.080 to
-271.830 um), as placed in run r5 (``scripts/pin_table.py`` on the final
+271.830 um), as placed in run r8 (``scripts/pin_table.py`` on the final
 database, and the abstract). They stand in pairs every 6.25 um, ``VDD``
 3.125 um east of ``VSS``. The chip connects its bumps to these straps.
 
@@ -408,9 +414,9 @@ VSS     84.330      28.080, 78.080, 128.080, 178.080, 228.080
 VSS     134.330     53.080, 103.080, 153.080, 203.080, 253.080
 ======  ==========  ===============================================
 
-``make signoff`` placed the bumps afresh on run r5's grid database and found
+``make signoff`` placed the bumps afresh on run r8's grid database and found
 them equal to the file. With these bumps as ideal supplies, the static drop
-of run r5 is 1.13% (7.9 mV) on ``VDD``, at the vector SRAM
+of run r8 is 1.14% (8.0 mV) on ``VDD``, at the vector SRAM
 ``u_vecbuf.g_macro[1]`` on the south edge, and 1.38% (9.7 mV) on ``VSS``, at
 the reference bank ``u_refwin.g_bank[0]`` by the north-west corner, against a
 limit of 3% per rail (``ir`` check of the sign-off report). The drop of the
@@ -446,8 +452,8 @@ around its synchronizer. Only these two modes are timed. A capture with
 The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 location on the placed database. The scan flops (``SDFH``) have only an
 inverted output, so every flop inverts, and the chain's polarity is that of its
-number of flops. The table below gives the chains of run r5, counted from the
-stitching report ``build/r4/pnr/scan_chains.txt``. A chain's length in shift
+number of flops. The table below gives the chains of run r8, counted from the
+stitching report ``build/r8/pnr/scan_chains.txt``. A chain's length in shift
 cycles is its number of flops, because the lockup latch adds no cycle.
 
 =======  ======  ======  ========  =========  ======================================
@@ -462,7 +468,7 @@ Chain 15 passes from the core clock to the fabric clock through one lockup
 latch (``scan_lockup_15_0``), which does not invert, and ends on a fabric
 register. The chains hold 16,885 flops in all. ``make scan-sim`` shifts a
 pattern through every chain of the netlist at those lengths. It passed on run
-r5's final netlist in ``make signoff`` (``SCAN PASS: 16 chains``).
+r8's final netlist in ``make signoff`` (``SCAN PASS: 16 chains``).
 
 9. Parameter sets
 =================
@@ -491,26 +497,28 @@ alignment. After a core reset the host must commit again. Frames are up to
 10. Known limits
 ================
 
-Run r5 is not signed off. The sign-off command passes every check but one
-on it, with a worst setup slack of +19.6 ps at SS and a worst hold slack of
-+1.7 ps at FF in both modes. The table below lists what run r5 misses, from
-the sign-off report and the project's own checks.
+Run r8 is signed off. The sign-off command ended SIGNOFF PASS on it, with
+30 checks passed, a worst setup slack of +15.2 ps at SS and a worst hold
+slack of +2.0 ps at FF in both modes, and a worst slew of 314.1 ps at SS
+against 320 ps (``build/r8/signoff/frevo_tnr/report.json``). The table below
+lists what the project's own checks leave open on run r8, from
+``signoff/pending`` and ``build/r8/checks/own_checks.txt``.
 
 ========================================  ==================================================
-Item                                      Run r5
+Item                                      Run r8
 ========================================  ==================================================
-Slew at FF, functional and shift modes    7 pins over, up to 322.9 ps against 320 ps, on
-                                          loads of one 63-load net driven by a BUFx10 in
-                                          the west of the block (SS 305.2, TT 307.0 ps)
-RC correlation (own check)                Worst path 8.90% against 5%, 12 of 1,000 paths
-                                          outside; mean +0.13% against 2%
+RC correlation (own check)                Worst path 9.86% against 5%, 7 of 1,000 paths
+                                          outside; mean -0.52% against 2%
 ========================================  ==================================================
 
-The slew miss lies on internal pins, and every slack is met with it. The
-stage margins, the insertion delay, the SLVT share and the utilization of
-the own checks pass. The scan shift simulation, the four-state reset
-simulation and the comparison of the bump file with the grid database
-passed on run r5.
+The RC correlation compares the flow's global-route estimate with extraction,
+while the views and the sign-off timing rest on extracted parasitics. The
+latest register of the core clock is at 333.5 ps at SS, 16.5 ps under the
+350 ps limit (section 4). The project's reserve of 10 ps below that limit
+therefore holds on run r8, with 6.5 ps to spare. The stage margins, the
+insertion delay, the SLVT share and the utilization of the own checks pass.
+The scan shift simulation, the four-state reset simulation and the
+comparison of the bump file with the grid database passed on run r8.
 
 The views add their own limits. The timing models have no on-chip variation,
 and their clock-to-output is the latest path's for hold too (section 6.3). The
