@@ -69,9 +69,11 @@ functional constraints without their ``set_driving_cell``, because the tool
 would otherwise add the delay of the clock pin's driver to every arc, 13.5 ps
 at SS in run r8 (the mean ``clk`` arrival of 294.4 ps in
 ``build/r8/pnr/reports/final.rpt``, with the driver, less the 280.9 ps of
-``build/r8/views/arrival_ss.txt``, without it). ``make views`` with the run's
-``VIEWS_RUN``, ``PNR_DIR`` and ``PLATFORM_TCL`` writes the views of another
-run.
+``build/r8/views/arrival_ss.txt``, without it). ``make views`` with another
+``BUILD`` (or ``PNR_DIR`` and ``PLATFORM_TCL``) writes the views of another
+build. A view names its source as the routed block's ``final.odb`` (and
+``final.spef``), never a run or a folder, so the same routed block gives the
+same views in any build folder.
 
 3. Pins
 =======
