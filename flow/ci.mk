@@ -16,6 +16,7 @@ ci:
 # make bench adds the left-loop gap check, which the sign-off bench cannot hold
 ci-function:
 	$(MAKE) bench
+	$(MAKE) own-checks-pending-test
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 ci-layout:

@@ -20,7 +20,9 @@ SIGNOFF_SCAN = SCAN_SIM_NETLIST=$(SIGNOFF_NETLIST) SCAN_SIM_DIR=$(SIGNOFF_WORK)/
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # Every step runs whatever the verdict before it. The target fails with
 # the exit code of the sign-off command, or with 1 when only an own
-# check failed.
+# check failed. An own figure that misses under its row of the pending
+# list is OPEN, as the sign-off command reports its own rows, and does not
+# fail the target.
 signoff: $(PNR_DIR)/final.gds views-build
 	@mkdir -p $(SIGNOFF_WORK)
 	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS); \
@@ -28,6 +30,7 @@ signoff: $(PNR_DIR)/final.gds views-build
 	\
 	own=PASS; \
 	$(SIGNOFF_MAKE) own-checks || own=FAIL; \
+	if [ $$own = PASS ] && grep -q " OPEN$$" $(CHECKS_DIR)/own_checks.txt; then own=OPEN; fi; \
 	\
 	scan=PASS; \
 	$(SIGNOFF_MAKE) scan-sim $(SIGNOFF_SCAN) || scan=FAIL; \

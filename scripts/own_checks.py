@@ -6,12 +6,22 @@
 """usage: own_checks.py [--pnr DIR] [--spef FILE] [--out DIR] [--evaluate-only] ...
 
 Runs the project's own measurements on the routed block, writes one line
-per figure (NAME VALUE LIMIT PASS|FAIL) to OUT/own_checks.txt and exits 1
-when any figure fails or could not be computed. With --evaluate-only the
-reports already in OUT are judged again and no tool is run.
+per figure (NAME VALUE LIMIT PASS|OPEN|FAIL) to OUT/own_checks.txt and
+exits 1 when any figure fails. With --evaluate-only the reports already in
+OUT are judged again and no tool is run.
+
+The rows of the pending list (--pending, signoff/pending) are read as the
+sign-off command reads its own: a row is a key, with * allowed, and a
+reason. Keys with a colon are the sign-off command's and are left to it;
+the others name figures here. A figure that misses its limit under a row is
+OPEN and does not fail; one that misses with no row fails. A figure that
+could not be computed fails under a row too, and so does a row under which
+no figure misses, which must be removed. A row with no reason, or a pending
+list that cannot be read, fails.
 """
 
 import argparse
+import fnmatch
 import math
 import os
 import pathlib
@@ -64,11 +74,53 @@ class Figures:
         self.notes.append(text)
         print(text)
 
-    def lines(self):
+    def judge(self, pending):
+        """Verdict of every figure under the own rows of the pending list,
+        then one failed line for each row under which no figure misses."""
+        used = set()
+        verdicts = []
         for name, value, limit, passed in self.rows:
+            keys = [key for key in pending if fnmatch.fnmatchcase(name, key)]
+            used.update(keys if not passed else ())
+            if passed:
+                verdict = "PASS"
+            elif value is not None and keys:
+                verdict = "OPEN"
+            else:
+                verdict = "FAIL"
+            verdicts.append((name, value, limit, verdict))
+        for key in pending:
+            if key not in used:
+                verdicts.append((f"pending_row_{key}", None, "-", "FAIL"))
+                self.note(f"pending_row_{key}: the pending list has a row '{key}' under which no figure misses; "
+                          "a row under which nothing fails must be removed")
+        return verdicts
+
+    def lines(self, pending):
+        for name, value, limit, verdict in self.judge(pending):
             digits = 1 if name.endswith("_ps") else 2 if name.endswith("_pct") else 0 if name.endswith("_outside") else 4
             shown = "-" if value is None else f"{value:.{digits}f}"
-            yield f"{name} {shown} {limit} {'PASS' if passed else 'FAIL'}"
+            yield f"{name} {shown} {limit} {verdict}"
+
+
+def read_pending(path):
+    """{key: reason} of the pending list's own rows (keys with no colon)."""
+    if not path.is_file():
+        raise FileNotFoundError(f"missing pending list {path}")
+    own = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        words = text.split(None, 1)
+        if len(words) < 2:
+            raise ValueError(f"{path}:{number}: row '{text}' gives no reason")
+        if ":" in words[0]:
+            continue
+        if words[0] in own:
+            raise ValueError(f"{path}:{number}: row '{words[0]}' stands twice")
+        own[words[0]] = words[1]
+    return own
 
 
 def number(text, what):
@@ -439,6 +491,8 @@ def main():
     parser.add_argument("--kinds", type=pathlib.Path, help="cell kinds (default cell_kinds.txt beside PLATFORM)")
     parser.add_argument("--sdc", default="constraints/func.sdc", type=pathlib.Path)
     parser.add_argument("--out", default="build/checks", type=pathlib.Path)
+    parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path,
+                        help="pending list whose own rows make a missed figure OPEN")
     parser.add_argument("--threads", default=3, type=int, help="threads of each tool session")
     parser.add_argument("--evaluate-only", action="store_true", help="judge the reports in OUT again")
     parser.add_argument("--steps", default=",".join(STEPS),
@@ -489,13 +543,22 @@ def main():
     for name, value in seconds.items():
         figures.note(f"  {name:15s} {value:6.0f} s")
 
+    try:
+        pending = read_pending(args.pending)
+    except Exception as error:
+        pending = {}
+        figures.fail("pending_list", "-", f"{type(error).__name__}: {error}")
+    for key, reason in pending.items():
+        figures.note(f"pending {key}: {reason}")
+
     summary = args.out / "own_checks.txt"
-    lines = list(figures.lines())
+    lines = list(figures.lines(pending))
     summary.write_text("\n".join(lines) + "\n")
     (args.out / "own_checks.log").write_text("\n".join(figures.notes) + "\n")
     print("\n".join(lines))
     failed = sum(1 for line in lines if line.endswith(" FAIL"))
-    print(f"own_checks: {len(lines) - failed} passed, {failed} failed, summary in {summary}")
+    opened = sum(1 for line in lines if line.endswith(" OPEN"))
+    print(f"own_checks: {len(lines) - failed - opened} passed, {opened} open, {failed} failed, summary in {summary}")
     return 1 if failed or not lines else 0
 
 
