@@ -135,9 +135,13 @@ Sign-off            ``signoff``       ``signoff``, ``scripts/own_checks.py``  ``
 ==================  ================  ======================================  =============================  =======
 
 A stage is redone when the content of its inputs changes, never on dates alone.
-``scripts/hashstamp.py`` writes a stamp as a SHA-256 over the path and content
-of every file (or file below a folder) and every ``=TEXT`` given, and rewrites
-it only when that digest changes. The platform stamp hashes the platform's
+``scripts/hashstamp.py`` writes a stamp as a SHA-256 over the content of every
+file given, the names relative to the folder and the content of every file
+below a folder given, and every ``=TEXT`` given, and rewrites it only when
+that digest changes. No path goes into a stamp, and no file of
+``build/tech`` names its folder (``platform.tcl`` finds it from the path it
+is sourced by), so a build folder that is moved, or copied with its dates
+(``cp -a``), redoes nothing. The platform stamp hashes the platform's
 ``config.mk``, ``lib`` and ``lef``, and synthesis its script, ``design.json``,
 the RTL, ``platform.tcl``, ``NUM_PRED``, ``ABC_SCRIPT`` and the Yosys version.
 Each later stage hashes its script and ``platform.tcl``, from placement on also

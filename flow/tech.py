@@ -9,6 +9,12 @@ Reads the platform under $FLOW_HOME/platforms/asap7 and writes to TECH_DIR
 the Liberty of the SS, TT and FF corners (unzipped), the LEFs, lefs.txt,
 platform.tcl and platform.mk. The cell lists of flow/cells.py must already
 stand in TECH_DIR.
+
+No written file names TECH_DIR itself: platform.tcl finds its folder from
+the path it is sourced by, platform.mk from the path it is included by, and
+lefs.txt lists paths relative to its folder. A moved or copied build folder
+therefore keeps a valid set-up, and the content stamps of the stages that
+read it do not change.
 """
 
 import gzip
@@ -130,6 +136,11 @@ def core_site(path):
 # Writers
 # ----------------------------------------------------------------------
 
+def in_tech(path, out, variable):
+    """A path under TECH_DIR written against the folder's variable."""
+    return f"{variable}/{path.relative_to(out).as_posix()}"
+
+
 def tcl_list(items):
     return "[list \\\n" + "".join(f"    {item} \\\n" for item in items) + "]"
 
@@ -188,7 +199,7 @@ def main():
         shutil.copyfile(platform / "lef" / f"{macro}.lef", target)
         macro_lefs.append(target)
     lefs = [tech] + cell_lefs + macro_lefs
-    (out / "lefs.txt").write_text("".join(f"{path}\n" for path in lefs))
+    (out / "lefs.txt").write_text("".join(f"{path.relative_to(out).as_posix()}\n" for path in lefs))
 
     # Layers and site
     layers = routing_layers(tech)
@@ -220,6 +231,9 @@ def main():
     gds = [cell_gds(platform, flavour) for flavour in FLAVOURS]
 
     # platform.tcl
+    def tcl_path(path):
+        return in_tech(path, out, "$tech_dir")
+
     directions = " ".join(f"{layer} {layers[layer]}" for layer in SIGNAL_LAYERS + GRID_LAYERS)
     lines = [
         "# " + "-" * 70,
@@ -229,21 +243,21 @@ def main():
         "",
         "# Platform",
         f"set platform_dir       {platform}",
-        f"set tech_dir           {out}",
+        "set tech_dir           [file dirname [info script]]",
         f"set site               {site}",
         "",
         "# LEFs",
-        f"set tech_lef           {tech}",
-        f"set cell_lefs          {tcl_list(cell_lefs)}",
-        f"set macro_lefs         {tcl_list(macro_lefs)}",
+        f"set tech_lef           {tcl_path(tech)}",
+        f"set cell_lefs          {tcl_list(map(tcl_path, cell_lefs))}",
+        f"set macro_lefs         {tcl_list(map(tcl_path, macro_lefs))}",
         "set lefs               [concat [list $tech_lef] $cell_lefs $macro_lefs]",
         "",
         "# Liberty by corner, macros typical only",
         f"set macros             {{{' '.join(MACROS)}}}",
-        f"set macro_libs         {tcl_list(macro_libs)}",
+        f"set macro_libs         {tcl_list(map(tcl_path, macro_libs))}",
     ]
     for corner in CORNERS:
-        lines.append(f"set libs_{corner}            [concat {tcl_list(libs[corner])} $macro_libs]")
+        lines.append(f"set libs_{corner}            [concat {tcl_list(map(tcl_path, libs[corner]))} $macro_libs]")
     lines += [
         "",
         "# Corner conditions (volts, degrees C)",
@@ -254,7 +268,7 @@ def main():
         "",
         "# Threshold flavours, LVT first for synthesis",
         "set flavours           {R L SL}",
-        f"set synth_libs         {tcl_list(synth_libs)}",
+        f"set synth_libs         {tcl_list(map(tcl_path, synth_libs))}",
         "set slvt_share_limit   0.25",
         "",
         "# Routing layers",
@@ -292,21 +306,25 @@ def main():
     def make_list(items):
         return " \\\n    ".join(str(item) for item in items)
 
+    def make_path(path):
+        return in_tech(path, out, "$(PLATFORM_TECH_DIR)")
+
     lines = [
         "# " + "-" * 70,
         "# platform.mk",
         "# ASAP7 set-up written by flow/tech.py",
         "# " + "-" * 70,
         "",
+        "PLATFORM_TECH_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))",
         f"PLATFORM_DIR      := {platform}",
         f"SITE              := {site}",
-        f"TECH_LEF          := {tech}",
-        f"CELL_LEFS         := {make_list(cell_lefs)}",
-        f"MACRO_LEFS        := {make_list(macro_lefs)}",
-        f"MACRO_LIBS        := {make_list(macro_libs)}",
+        f"TECH_LEF          := {make_path(tech)}",
+        f"CELL_LEFS         := {make_list(map(make_path, cell_lefs))}",
+        f"MACRO_LEFS        := {make_list(map(make_path, macro_lefs))}",
+        f"MACRO_LIBS        := {make_list(map(make_path, macro_libs))}",
     ]
     for corner in CORNERS:
-        lines.append(f"LIBS_{corner.upper()}           := {make_list(libs[corner])} \\\n    $(MACRO_LIBS)")
+        lines.append(f"LIBS_{corner.upper()}           := {make_list(map(make_path, libs[corner]))} \\\n    $(MACRO_LIBS)")
     lines += [
         f"SIGNAL_LAYERS     := {' '.join(SIGNAL_LAYERS)}",
         f"GRID_LAYERS       := {' '.join(GRID_LAYERS)}",

@@ -7,6 +7,12 @@
 only when that digest changes, so make redoes a stage on a change of
 content and never on a new checkout's dates alone.
 
+The digest takes each item in its place in the list: a file by its content
+alone, a folder by the names of its files relative to it and their
+content, a string as it is. No path of a named item goes in, so a build
+folder that is moved or copied with its dates (cp -a) keeps its stamps and
+redoes nothing.
+
 usage: hashstamp.py STAMP ITEM...   (ITEM is a file, a folder or =TEXT)
 """
 
@@ -23,14 +29,15 @@ def digest(items):
             continue
         path = pathlib.Path(item)
         if path.is_dir():
-            files = sorted(p for p in path.rglob("*") if p.is_file())
+            total.update(b"D")
+            for file in sorted(p for p in path.rglob("*") if p.is_file()):
+                total.update(b"N" + file.relative_to(path).as_posix().encode() + b"\0")
+                total.update(hashlib.sha256(file.read_bytes()).digest())
+            total.update(b"E")
         elif path.is_file():
-            files = [path]
+            total.update(b"F" + hashlib.sha256(path.read_bytes()).digest())
         else:
             sys.exit(f"hashstamp: missing input {item}")
-        for file in files:
-            total.update(b"F" + str(file).encode() + b"\0")
-            total.update(hashlib.sha256(file.read_bytes()).digest())
     return total.hexdigest()
 
 
