@@ -405,7 +405,16 @@ Every step runs whatever the verdict before it. The own checks measure the core
 insertion delay of registers, gated registers and SRAM clock pins at every
 corner, the port register spread (information only), the RC correlation, the
 stage margin, the starting utilization and the SLVT share.
-``make own-checks-test`` spoils one input of each. ``make shift-proof`` proves
+They read the own rows of ``signoff/pending`` (keys without a colon) as the
+sign-off command reads its rows. A figure that misses its limit under a row
+is reported OPEN and does not fail ``make signoff``. A figure that misses
+without a row, a figure that could not be computed, a row under which no
+figure misses and a row without a reason each fail it.
+``make own-checks-test`` spoils one input of each, and judges the last run's
+reports once more with the row of the RC worst error taken out, which must
+fail. ``make own-checks-pending-test`` (in CI) judges made-up figures under
+the pending list, with a row taken out, a stale row and a row without a
+reason. ``make shift-proof`` proves
 the shift-mode exceptions on the final netlist, outside ``make signoff``.
 
 5. RC table

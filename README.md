@@ -185,7 +185,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `make bench`, `signoff run signoff/frevo_tnr.toml --only
+It runs `make bench`, the own checks' verdicts under the pending list
+(`make own-checks-pending-test`), `signoff run signoff/frevo_tnr.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement,
 `signoff run --early` on the placed database, the project's floorplan check
 and the four-state reset simulation with its failure test. Other targets:
@@ -202,7 +203,7 @@ and the four-state reset simulation with its failure test. Other targets:
 | `make place-check` | The floorplan check on the placed database |
 | `make grt` | Scan stitching, clock tree and global route |
 | `make route` | Detailed route (12 threads, about 40 GB; run it alone) |
-| `make eco` | Threshold-voltage swaps on extracted parasitics for the last hold misses; slew and capacitance repair (`ECO_ELECTRICAL=1`) and setup and hold buffers (`ECO_BUFFERS=1`), with an incremental route that holds every untouched net, both off by default since that route has not yet ended on this block (12 router threads; run it alone) |
+| `make eco` | Threshold-voltage swaps on extracted parasitics, slew and capacitance repair (`ECO_ELECTRICAL`), setup and hold buffers (`ECO_BUFFERS`) and feeds of late clock leaves (`ECO_CLOCK`), all on by default, each pass routed with every untouched net held, up to six passes (8 threads, 12 router threads; run it alone) |
 | `make finish` | Fill, final database, DEF, netlist, SPEF and GDS |
 | `make signoff` | Everything above, then the sign-off command and the own checks |
 | `make own-checks` | Insertion delay, port registers, SLVT share, RC correlation, stage margin, utilization |
@@ -215,7 +216,10 @@ and the four-state reset simulation with its failure test. Other targets:
 
 The failure tests `place-check-test`, `scan-sim-test`, `reset-x-test`,
 `own-checks-test`, `shift-proof-test` and `views-check-test` each spoil an
-input and expect their check to fail. `make signoff BUILD=...` judges the
+input and expect their check to fail. `tests/stamps/stamp_test.sh WORK`
+builds through global placement in a scratch clone, moves the build folder
+and expects no stage to run again, then changes `flow/pdn.tcl` and expects
+the grid and every later stage to run (about ten minutes, outside CI). `make signoff BUILD=...` judges the
 build folder given, which the sign-off configuration takes as a variable.
 
 The block's own values (top, outline, macro and pin placement, grid
