@@ -23,7 +23,7 @@ VIEWS_ENV = PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) \
             QT_QPA_PLATFORM=offscreen
 VIEWS_INPUTS = $(PNR_DIR)/final.odb flow/views.tcl $(PLATFORM_TCL)
 
-.PHONY: views views-build views-check views-diff views-check-test views-compare
+.PHONY: views views-build views-check views-diff views-check-test views-compare views-sdc-test
 
 # ----------------------------------------------------------------------
 # Views
@@ -140,3 +140,30 @@ views-check-test:
 views-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).sdc
 	$(PYTHON) scripts/compare_views.py --pnr $(PNR_DIR) --views $(VIEWS_DIR) --platform $(PLATFORM_TCL) \
 	    --sdc $(FUNC_SDC) --threads $(VIEWS_THREADS) --out $(VIEWS_DIR)/compare.txt
+
+# ----------------------------------------------------------------------
+# Integration SDC writer without a routed block (CI)
+# ----------------------------------------------------------------------
+
+# The writer runs on made-up arrivals, and its text, numbers masked, must
+# equal the committed SDC's. An arrival file without the clk line must
+# stop it.
+VIEWS_SDC_TEST := $(BUILD)/views_sdc_test
+MASK_NUMBERS   := sed -E 's/-?[0-9]+\.[0-9]+/N/g; s/ +/ /g'
+
+views-sdc-test:
+	@rm -rf $(VIEWS_SDC_TEST)
+	@mkdir -p $(VIEWS_SDC_TEST)
+	@for corner in $(VIEW_CORNERS); do \
+	    for clock in $(CLOCKS); do echo "$$corner $$clock mean 280.9 late 302.1 early 259.7"; done \
+	        > $(VIEWS_SDC_TEST)/arrival_$$corner.txt; \
+	done
+	@$(PYTHON) scripts/integration_sdc.py --sdc $(FUNC_SDC) --out $(VIEWS_SDC_TEST)/$(TOP).sdc \
+	    --arrivals $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SDC_TEST)/arrival_$(corner).txt)
+	@diff <($(MASK_NUMBERS) $(VIEWS_COMMITTED)/$(TOP).sdc) <($(MASK_NUMBERS) $(VIEWS_SDC_TEST)/$(TOP).sdc) \
+	    || { echo "views-sdc-test: the writer's text differs from $(VIEWS_COMMITTED)/$(TOP).sdc"; exit 1; }
+	@grep -v "^ss clk " $(VIEWS_SDC_TEST)/arrival_ss.txt > $(VIEWS_SDC_TEST)/arrival_ss_spoiled.txt
+	@! $(PYTHON) scripts/integration_sdc.py --sdc $(FUNC_SDC) --out $(VIEWS_SDC_TEST)/spoiled.sdc \
+	    --arrivals $(VIEWS_SDC_TEST)/arrival_ss_spoiled.txt \
+	    $(foreach corner,tt ff,$(VIEWS_SDC_TEST)/arrival_$(corner).txt) > $(VIEWS_SDC_TEST)/spoiled.log 2>&1
+	@echo "views-sdc-test: the writer's text matches the committed SDC, and a missing arrival stops it"

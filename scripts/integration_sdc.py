@@ -69,7 +69,7 @@ def arrival_table(arrivals, clocks):
         "# hold sign-off. The clock ports take no driving cell, as the chip's",
         "# clock tree drives them and the arrivals were measured so.",
         "",
-        "# Clock arrival, ps, on the routed block: late and early at the reference",,
+        "# Clock arrival, ps, on the routed block: late and early at the reference",
         "# register, and the mean of all registers",
         "#   clock   corner  late     early    mean",
     ]

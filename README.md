@@ -186,7 +186,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `make bench`, the own checks' verdicts under the pending list
-(`make own-checks-pending-test`), `signoff run signoff/frevo_tnr.toml --only
+(`make own-checks-pending-test`), the integration SDC writer on made-up
+arrivals (`make views-sdc-test`), `signoff run signoff/frevo_tnr.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement,
 `signoff run --early` on the placed database, the project's floorplan check
 and the four-state reset simulation with its failure test. Other targets:
