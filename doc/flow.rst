@@ -236,6 +236,52 @@ leaf buffer of the nearest register on its branch. Electrical repair (20% slew
 margin) and setup and hold repair with the clock tree margins follow, with the
 SDC read again on the built tree.
 
+The tree builder takes every clock gate's ``CLK`` pin for a macro sink. On
+``clk`` it builds one tree for the 960 gate pins (the gates and their
+clones, net ``clk_root*`` "for macros") and one for the 5,356 registers
+outside any gate (``clk_root*_regs``), and then balances the two trees'
+latency with 95 delay buffers (three more on ``hclk``). Four of them,
+``delaybuf_91_clk`` to ``delaybuf_94_clk``, stand in a chain right below
+the root buffer, at the top of the ungated tree, which also clocks the ten
+SRAMs. They delay those 5,366 sinks by 63.1 ps at SS and 42.1 ps at FF, on
+the stage's placement estimate in run r9. The other 91 stand above clock
+gates, zero to six on a gate's path, and balance the gates against one
+another.
+
+The chain is needed for the paths between gated and ungated registers, as
+the table below shows for run r9's clock tree stage (placement estimate,
+``scripts/clock_balance.tcl``). Without it the ungated registers and the
+SRAMs would be clocked that much earlier. Every path from a gated register
+into the ungated tree would lose that much setup slack, and every path out
+of the ungated tree into a gated register that much hold slack.
+
+=============================  ==========  ============  ==================
+Paths                          Endpoints   Worst slack   Endpoints under
+                                                         the chain's delay
+=============================  ==========  ============  ==================
+Gated to ungated, setup at SS  1,532       +27.3 ps      12
+Ungated to gated, hold at FF   5,645       -0.4 ps       874
+SRAM to gated, hold at FF      2,400       +272.3 ps     0
+Gated to SRAM, setup at SS     1,024       +490.5 ps     0
+=============================  ==========  ============  ==================
+
+On that estimate twelve setup endpoints would fail, and 874 hold endpoints
+would need hold buffers on top of the 4,244 that the stage inserts. The
+chain also adds its delay to the ungated registers' insertion, and on the
+routed block of run r8 the latest registers were ungated ones.
+
+A reach buffer is meant to carry a far leaf's long wire off the net of
+the near leaves, which that wire made 20 to 25 ps late. The stage puts it
+at its driver's location, so it shortens no wire. In run r9 the six reach
+buffers stand 0.3 to 2.9 um from their driver and add one stage of 16.2
+to 19.6 ps at SS (10.7 to 12.8 ps at FF) to 109 ungated registers behind
+four of them and to 93 gated registers and eight gates behind the other
+two. The latest ungated register of the stage's estimate,
+``side_words[54]_reg`` at 236.0 ps, hangs behind ``clkbuf_reach_4``
+(19.6 ps), and on the routed block of run r8 the twelve latest registers
+hung behind the same buffer until the ECO stage fed their leaf one level
+up (section 4.8).
+
 4.7 Routing
 -----------
 
