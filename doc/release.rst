@@ -86,4 +86,6 @@ and the flow hand-off is the Frevo-TNR ASAP7 Flow.
 The views in ``views/`` and the figures of the README now belong to run r8,
 which the sign-off command passed (SIGNOFF PASS) after this release. No
 release run has been made on run r8, so release 1.0 remains the last
-release, with the items of section 3 open in it.
+release, with the items of section 3 open in it. Run r9, the build of
+release 1.1 from an empty folder, has run through detailed routing, and
+its sign-off and release runs are still to come.

@@ -23,7 +23,9 @@ stage. Run r6 gives the sign-off command's figures on its final database
 with an ECO stage that made swaps only (commit db9ac7f), and then with the
 ECO stage of commit 44a8542 (SIGNOFF PASS); the design area is the flow's
 final report. Run r8 is run r6's routed block with the ECO stage of commit
-7a30500 and gives the sign-off command's figures.
+7a30500 and gives the sign-off command's figures. Run r9, the build of
+release 1.1, gives the flow's global-route estimates and the router's
+result until its sign-off has run.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -47,6 +49,8 @@ r6      44a8542     sign-off after      +15.6 ps   0 ps       +2.0 ps /    0    
                     the ECO stage                             +2.0 ps
 r8      7a30500     sign-off, ECO       +15.2 ps   0 ps       +2.0 ps /    0         0      27,421 (58%)
                     on r6's route                             +2.0 ps
+r9      e3a65f2     detailed route,     +35.0 ps   0 ps       -3.9 ps      0         0      27,418 (58%)
+                    ECO running
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -87,6 +91,12 @@ given as the one it preceded.
 - ``r8_build.rst``: run r6's routed block with the ECO stage that feeds a
   late clock leaf behind a reach buffer one level up, in up to six passes;
   the sign-off run (SIGNOFF PASS), the own checks and the drop maps.
+- ``r9_build.rst``: the build of release 1.1 from an empty folder, so far
+  through detailed routing; its stage times and memory, the figures that
+  repeat run r6 and r8, the clock tree's delay and reach buffers, and the
+  tests of the views, stamps and own-check verdicts.
+- ``r9_placement.png``, ``r9_congestion.png`` and ``r9_drc_first.png``: the
+  pictures of run r9 (``make records``), byte for byte those of run r6.
 - ``r8_ir_vdd.png``, ``r8_ir_vss.png`` and ``r8_paths.txt``: the drop maps
   and path excerpts of run r8. Its placement, congestion and first-iteration
   pictures are run r6's, since the two runs share every stage up to

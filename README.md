@@ -22,6 +22,13 @@ their reach buffers stood next to, repaired hold with 17 buffers, and
 routed its changes with every other net held, in five passes until no new
 wire lay within a corner spacing of a held one.
 
+Run r9 is the build of release 1.1 from an empty folder at one commit
+(e3a65f2, started at 7c7fb28, whose stage inputs are the same). Through
+detailed routing it repeats run r6, and so run r8, to the digit: the same
+83,029 cells, placement, congestion and 25,201 first-iteration violations
+(`runs/r9_build.rst`). Its ECO stage, sign-off and release run have not run
+yet, so every figure below is still run r8's.
+
 The register clock insertion is 333.5 ps at SS (238.2 at FF, 269.3 at TT),
 which keeps 16.5 ps of the 350 ps cap, more than the 10 ps of the clock
 item. Of the project's own checks only the RC table misses its target
