@@ -206,9 +206,14 @@ The views now name their source as the routed block's ``final.odb`` (and
 need no ``VIEWS_RUN``, and a rebuild in any folder gives the same text. The
 committed views of run r8 had their header lines rewritten to the new
 generator's text (commit f385a64); ``views/README.rst`` was written by the
-rule itself, and ``make views-sdc-test`` (in CI) runs the SDC writer on
-made-up arrivals and compares its text with the committed SDC. That test
-fails on the writer of commit f385a64, which stopped on a syntax error.
+rule itself. The abstract step of ``flow/views.tcl``, run by hand on this
+build's ``8_route.odb`` (the ECO stage moves no pin or obstruction), wrote
+a LEF identical to the committed ``views/frevo_tnr.lef``, header line
+included. The Liberty models and the SDC need the final database and
+have not been written yet. ``make views-sdc-test`` (in CI) runs the SDC
+writer on made-up arrivals and compares its text with the committed SDC.
+That test fails on the writer of commit f385a64, which stopped on a syntax
+error.
 
 A content stamp now hashes its files' content and, for a folder, the names
 relative to it, and no file of ``build/tech`` names its folder.
