@@ -31,7 +31,7 @@ This record gives the build as far as it has run: through detailed
 routing, which ended at 13:28 UTC. The ECO stage started then. The ECO
 stage, finish, the views, ``make signoff SIGNOFF_ARGS=--record`` and the
 release run (``signoff run signoff/frevo_tnr.toml --release`` with its own
-``--out``) are still to run on this build folder (section 6).
+``--out``) are still to run on this build folder (section 7).
 
 2. Stage run times and memory
 =============================
@@ -76,7 +76,7 @@ Iteration  Run r6                 Run r9
 =========  ==========  =========  ==========  =========
 
 Detailed placement also took longer (943 s against 745 s). The stamp test
-of section 5 and CI ran beside the build during placement and the first
+of section 6 and CI ran beside the build during placement and the first
 two router iterations, but the later iterations ran alone and were slower
 too, so this machine is slower than run r6's. The results are the same
 to the digit (section 3), so the longer times are the machine's and not a
@@ -116,7 +116,26 @@ other two).
 
 .. image:: r9_drc_first.png
 
-4. Clock tree: delay buffers and reach buffers
+4. ECO stage so far
+===================
+
+The ECO stage started on ``8_route.odb`` at 13:27 UTC. By 14:10 it had
+finished three passes and was routing its fourth, with run r8's figures in
+every pass so far (``reports/eco*.rpt``), as the table below shows.
+
+=========================  ========  ========  ========  ========
+Figure                     Before    Pass 1    Pass 2    Pass 3
+=========================  ========  ========  ========  ========
+``clk`` setup at SS        +3.5 ps   +14.9     +14.7     +14.7
+``clk`` hold at FF         -25.5 ps  -5.8      -2.9      +1.8
+``clk`` insertion at SS    352.6 ps  341.8     333.5     333.5
+Hold endpoints under 0     41        27        29        0
+Slew violators             4         0         0         0
+Threshold-voltage swaps    -         277       39        55
+Pairs near new wires       -         7         7         10
+=========================  ========  ========  ========  ========
+
+5. Clock tree: delay buffers and reach buffers
 ==============================================
 
 The tree builder's log (``pnr/logs/6_cts.log``) shows the clock gates
@@ -198,7 +217,7 @@ placement estimate of the clock tree stage; the same measurement on the
 routed, extracted block of this build is still to be made. The stage is
 unchanged in this release.
 
-5. Views, stamps and own checks
+6. Views, stamps and own checks
 ===============================
 
 The views now name their source as the routed block's ``final.odb`` (and
@@ -246,13 +265,13 @@ The ``pending`` case of ``make own-checks-test``, which takes the row out
 on the routed block's own reports, needs the own checks of this build and
 has not run yet.
 
-6. Open
+7. Open
 =======
 
-- The ECO stage, finish, views, ``make signoff SIGNOFF_ARGS=--record`` and
-  the release run on this build folder. The build folder keeps every
+- The rest of the ECO stage, finish, views, ``make signoff
+  SIGNOFF_ARGS=--record`` and the release run on this build folder. The build folder keeps every
   finished stage, and its stamps do not depend on the checkout's path, so a
   new clone of commit e3a65f2 with ``build/`` linked to it redoes only the
   stage that was running.
-- The clock tree measurements of section 4 on the routed, extracted block,
+- The clock tree measurements of section 5 on the routed, extracted block,
   the ten worst paths, the IR maps and the own checks of this build.
