@@ -28,7 +28,7 @@ the content stamps of every stage are those of commit e3a65f2, and
 ``make`` at that commit redoes nothing of this build.
 
 This record gives the build as far as it has run: through detailed
-routing, which ended at 13:28 UTC. The ECO stage started then. The ECO
+routing, which ended at 13:27 UTC. The ECO stage started then. The ECO
 stage, finish, the views, ``make signoff SIGNOFF_ARGS=--record`` and the
 release run (``signoff run signoff/frevo_tnr.toml --release`` with its own
 ``--out``) are still to run on this build folder (section 7).
@@ -119,7 +119,7 @@ other two).
 4. ECO stage so far
 ===================
 
-The ECO stage started on ``8_route.odb`` at 13:27 UTC. By 14:10 it had
+The ECO stage started on ``8_route.odb`` at 13:27 UTC. By 14:05 it had
 finished three passes and was routing its fourth, with run r8's figures in
 every pass so far (``reports/eco*.rpt``), as the table below shows.
 
