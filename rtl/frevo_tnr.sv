@@ -73,7 +73,6 @@ module frevo_tnr #(
   // ----------------------------------------------------------------------
 
   // Input buffer
-  logic                    side_enable;
   logic                    frame_start_enable;
   logic                    frame_start_waiting;
   logic                    side_accept;
@@ -219,7 +218,6 @@ module frevo_tnr #(
     .side_valid              (side_valid),
     .side_ready              (side_ready),
     .side_data               (side_data),
-    .side_enable             (side_enable),
     .frame_start_enable      (frame_start_enable),
     .frame_start_waiting     (frame_start_waiting),
     .side_accept             (side_accept),
@@ -242,7 +240,6 @@ module frevo_tnr #(
   ) u_sched (
     .clk                     (clk),
     .rst_core_n              (rst_core_n),
-    .side_enable             (side_enable),
     .frame_start_enable      (frame_start_enable),
     .frame_start_waiting     (frame_start_waiting),
     .side_accept             (side_accept),
@@ -254,9 +251,7 @@ module frevo_tnr #(
     .blend_end               (blend_end),
     .blend_buffer            (blend_buffer),
     .blend_index             (blend_index),
-    .set_valid               (set_valid),
     .set_ready               (set_ready),
-    .commit_waiting          (commit_waiting),
     .set_width_dw            (set_width_dw),
     .set_height_blk          (set_height_blk),
     .set_request             (set_request),

@@ -21,7 +21,6 @@ module tnr_inbuf (
   input  logic [31:0]            side_data,
 
   // Acceptance
-  input  logic                   side_enable,
   input  logic                   frame_start_enable,
   output logic                   frame_start_waiting,
   output logic                   side_accept,
@@ -63,7 +62,7 @@ module tnr_inbuf (
   assign side_fire    = side_valid & side_ready;
   assign blk_fire     = blk_valid & blk_ready;
   assign block_loaded = blk_fire & (beat == 2'd3);
-  assign side_allowed = side_data[tnr_pkg::SIDE_FRAME] ? frame_start_enable : side_enable;
+  assign side_allowed = !side_data[tnr_pkg::SIDE_FRAME] | frame_start_enable;
 
   // The port inputs arrive late, so each case of this cycle's transfers is
   // decided from registers first and the transfers only select the result

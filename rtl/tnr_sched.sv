@@ -12,7 +12,6 @@ module tnr_sched #(
   input  logic                rst_core_n,
 
   // Input buffer
-  output logic                side_enable,
   output logic                frame_start_enable,
   input  logic                frame_start_waiting,
   input  logic                side_accept,
@@ -26,9 +25,7 @@ module tnr_sched #(
   output logic [3:0]          blend_index,
 
   // Active set and status snapshot
-  input  logic                set_valid,
   input  logic                set_ready,
-  input  logic                commit_waiting,
   input  logic [6:0]          set_width_dw,
   input  logic [8:0]          set_height_blk,
   output logic                set_request,
@@ -222,14 +219,12 @@ module tnr_sched #(
   boundary_t   boundary;
   logic        mismatch;
   logic        drained;
-  logic        commit_seen;
   logic        publish_cut;
   logic [8:0]  snapshot_age;
   logic [15:0] frame_count;
 
   assign set_request        = (boundary == BOUNDARY_SET);
   assign frame_start_enable = (boundary == BOUNDARY_OPEN);
-  assign side_enable        = commit_seen;
   assign publish_cut        = (boundary == BOUNDARY_PUBLISH) & snapshot_age[8];
 
   always_ff @(posedge clk) begin
@@ -238,14 +233,9 @@ module tnr_sched #(
       frame_cut        <= 1'b0;
       fill_frame_start <= 1'b0;
       frame_band       <= '0;
-      commit_seen      <= 1'b0;
     end else begin
       frame_cut        <= 1'b0;
       fill_frame_start <= 1'b0;
-
-      if (commit_waiting | set_valid) begin
-        commit_seen <= 1'b1;
-      end
 
       case (boundary)
         BOUNDARY_IDLE: begin

@@ -23,6 +23,8 @@ module tb_frevo_tnr;
   localparam int STEADY_FROM    = 4;
   localparam int ERROR_LIMIT    = 200;
 
+  localparam int SIDE_FRAME_START = 30;
+
   // ====================================================================
   // Run settings
   // ====================================================================
@@ -288,8 +290,8 @@ module tb_frevo_tnr;
   always @(posedge clk) begin
     if (rst_n && side_valid && side_ready) begin
       last_progress <= cycle;
-      if (!commit_after_reset) begin
-        fail($sformatf("side-info word of frame %0d item %0d accepted after a core reset and before the new commit",
+      if (!commit_after_reset && side_data[SIDE_FRAME_START]) begin
+        fail($sformatf("frame-start word of frame %0d item %0d accepted after a core reset and before the new commit",
                        side_frame, side_item));
       end else if (side_item == 0 && commit[side_frame] != COMMIT_NONE && !commit_played[side_frame]) begin
         fail($sformatf("frame %0d started before its parameter set was committed", side_frame));
@@ -592,9 +594,28 @@ module tb_frevo_tnr;
     end
   endtask
 
+  // Blocks outside a frame need no set, so the extra blocks of the
+  // interrupted frame, the first blocks after the reset, must all leave
+  // before the new set is committed
+  task automatic wait_outside_blocks(input int frame);
+    longint deadline;
+
+    if (extras[frame] == 0) begin
+      return;
+    end
+    deadline = cycle + POLL_CYCLES;
+    while (!sink_passed_blocks(frame, int'(output_items(frame))) && cycle < deadline) begin
+      u_ahb.next_cycle();
+    end
+    if (!sink_passed_blocks(frame, int'(output_items(frame)))) begin
+      fail($sformatf("%0d blocks outside a frame after the core reset have not all left, %0d cycles on, with no set committed",
+                     extras[frame], POLL_CYCLES));
+    end
+  endtask
+
   // A commit while the core is in reset must be refused, and the new set
   // is committed in the first cycle in which STATUS shows the core out of
-  // reset.
+  // reset and the blocks outside a frame have left.
   task automatic handle_core_reset();
     logic [31:0] status;
     int          frame;
@@ -621,6 +642,7 @@ module tb_frevo_tnr;
 
     if (next < int'(frame_total) && commit[next] != COMMIT_NONE) begin
       play_writes(next, 0, int'(writes[next]) - 2);
+      wait_outside_blocks(frame);
       read_register(ADDRESS_STATUS, status);
       while (status[STATUS_BUSY]) begin
         read_register(ADDRESS_STATUS, status);
