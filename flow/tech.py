@@ -108,6 +108,38 @@ def read_text(path):
 
 
 # ----------------------------------------------------------------------
+# Liberty facts
+# ----------------------------------------------------------------------
+
+def liberty_conditions(path):
+    """Voltage and temperature of the default operating conditions of a Liberty file."""
+    text = path.read_text()
+    found = re.search(r"^\s*default_operating_conditions\s*:\s*\"?([\w.]+)\"?\s*;", text, re.M)
+    if not found:
+        sys.exit(f"tech: {path} names no default_operating_conditions")
+    name = found.group(1)
+    group = re.search(r"^\s*operating_conditions\s*\(\s*\"?" + re.escape(name) + r"\"?\s*\)\s*\{([^}]*)\}", text, re.M)
+    if not group:
+        sys.exit(f"tech: {path} has no operating_conditions ({name})")
+    values = {}
+    for key in ("voltage", "temperature"):
+        value = re.search(rf"^\s*{key}\s*:\s*([-\d.eE+]+)\s*;", group.group(1), re.M)
+        if not value:
+            sys.exit(f"tech: operating_conditions ({name}) of {path} gives no {key}")
+        values[key] = float(value.group(1))
+    return values["voltage"], values["temperature"]
+
+
+def corner_conditions(paths, corner):
+    """The one voltage and temperature that every cell Liberty of a corner gives."""
+    found = {liberty_conditions(path) for path in paths}
+    if len(found) != 1:
+        sys.exit(f"tech: the {corner} Liberty files disagree on their conditions: {sorted(found)}")
+    voltage, temperature = found.pop()
+    return f"{voltage:.2f}", f"{temperature:g}"
+
+
+# ----------------------------------------------------------------------
 # LEF facts
 # ----------------------------------------------------------------------
 
@@ -211,12 +243,10 @@ def main():
     # Synthesis maps to LVT first, then RVT
     synth_libs = [path for flavour in ("LVT", "RVT") for path in libs["ss"] if f"_{flavour}_" in path.name]
 
-    # Corner conditions
-    conditions = {}
-    for corner, key in CORNERS.items():
-        voltage = config_value(text, f"{key}_VOLTAGE")
-        temperature = config_value(text, f"{key}_TEMPERATURE").removesuffix("C")
-        conditions[corner] = (voltage, temperature)
+    # Corner conditions, from the cells' Liberty: the platform's config.mk
+    # gives TT and FF each other's temperature. The macro views are
+    # typical only and are left out.
+    conditions = {corner: corner_conditions(libs[corner], corner) for corner in CORNERS}
 
     # Physical cells, placed by name
     fill_cells = []
@@ -330,6 +360,10 @@ def main():
         f"GRID_LAYERS       := {' '.join(GRID_LAYERS)}",
         f"MIN_SIGNAL_LAYER  := {MIN_SIGNAL_LAYER}",
         f"MAX_SIGNAL_LAYER  := {SIGNAL_LAYERS[-1]}",
+    ]
+    for corner, (voltage, temperature) in conditions.items():
+        lines.append(f"CONDITIONS_{corner.upper()}     := {voltage} {temperature}")
+    lines += [
         f"DONT_USE          := {make_list(dont_use)}",
         "",
     ]

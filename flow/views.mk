@@ -53,7 +53,15 @@ $(VIEWS_DIR)/$(TOP).sdc: $(FUNC_SDC) scripts/integration_sdc.py $(foreach corner
 	$(PYTHON) scripts/integration_sdc.py --sdc $(FUNC_SDC) --out $@ \
 	    --arrivals $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
 
-$(VIEWS_DIR)/README.rst: $(VIEW_LARGE) flow/views.mk
+# A corner's voltage and temperature, as flow/tech.py read them from the
+# cells' Liberty operating conditions
+view_conditions = $$(sed -n 's/^set conditions_$(1) *{\([^ ]*\) \([^ ]*\)}$$/\1 V, \2 C/p' $(PLATFORM_TCL))
+
+$(VIEWS_DIR)/README.rst: $(VIEW_LARGE) flow/views.mk $(PLATFORM_TCL)
+	@for corner in $(VIEW_CORNERS); do \
+	    grep -Eq "^set conditions_$$corner +\{[^ ]+ [^ ]+\}$$" $(PLATFORM_TCL) \
+	        || { echo "views: no conditions_$$corner in $(PLATFORM_TCL)"; exit 1; }; \
+	done
 	@mkdir -p $(VIEWS_DIR)
 	@{ echo "Hand-off views"; \
 	   echo "=============="; \
@@ -66,9 +74,9 @@ $(VIEWS_DIR)/README.rst: $(VIEW_LARGE) flow/views.mk
 	   echo "File                   Content"; \
 	   echo "=====================  ==============================================="; \
 	   echo "frevo_tnr.lef          Abstract: size, pins, obstructions, supply pins"; \
-	   echo "frevo_tnr_ss.lib       Timing model at SS (0.63 V, 100 C)"; \
-	   echo "frevo_tnr_tt.lib       Timing model at TT (0.70 V, 0 C)"; \
-	   echo "frevo_tnr_ff.lib       Timing model at FF (0.77 V, 25 C)"; \
+	   echo "frevo_tnr_ss.lib       Timing model at SS ($(call view_conditions,ss))"; \
+	   echo "frevo_tnr_tt.lib       Timing model at TT ($(call view_conditions,tt))"; \
+	   echo "frevo_tnr_ff.lib       Timing model at FF ($(call view_conditions,ff))"; \
 	   echo "frevo_tnr.sdc          Integration constraints, port delays as numbers"; \
 	   echo "=====================  ==============================================="; \
 	   echo ""; \
