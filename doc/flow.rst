@@ -537,20 +537,21 @@ places, so the target stays open with the table of run r2.
 
 ``flow/margins.tcl`` holds the setup and hold margin of every stage, which
 repair adds to the SDC's uncertainty. Each comes from the worst slack of the
-stage's estimate against the extracted routed block before its ECO stage, in
-runs r2 and r3, with the present RC table. ``scripts/stage_slacks.tcl`` timed
-the stage databases again (``STAGE_PARASITICS`` of ``placement``,
-``global_routing`` or a SPEF). It has no make target. The table below gives
-those slacks and the margins set from them, in ps.
+stage's estimate against the extracted routed block before its ECO stage.
+``scripts/stage_slacks.tcl`` timed the stage databases of runs r2 and r3 again
+(``STAGE_PARASITICS`` of ``placement``, ``global_routing`` or a SPEF), with
+the present RC table. It has no make target. The hold figures of run r6 come
+from its stage reports and its ECO stage's figures before repair. The table
+below gives those slacks and the margins set from them, in ps.
 
-=====  =======================  ============  ============  ============  ============  ======  ======
-Stage  Estimate                 r2 setup SS   r2 hold FF    r3 setup SS   r3 hold FF    Setup   Hold
-=====  =======================  ============  ============  ============  ============  ======  ======
-place  placement, ideal clocks  +5.1          -14.2         +15.5         -14.2         15      0
-cts    placement                -5.6          -1.5          +16.6         -4.6          20      1
-grt    global route             +1.1          -2.5          +1.5          -31.7         35      0
-route  extracted                -6.8          +2.1          -32.7         -5.4          5       2
-=====  =======================  ============  ============  ============  ============  ======  ======
+=====  =======================  ===========  ==========  ===========  ==========  ==========  ======  ======
+Stage  Estimate                 r2 setup SS  r2 hold FF  r3 setup SS  r3 hold FF  r6 hold FF  Setup   Hold
+=====  =======================  ===========  ==========  ===========  ==========  ==========  ======  ======
+place  placement, ideal clocks  +5.1         -14.2       +15.5        -14.2       -           15      0
+cts    placement                -5.6         -1.5        +16.6        -4.6        -2.3        20      25
+grt    global route             +1.1         -2.5        +1.5         -31.7       -3.9        35      25
+route  extracted                -6.8         +2.1        -32.7        -5.4        -25.5       5       2
+=====  =======================  ===========  ==========  ===========  ==========  ==========  ======  ======
 
 In run r3 the global-route estimate was 34.2 ps optimistic, on the
 high-fanout nets of the scheduler's ``sequence_busy`` (section 5 gives why the
@@ -560,16 +561,26 @@ repair now keeps its stage's setup margin (``-setup_margin``), and global
 routing takes r3's optimism rounded up to the next 5 ps. The tree and
 placement stages take their optimism up to the global-route estimate, 15.1
 and 14.0 ps in r3 (1.2 and 11.9 ps against extraction in r2), likewise
-rounded up. Hold takes no margin where the estimate was pessimistic in both
-runs, and 1 ps at the tree stage, where r3's estimate was 0.8 ps optimistic.
-The route margins cover the ECO's OpenRCX parasitics against the sign-off
-command's own extraction, which read the worst hold 0.3 ps better than the
-flow's in r3. Placement repairs no hold, and no stage reads the floorplan
-margins.
+rounded up.
+
+Hold takes the largest optimism of the three runs, rounded up to the next
+5 ps. In run r6 the tree stage's estimate was 23.2 ps optimistic and the
+global-route estimate 21.6 ps, both on scan inputs (``scan_in[6]`` and
+``scan_in[7]``) whose first flops the routed tree clocked about 46 ps after
+the mean arrival that the port delays count from, while the estimates saw
+less of that lag. Both stages therefore repair hold to 25 ps. The route
+margins cover the ECO's OpenRCX parasitics against the sign-off command's
+own extraction, which read the worst hold 0.3 ps better than the flow's in
+r3. Placement repairs no hold, and no stage reads the floorplan margins.
 
 The own check judges the clock tree stage. The worst post-CTS slack of both
 clocks (``reports/cts.rpt``) less its margin must be no better than the
-extracted worst slack of the final block and within 30 ps of it.
+worst slack of the routed block before its ECO stage (``8_route.odb``, timed
+on ``8_route.spef``, the extraction that the ECO stage makes of it) and
+within 30 ps of it. ``make own-checks-margin-test`` judges made-up reports
+with run r6's slacks: at the former tree hold margin of 1 ps the check reads
+-22.2 ps and fails, and it fails on a routed-block report timed on another
+SPEF or database, or missing.
 
 7. Correlation figures
 ======================
@@ -587,9 +598,9 @@ RC, table of run r2                          5%, 0, 2%   11.0%, 55, -1.08%   rec
 RC, base fit                                 5%, 0, 2%   -8.41%, 89, -2.12%  ``flow/rc_table.tcl``      not used            not used
 RC, calibrated table                         5%, 0, 2%   +4.67%, 0, -0.65%   ``flow/rc_table.tcl``      18.47%, 33, -0.11%  8.90%, 12, +0.13%
 Clock insertion at SS, estimated, extracted  -           348.8, 339.0 ps     ``flow/rc_table.tcl``      339.3, 345.8 ps     337.9, 332.1 ps
-Stage margin, setup and hold                 0 to 30 ps  -7.8, 26.1 ps       record of run r2           -34.3, -0.8 ps      18.8, 21.5 ps
+Stage margin, setup and hold                 0 to 30 ps  -7.8, 26.1 ps       record of run r2           -34.3, -0.8 ps      not measured
 Post-CTS worst slack, setup and hold         -           -5.6, -1.5 ps       ``flow/margins.tcl``       +16.6, -4.6 ps      +19.8, -18.9 ps
-Extracted worst slack, setup and hold        -           -6.8, +2.1 ps       ``flow/margins.tcl``       -32.7, -5.4 ps      +18.6, +1.6 ps
+Extracted worst slack, setup and hold        -           -6.8, +2.1 ps       ``flow/margins.tcl``       -32.7, -5.4 ps      after ECO only
 ===========================================  ==========  ==================  =========================  ==================  =================
 
 The first row was measured by the own checks of run r2 with the estimate of
@@ -597,18 +608,21 @@ that time (``flow/rc.tcl`` of commit 4dfd6f0), and the stage margins of run r2
 with 15 ps setup and 20 ps hold at the clock tree. The base and calibrated rows
 were measured on the database that the table was fitted on, so they show the
 fit, not a prediction. Run r3, the first run built with the table and the
-present margins, misses both targets on its routed block before the ECO stage
+present setup margins, misses both targets on its routed block before the ECO stage
 (the record of run r3, section 8): the calibration did not carry over to a
 new placement, and hold buffers on setup-critical paths cost 34 ps of setup
 that the post-CTS estimate does not see. The r2 column of the last two rows
 gives the re-timed slacks behind the present margins.
 
-Run r5 is the first run to meet both stage margins. Its tree stage gave
-+19.8 ps setup and -18.9 ps hold, and the extracted final block +18.6 and
-+1.6 ps after the ECO stage's threshold-voltage swaps, so the setup figure
-lies 18.8 ps and the hold figure 21.5 ps under the extracted slack. Its RC
-figures are nearer than r3's and still miss, so the RC target stays open
-after the three attempts of section 5 (``signoff/pending``).
+Run r5's tree stage gave +19.8 ps setup and -18.9 ps hold. Its routed block
+was timed only after the ECO stage's threshold-voltage swaps, which repair
+the hold that the margin has to predict, so r5 has no stage margin figure.
+On run r6 (whose routed block run r8 reused) the tree stage gave -2.3 ps of
+hold and the routed block before the ECO stage -25.5 ps, 22.2 ps under the
+-3.3 ps that the former tree hold margin of 1 ps predicted, which misses the
+target and set the present hold margins (section 6). Run r5's RC figures are
+nearer than r3's and still miss, so the RC target stays open after the
+three attempts of section 5 (``signoff/pending``).
 
 8. Block and flow settings
 ==========================

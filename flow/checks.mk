@@ -10,6 +10,7 @@ PLATFORM_TCL    ?= $(BUILD)/tech/platform.tcl
 CHECKS_DIR      ?= $(BUILD)/checks
 CHECKS_ODB      ?= $(PNR_DIR)/final.odb
 CHECKS_SPEF     ?= $(PNR_DIR)/final.spef
+CHECKS_ROUTE    ?= $(PNR_DIR)/8_route
 CHECKS_ESTIMATE ?= global_routing
 CHECKS_THREADS  := 3
 CHECKS_TEST     := $(CHECKS_DIR)/test
@@ -19,10 +20,11 @@ CHECKS_PENDING  ?= signoff/pending
 # estimate instead. Such a run fails its parasitics lines, so it never
 # stands in for the routed block.
 OWN_CHECKS = $(PYTHON) scripts/own_checks.py --pnr $(PNR_DIR) --odb $(CHECKS_ODB) --spef $(CHECKS_SPEF) \
+             --route-odb $(CHECKS_ROUTE).odb --route-spef $(CHECKS_ROUTE).spef \
              --estimate $(CHECKS_ESTIMATE) --platform $(PLATFORM_TCL) --sdc $(FUNC_SDC) \
              --kinds $(dir $(PLATFORM_TCL))cell_kinds.txt --threads $(CHECKS_THREADS) --pending $(CHECKS_PENDING)
 
-.PHONY: own-checks own-checks-test own-checks-pending-test
+.PHONY: own-checks own-checks-test own-checks-pending-test own-checks-margin-test
 
 # The checks judge whatever the flow has written, so they build nothing,
 # and a missing database or SPEF fails them. A figure that misses under an
@@ -40,6 +42,8 @@ own-checks:
 #   port_skew    a port register spread that is no number
 #   utilization  2,000 um2 more cells at the start
 #   margin       a post-CTS setup margin of -45 ps, so the stage is optimistic
+#   route        the hold slacks before the ECO stage read from a report
+#                timed on the final block's SPEF
 #   stage        a post-CTS report line with no number
 #   slvt         an SLVT share of 26%
 #   missing      a routed database that does not exist
@@ -50,7 +54,7 @@ own-checks:
 #                worst error taken out of the pending list
 # Each case but pending is judged with an empty pending list, so that a
 # row never hides the figure it spoils.
-CHECK_CASES = insertion port_skew utilization margin stage slvt missing crash rc pending
+CHECK_CASES = insertion port_skew utilization margin route stage slvt missing crash rc pending
 NO_PENDING  = $(CHECKS_TEST)/no_pending
 RC_PREFIX   = rc_$(CHECKS_ESTIMATE)
 
@@ -78,6 +82,10 @@ own-checks-test:
 	@! $(OWN_CHECKS) --pending $(NO_PENDING) --evaluate-only --out $(CHECKS_TEST)/margin --margins $(CHECKS_TEST)/margin/margins.tcl \
 	    > $(CHECKS_TEST)/margin.log 2>&1
 	@grep -q "^margin_setup_ps [-0-9.]* 0..30 FAIL$$" $(CHECKS_TEST)/margin/own_checks.txt
+
+	@$(PYTHON) tests/own_checks/doctor.py $(CHECKS_TEST)/route/route_ff.rpt "parasitics spef" 2 $(CHECKS_SPEF)
+	@! $(OWN_CHECKS) --pending $(NO_PENDING) --evaluate-only --out $(CHECKS_TEST)/route > $(CHECKS_TEST)/route.log 2>&1
+	@grep -q "^margin_hold_ps - 0..30 FAIL$$" $(CHECKS_TEST)/route/own_checks.txt
 
 	@cp $(PNR_DIR)/reports/cts.rpt $(CHECKS_TEST)/stage/cts.rpt
 	@$(PYTHON) tests/own_checks/doctor.py $(CHECKS_TEST)/stage/cts.rpt "clk setup ss" 3 n/a
@@ -119,3 +127,8 @@ own-checks-test:
 # taken out, a stale row, a row with no reason and no list (CI)
 own-checks-pending-test:
 	$(PYTHON) tests/own_checks/pending_test.py $(CHECKS_PENDING) $(CHECKS_TEST)/pending_unit
+
+# The stage margin check on made-up reports of run r6's slacks, and on
+# routed-block reports of the wrong SPEF or database or none (CI)
+own-checks-margin-test:
+	$(PYTHON) tests/own_checks/margin_test.py $(CHECKS_TEST)/margin_unit

@@ -17,6 +17,7 @@ ci:
 ci-function:
 	$(MAKE) bench
 	$(MAKE) own-checks-pending-test
+	$(MAKE) own-checks-margin-test
 	$(MAKE) views-sdc-test
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 

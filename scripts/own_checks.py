@@ -51,7 +51,10 @@ MARGIN_STAGE             = "cts"
 SLVT_LIMIT               = 0.25
 TOOL_SECONDS             = 3600
 
-STEPS = tuple(f"clock_{corner}" for corner in CORNERS) + ("rc_correlation", "utilization", "vt_share")
+MARGIN_CORNERS           = {"setup": "ss", "hold": "ff"}
+
+STEPS = (tuple(f"clock_{corner}" for corner in CORNERS) + tuple(f"route_{corner}" for corner in ("ss", "ff"))
+         + ("rc_correlation", "utilization", "vt_share"))
 
 
 # ----------------------------------------------------------------------
@@ -205,6 +208,21 @@ def measure(args, out):
             run_tool(report.stem, [openroad, "-exit", "-no_init", "scripts/clock_report.tcl"],
                      {**common, "CHECK_CORNER": corner, "CHECK_REPORT": str(report)}, report, out, seconds, exits)
 
+    # The stage margin is judged on the routed block before its ECO stage,
+    # with the extraction that the ECO stage made of it
+    route_missing = [str(path) for path in (args.route_odb, pathlib.Path(args.route_spef)) if not path.is_file()]
+    for corner in ("ss", "ff"):
+        report = out / f"route_{corner}.rpt"
+        if report.stem not in args.steps:
+            continue
+        if route_missing:
+            print(f"own_checks: missing {', '.join(route_missing)}; {report.stem} does not run")
+            exits[report.stem] = "missing"
+            continue
+        run_tool(report.stem, [openroad, "-exit", "-no_init", "scripts/clock_report.tcl"],
+                 {**common, "CHECK_ODB": str(args.route_odb), "CHECK_PARASITICS": str(args.route_spef),
+                  "CHECK_CORNER": corner, "CHECK_REPORT": str(report)}, report, out, seconds, exits)
+
     report = out / "rc_correlation.rpt"
     if report.stem in args.steps:
         run_tool(report.stem, [openroad, "-exit", "-no_init", "scripts/rc_correlation.tcl"],
@@ -264,7 +282,6 @@ def check_clocks(figures, out, args):
     for corner in CORNERS:
         if corner not in args.corners:
             figures.note(f"corner {corner}: the set-up reads no Liberty for it, so it is not measured")
-    slacks = {}
 
     for corner in args.corners:
         path = out / f"clock_{corner}.rpt"
@@ -312,17 +329,12 @@ def check_clocks(figures, out, args):
                     continue
                 figures.add(name, number(row[5], name), "-", True)
                 figures.add(f"port_offset_{clock}_{corner}_ps", number(row[6], name), "-", True)
-
-            for row in rows(path, "slack"):
-                if len(row) == 4 and row[3] != "-":
-                    slacks[(row[1], row[2], corner)] = number(row[3], f"slack {row[1]} {row[2]} {corner}")
         except (OSError, ValueError) as error:
             figures.note(f"clock_{corner}: {error}")
             done = {row[0] for row in figures.rows}
             for name, limit in expected:
                 if name not in done:
                     figures.fail(name, limit, f"not measured, {path.name} unread")
-    return slacks
 
 
 # ----------------------------------------------------------------------
@@ -419,9 +431,27 @@ def stage_margins(path):
 STAGE_LINE = re.compile(r"^(\S+)\s+setup ss\s+(\S+) ps\s+hold ff\s+(\S+) ps\s*$")
 
 
-def check_margins(figures, args, slacks):
+def route_slacks(args, corner):
+    """Worst slack by clock of the routed block before its ECO stage."""
+    path = args.out / f"route_{corner}.rpt"
+    if header(path, "corner") != [corner]:
+        raise ValueError(f"{path} is not of corner {corner}")
+    database = header(path, "database")
+    if len(database) != 1 or os.path.realpath(database[0]) != os.path.realpath(args.route_odb):
+        raise ValueError(f"{path} timed {' '.join(database)}, not {args.route_odb}")
+    parasitics = header(path, "parasitics")
+    if len(parasitics) != 2 or parasitics[0] != "spef" \
+            or os.path.realpath(parasitics[1]) != os.path.realpath(args.route_spef):
+        raise ValueError(f"{path} was timed with {' '.join(parasitics)}, not with {args.route_spef}")
+    slacks = {}
+    for row in rows(path, "slack"):
+        if len(row) == 4 and row[3] != "-":
+            slacks[(row[1], row[2])] = number(row[3], f"slack {row[1]} {row[2]} in {path}")
+    return slacks
+
+
+def check_margins(figures, args):
     window = f"0..{MARGIN_WINDOW_PS:g}"
-    sides = (("setup", "ss"), ("hold", "ff"))
     try:
         margins = stage_margins(args.margins)
         stage = {}
@@ -431,28 +461,33 @@ def check_margins(figures, args, slacks):
                 stage[(found.group(1), "setup")] = number(found.group(2), f"{found.group(1)} setup in {args.cts_report}")
                 stage[(found.group(1), "hold")] = number(found.group(3), f"{found.group(1)} hold in {args.cts_report}")
     except (OSError, ValueError) as error:
-        for side, corner in sides:
+        for side in MARGIN_CORNERS:
             figures.fail(f"margin_{side}_ps", window, str(error))
         return
 
     # The design's worst slack is judged, over both clocks. Post-CTS slack
     # less its margin may be pessimistic by the window, never optimistic.
-    for side, corner in sides:
+    for side, corner in MARGIN_CORNERS.items():
         name = f"margin_{side}_ps"
         absent = [clock for clock in ("clk", "hclk") if (clock, side) not in stage]
         if absent:
             figures.fail(name, window, f"no {' '.join(absent)} line in {args.cts_report}")
             continue
-        absent = [clock for clock in ("clk", "hclk") if (clock, side, corner) not in slacks]
+        try:
+            slacks = route_slacks(args, corner)
+        except (OSError, ValueError) as error:
+            figures.fail(name, window, str(error))
+            continue
+        absent = [clock for clock in ("clk", "hclk") if (clock, side) not in slacks]
         if absent:
-            figures.fail(name, window, f"no extracted {side} slack of {' '.join(absent)} at {corner}")
+            figures.fail(name, window, f"no {side} slack of {' '.join(absent)} at {corner} before the ECO stage")
             continue
         for clock in ("clk", "hclk"):
             predicted = stage[(clock, side)] - margins[side]
             figures.note(f"  {clock:5s} {side:5s} post-CTS {stage[(clock, side)]:7.1f} less {margins[side]:4.1f} = "
-                         f"{predicted:7.1f} ps, extracted at {corner} {slacks[(clock, side, corner)]:7.1f} ps")
+                         f"{predicted:7.1f} ps, routed before the ECO stage at {corner} {slacks[(clock, side)]:7.1f} ps")
         predicted = min(stage[(clock, side)] for clock in ("clk", "hclk")) - margins[side]
-        extracted = min(slacks[(clock, side, corner)] for clock in ("clk", "hclk"))
+        extracted = min(slacks[(clock, side)] for clock in ("clk", "hclk"))
         difference = extracted - predicted
         figures.add(name, difference, window, 0.0 <= difference <= MARGIN_WINDOW_PS)
 
@@ -484,6 +519,9 @@ def main():
     parser.add_argument("--odb", type=pathlib.Path, help="routed database (default PNR/final.odb)")
     parser.add_argument("--start", type=pathlib.Path, help="start database (default PNR/3_scan_swap.odb)")
     parser.add_argument("--spef", help="extracted parasitics (default PNR/final.spef)")
+    parser.add_argument("--route-odb", type=pathlib.Path,
+                        help="routed database before the ECO stage (default PNR/8_route.odb)")
+    parser.add_argument("--route-spef", help="its extraction by the ECO stage (default PNR/8_route.spef)")
     parser.add_argument("--estimate", default="global_routing", choices=("global_routing", "placement"))
     parser.add_argument("--cts-report", type=pathlib.Path, help="default PNR/reports/cts.rpt")
     parser.add_argument("--margins", default="flow/margins.tcl", type=pathlib.Path)
@@ -506,6 +544,8 @@ def main():
     args.odb = args.odb or args.pnr / "final.odb"
     args.start = args.start or args.pnr / "3_scan_swap.odb"
     args.spef = args.spef or str(args.pnr / "final.spef")
+    args.route_odb = args.route_odb or args.pnr / "8_route.odb"
+    args.route_spef = args.route_spef or str(args.pnr / "8_route.spef")
     args.cts_report = args.cts_report or args.pnr / "reports" / "cts.rpt"
     args.kinds = args.kinds or args.platform.parent / "cell_kinds.txt"
     args.out.mkdir(parents=True, exist_ok=True)
@@ -521,17 +561,13 @@ def main():
         ("utilization", lambda: check_utilization(figures, args.out)),
         ("slvt_share", lambda: check_slvt(figures, args.out)),
     ]
-    slacks = {}
     for name, check in checks:
         try:
-            result = check()
+            check()
         except Exception as error:  # a crash of a check is a failed figure
             figures.fail(f"{name}_check", "-", f"{type(error).__name__}: {error}")
-            continue
-        if name == "clocks":
-            slacks = result
     try:
-        check_margins(figures, args, slacks)
+        check_margins(figures, args)
     except Exception as error:
         figures.fail("margin_check", "-", f"{type(error).__name__}: {error}")
 

@@ -10,7 +10,8 @@ them, under the project's pending list PENDING and under copies of it
 written to WORK with one thing spoiled, and fails unless each verdict is
 the one below:
 
-  as committed     the two RC figures missed under their rows are OPEN
+  as committed     the RC and stage hold margin figures missed under their
+                   rows are OPEN
   row taken out    without the row of the worst error, that figure FAILs
   not computed     an RC figure with no value FAILs under its row
   stale row        a row over a figure that passes FAILs
@@ -26,6 +27,7 @@ import own_checks  # noqa: E402
 
 WORST = "rc_global_routing_worst_error_pct"
 OUTSIDE = "rc_global_routing_paths_outside"
+MARGIN = "margin_hold_ps"
 
 
 def figures(rc_value=9.86):
@@ -33,6 +35,7 @@ def figures(rc_value=9.86):
     made.add("insertion_clk_ss_register_max_ps", 333.5, 350, True)
     made.add(WORST, rc_value, 5, False)
     made.add(OUTSIDE, 7, 0, False)
+    made.add(MARGIN, -22.2, "0..30", False)
     made.add("slvt_share", 0.0677, 0.25, True)
     return made
 
@@ -63,7 +66,8 @@ def main():
             misses.append(case)
 
     found = verdicts(figures(), rows)
-    expect("as committed", (found[WORST], found[OUTSIDE], "FAIL" in found.values()), ("OPEN", "OPEN", False))
+    expect("as committed", (found[WORST], found[OUTSIDE], found[MARGIN], "FAIL" in found.values()),
+           ("OPEN", "OPEN", "OPEN", False))
 
     kept = "".join(line + "\n" for line in committed.splitlines() if not line.startswith(WORST))
     found = verdicts(figures(), pending_list(work, "row_taken_out", kept))

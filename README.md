@@ -82,7 +82,7 @@ measured again.
 | Core insertion delay | 350 ps or less, macro clock pins included; the clock item keeps 10 ps | 333.5 ps at SS (gated 331.1, SRAM pins 327.7), 269.3 at TT, 238.2 at FF, extracted; 16.5 ps of reserve (run r6: 344.4, 5.6 ps) | 7a30500, run r8 | met |
 | Static IR drop | 3% per rail or less | VDD 1.14%, VSS 1.38% (sign-off `ir`; maps in `runs/r8_build.rst`) | 7a30500, run r8 | met |
 | RC correlation | path delay within +/-5%, mean within 2% | worst 9.86%, 7 of 1,000 paths outside; mean -0.52% (r6: 9.86%, 8 outside; r5: 8.90%, 12 outside; r3: 18.47%; on r2, where the table was fitted: +4.67%, 0 outside) | 7a30500, run r8 | open after three attempts: the estimate cannot follow those nets |
-| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | setup 13.8 ps and hold 5.3 ps under the extracted slack | 7a30500, run r8 | met |
+| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | against the routed block before its ECO stage: setup 2.6 ps under it (+20.9 less 20 against +3.5 ps), hold 22.2 ps over it (-2.3 less 1 against -25.5 ps) | run r6's routed block, reused by run r8 (7a30500) | setup met; hold missed (`signoff/pending`), tree and global-route hold margins now 25 ps, not yet built |
 | DRC, LVS, antennas | no error | sign-off drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 7a30500, run r8 | met |
 | Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 8efb743, run r5 | met |
 | Slew and capacitance | 320 ps and the cells' limits | sign-off `electrical` passes 13 of 13: worst slew 314.1 ps at SS after the ECO stage split the one net over the limit | 7a30500, run r8 | met |
@@ -115,14 +115,17 @@ The shift constraints except exactly the fabric-to-core hold
 checks that cannot capture, with a netlist proof (`make shift-proof`). Every
 review finding with a probe is planted by the sign-off `faults` check and
 caught (18 of 18). The own checks' insertion with the clock item's 10 ps
-reserve (16.5 ps kept on run r8), stage margins, SLVT share and
+reserve (16.5 ps kept on run r8), the setup stage margin, SLVT share and
 utilization pass. CI runs the bench, the function checks, global placement
 with `signoff --early`, the floorplan check and the four-state reset
 simulation.
 
 Open, each in `signoff/pending`: the RC table (r8: worst path 9.86%, 7 of
 1,000 paths outside +/-5%; r6: 9.86%, 8 outside; r5: 8.90%, 12 outside),
-which three fits have missed. Run r8 is no full rebuild: it shares run r6's
+which three fits have missed, and the hold stage margin: on run r6's routed
+block before its ECO stage, hold at FF read -25.5 ps against the -3.3 ps
+that the tree stage predicted, 22.2 ps optimistic (flow document, section
+6). Run r8 is no full rebuild: it shares run r6's
 stages up to detailed routing, and its ECO stage feeds two clock leaves
 that the clock tree stage left late behind reach buffers; the tree stage
 itself is unchanged. The router's first iteration leaves
