@@ -39,7 +39,7 @@ given in the table below.
 ======================  =================================================================
 Setting                 Value
 ======================  =================================================================
-Corners                 SS 0.63 V 100 C, TT 0.70 V 0 C, FF 0.77 V 25 C
+Corners                 SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 Site                    ``asap7sc7p5t``
 Signal layers           M1 to M7, routed from M2 (``min_signal_layer``)
 Clock layers            M4 to M7 (``min_clock_layer``)

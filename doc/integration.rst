@@ -38,8 +38,9 @@ those models are typical only.
 folder's ``views`` (``build/r8/views`` for run r8) and copies them into
 ``views/``, where they are committed. ``make views-check`` writes them afresh
 and fails on any difference from the committed copies. The first line of
-every view names the run that wrote it. The table below lists the views of
-run r8.
+every view names its generator and its source. The table below lists the
+views of run r8, with each corner's voltage and temperature as the cells'
+Liberty operating conditions give them.
 
 ==================================  ==================================================
 View                                Content
@@ -47,8 +48,8 @@ View                                Content
 ``views/frevo_tnr.lef``             Abstract: size, pins with layers, obstructions,
                                     ``VDD`` and ``VSS`` straps on M9
 ``views/frevo_tnr_ss.lib``          Timing model at SS (0.63 V, 100 C)
-``views/frevo_tnr_tt.lib``          Timing model at TT (0.70 V, 0 C)
-``views/frevo_tnr_ff.lib``          Timing model at FF (0.77 V, 25 C)
+``views/frevo_tnr_tt.lib``          Timing model at TT (0.70 V, 25 C)
+``views/frevo_tnr_ff.lib``          Timing model at FF (0.77 V, 0 C)
 ``views/frevo_tnr.sdc``             Integration constraints, port delays as numbers
 ``build/r8/pnr/final.gds``          Layout
 ``build/r8/pnr/final.def``          Placed and routed design
