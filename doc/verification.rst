@@ -68,7 +68,8 @@ Decoder        Sends the side-info word of each block and its four beats on
                core reset.
 Fetcher        Counts credits from its reset and answers each with one beat,
                0, 1 or 2 cycles after the cycle in which ``ref_credit`` is
-               high (random, or fixed by ``+fetch_latency``). It builds the
+               high, within the rule of the Interface Specification, section
+               2.4 (random, or fixed by ``+fetch_latency``). It builds the
                beats of every frame from the reference frame in the order of
                the Block Specification, section 5.4, always whole frames, and
                fills rows outside the frame with random values. Its release
@@ -122,8 +123,8 @@ the end of the run with every beat sent
 ``out_data`` holds and ``out_valid`` stays high until  Interface Spec. 2.1
 the beat is taken
 No frame's first side-info word is accepted before     Block Spec. 4.2, 7.1
-its set is committed, and no word at all after a
-core reset before the new commit
+its set is committed, and no frame-start word after
+a core reset before the new commit
 A commit is accepted when ``BUSY`` is 0, and refused   Interface Spec. 3, 4
 with ``COMMIT_REFUSED`` while the core is in reset
 Commits of a width of 32 or 3872, or of a height of    Interface Spec. 3
@@ -252,9 +253,12 @@ The core-reset run plays this sequence:
    cycle after the release, and the fetcher leaves its reset 10 cycles after
    the core.
 5. From the first ``hclk`` cycle after the release the next set's shadow
-   registers are written. ``STATUS`` is then read back to back, and the commit
-   is written in the first cycle after the read in which ``BUSY`` is 0.
-   ``PENDING`` must be 0 at that read, so the pending commit was dropped.
+   registers are written. The interrupted frame's two extra blocks, the first
+   blocks after the reset and without a frame-start flag, need no set and
+   must have left within 2,000 cycles, with no set committed. ``STATUS`` is
+   then read back to back, and the commit is written in the first cycle after
+   the read in which ``BUSY`` is 0. ``PENDING`` must be 0 at that read, so the
+   pending commit was dropped.
 6. Exactly 12 credits must have arrived before that commit. ``CORE_RESET``
    must be set.
 
