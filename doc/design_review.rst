@@ -72,8 +72,9 @@ The table below gives each finding, the fix and the test or run that covers it.
      - With 8 fill beats and a four-cycle round trip, four predictors reached
        12 beats a slot at best, against the 12 needed at width 3840.
      - Minor
-     - The fetcher answers a credit within two cycles, and the fill buffer
-       holds 12 beats (5.4 to 5.6).
+     - Within a frame the fetcher answers a credit within two cycles
+       (Interface Specification, section 2.4), and the fill buffer holds 12
+       beats (5.4 to 5.6).
      - Workload run (cycles a block), the starvation run with the fetcher
        at its largest latency, and the bounded starvation run, whose pauses
        stay within two cycles and must keep 16 cycles a block.

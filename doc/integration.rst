@@ -207,8 +207,8 @@ first ``clk`` edge at which the synchronized core reset is seen. After the core
 reset ends, ``ref_credit`` stays low for another 64 ``clk`` cycles, so that a
 fetcher whose own reset ends a few cycles later loses no credit. The core then
 returns its 12 credits, one a cycle. The fetcher must be out of reset within
-those 64 cycles, and must answer each credit with a beat no later than two
-cycles after ``ref_credit`` is high.
+those 64 cycles, and must answer credits as the Frevo-TNR Interface
+Specification, section 2.4, requires.
 
 A core reset discards the active parameter set and any pending commit and
 sets ``STATUS.CORE_RESET``. The host must therefore commit a set again before
@@ -526,5 +526,33 @@ comparison of the bump file with the grid database passed on run r8.
 The views add their own limits. The timing models have no on-chip variation,
 and their clock-to-output is the latest path's for hold too (section 6.3). The
 models list ``VDD`` and ``VSS`` as plain input pins, with no power pin
-attributes, while the netlist has no supply ports. The SRAM timing and power
-rest on typical-only views, with 10% derates on their delays.
+attributes, while the netlist has no supply ports.
+
+The SRAM timing and power rest on typical-only views, so the setup and hold
+figures of the core clock are estimates. The platform has one Liberty view of
+each macro (``fakeram_256x128`` and ``fakeram7_256x32``), at TT (0.7 V,
+25 C), and timing uses it at every corner. The functional constraints derate
+the macros' delays by 10% each way (``set_timing_derate -cell_delay``) and
+leave their setup and hold as the views give them. The table below gives the
+macro timing that the sign-off of run r8 (commit 7a30500) assumed, which is
+the same for both macros.
+
+=====================================  =========  ==========
+Arc                                    View (ps)  Timed (ps)
+=====================================  =========  ==========
+``clk`` to ``rd_out``, late (setup)    218        239.8
+``clk`` to ``rd_out``, early (hold)    218        196.2
+Setup at every input pin               50         50
+Hold at every input pin                50         50
+=====================================  =========  ==========
+
+The views give the clock-to-output as one value for every slew and load.
+Eight of the ten worst setup endpoints at SS in run r8 (commit 7a30500)
+start at a bank's ``rd_out``, the worst at +14.7 ps with 239.8 ps from the
+bank's ``clk`` to ``rd_out[46]`` (``runs/r8_paths.txt``, the flow's path
+report on the final database and SPEF, where the sign-off command gives
++15.2 ps). Run r8 therefore still meets 1.0 GHz at SS with a bank
+clock-to-output of up to 254.5 ps as timed, derate included (239.8 ps plus
+the 14.7 ps of slack). Among its hold endpoints at +2.0 ps at FF is a bank's
+write data pin (``u_refwin.g_bank[5]``, ``wd_in[79]``), checked against the
+view's 50 ps hold.

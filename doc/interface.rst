@@ -91,15 +91,18 @@ Bits     Field              Meaning
 =======  =================  ====================================================
 
 The side-info word of a block is accepted before its first beat: ``blk_ready``
-is 1 only for a block whose side-info word has already been accepted. Up to
-three blocks can be held.
+is 1 only for a block whose side-info word has already been accepted. The
+input buffer holds three blocks, and a block's buffer is freed when its blend
+ends.
 
 2.4 Reference fill
 ------------------
 
 ``ref_valid`` marks a beat, with no ready. The fetcher sends a beat only for a
-credit that it holds, at most two cycles after the credit, and always sends
-whole frames in the order of the Frevo-TNR Block Specification, section 5.4.
+credit that it holds, and always sends whole frames in the order of the
+Frevo-TNR Block Specification, section 5.4. Within a frame the fetcher answers
+each credit with a beat no later than two cycles after it. Between frames and
+after the last one it may hold its credits.
 
 3. Registers
 ============
@@ -110,11 +113,11 @@ OKAY response. A write of any size writes the whole word from ``hwdata``. A read
 of an unlisted address returns 0, and a write to it is ignored. Bits not listed
 read 0. The table below gives the map.
 
-===========  ====================  ======  ===========  ==========================================
+===========  ====================  ======  ===========  ============================================
 Address      Name                  Access  Reset        Fields
-===========  ====================  ======  ===========  ==========================================
+===========  ====================  ======  ===========  ============================================
 0x000        ``ID``                RO      0x464E5452   Block identifier
-0x004        ``CONTROL``           WO      0            [0] ``COMMIT``: write 1 to commit
+0x004        ``CONTROL``           WO      0            [0] ``COMMIT``: write 1 to commit. Reads 0.
 0x008        ``STATUS``            RO/W1C  0            see below
 0x00C        ``FRAME_SIZE``        RW      0            [11:5] width / 32, [27:19] height / 8
 0x010        ``THRESHOLDS``        RW      0            [7:0] ``T0``, [15:8] ``T1``, [23:16] ``T2``
@@ -123,11 +126,16 @@ Address      Name                  Access  Reset        Fields
 0x01C        ``VECTOR_SIGNATURE``  RO      0            Signature of the last frame that ended
 0x080-0x0BC  ``GAIN[0..15]``       RW      0            [4:0] gain, entry ``4*e + q``
 0x100-0x1FC  ``STRENGTH[0..63]``   RW      0            [4:0] strength, entry ``qp``
-===========  ====================  ======  ===========  ==========================================
+===========  ====================  ======  ===========  ============================================
 
 ``FRAME_SIZE`` holds the width and height in pixels, with the bits below 5 and
 below 19 reading 0, so the register reads back ``W`` in bits 11 to 0 and ``H``
 in bits 27 to 16.
+
+A fabric reset clears ``FRAME_COUNT`` and ``VECTOR_SIGNATURE`` until the next
+frame ends, and a snapshot that arrives while ``hresetn`` is low is lost with
+its mismatch bit. A core reset leaves both unchanged until the first frame
+after it ends, and that frame gives a count of 1.
 
 The fields of ``STATUS`` are given in the table below. A sticky bit is cleared
 by writing 1 to it.
@@ -139,7 +147,9 @@ Bit    Name                  Access  Meaning
 1      ``BUSY``              RO      A commit is in flight or the core is in reset
 8      ``COMMIT_REFUSED``    W1C     A commit was refused (busy or bad size)
 9      ``FRAME_MISMATCH``    W1C     A frame-start flag disagreed with the block count
-10     ``CORE_RESET``        W1C     A core reset was seen
+10     ``CORE_RESET``        W1C     A core reset was seen. Set in every ``hclk`` cycle
+                                     in which the core is seen in reset, so a write
+                                     of 1 clears it only after the reset.
 =====  ====================  ======  =====================================================
 
 A commit is refused when ``BUSY`` is 1 or when the frame size in the shadow
@@ -147,7 +157,33 @@ registers is outside 64 to 3840 by 16 to 2160. After a fabric reset that
 dropped a request, ``BUSY`` stays 1 for up to eight ``hclk`` cycles, until the
 core's acknowledge of the dropped request has returned to idle, so that it is
 never taken for the acknowledge of a new commit. ``CORE_RESET`` reads 1 after
-power-up when the fabric leaves its reset before the core.
+power-up when the fabric leaves its reset before the core, and 0 when
+``rst_n`` rises at least two ``hclk`` cycles before ``hresetn``.
+
+The table below gives the largest delay across the two clock domains. Each
+figure counts the edges of each clock after the event up to the edge that
+makes the change, and a read whose data phase starts at that edge returns the
+new value. It includes one edge for each synchronizer whose first stage
+resolves late, so a simulation without metastability shows one edge fewer for
+each crossing.
+
+=======================================  ===========================================  ================
+Event                                    Until                                        Largest delay
+=======================================  ===========================================  ================
+End of a commit's write                  A core waiting at a frame start takes the    4 ``clk``
+                                         set
+Take of the set by the core              ``PENDING`` reads 0                          4 ``hclk``
+Take of the set by the core              ``BUSY`` reads 0                             7 ``hclk`` +
+                                                                                      4 ``clk``
+Decision of the last block of a frame    ``FRAME_COUNT`` and ``VECTOR_SIGNATURE``     3 ``clk`` +
+                                         show the frame                               4 ``hclk``
+``rst_n`` falls                          ``BUSY`` reads 1                             3 ``hclk``
+``rst_n`` falls                          ``CORE_RESET`` reads 1                       4 ``hclk``
+``rst_n`` rises                          ``BUSY`` reads 0                             3 ``hclk``
+=======================================  ===========================================  ================
+
+A commit accepted after ``rst_n`` falls, before ``BUSY`` shows the reset, is
+dropped by that reset, and ``CORE_RESET`` is set.
 
 4. Collisions
 =============
@@ -181,9 +217,12 @@ Status event and a write of 1 clearing the same    The event wins, and the bit s
 sticky bit in one cycle
 AHB read of a register written by the previous     The read returns the new value.
 transfer
-Fabric reset and a request not yet taken           The request is dropped. If the core had
-                                                   already seen it, it takes the committed set,
-                                                   which is whole.
+``STATUS`` read in the transfer after a commit     Shows its ``PENDING`` and ``BUSY``, or
+                                                   ``COMMIT_REFUSED``.
+Fabric reset and a request not yet taken           The request is dropped. Only a core that
+                                                   waits at a frame start before the drop
+                                                   reaches it (three ``clk`` cycles) can still
+                                                   take it.
 Core reset and a pending commit                    The commit is dropped, ``CORE_RESET`` set.
 Frame-start flag before the block count ends       Frame cut (Block Specification, 4.3).
 Block count ends and no flag follows               Blocks outside a frame (Block Specification,

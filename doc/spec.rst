@@ -306,8 +306,8 @@ A set applies to one frame unless its repeat bit is set.
 -------------------
 
 The core counts the blocks of a frame. The following table gives the outcome of
-every case in which the frame-start flag and the count disagree. Each sets the
-sticky bit ``FRAME_MISMATCH``.
+every case in which the frame-start flag and the count disagree. Each case but
+the normal start sets the sticky bit ``FRAME_MISMATCH``.
 
 ==========================================  ===========================================
 Case                                        Outcome
@@ -431,10 +431,10 @@ its reset and for 64 cycles after it, so that a fetcher whose own reset ends a
 few cycles later loses no credit. It then returns the full count of 12, one
 credit each cycle, and afterwards one credit for each beat that leaves the
 fill buffer, at most one a cycle. The fetcher must be out of reset within 64
-cycles of the core, and answers a credit with a beat no later than two cycles
-after ``ref_credit`` is high, so that a beat's round trip is at most four
-cycles. The fill buffer cannot overflow, because the fetcher sends one beat for
-each credit.
+cycles of the core, and answers credits as the Interface Specification,
+section 2.4, requires, so that within a frame a beat's round trip is at most
+four cycles. The fill buffer cannot overflow, because the fetcher sends one
+beat for each credit.
 
 5.6 Fill rate
 -------------
@@ -480,7 +480,8 @@ stream restarts at the first block of a frame.
 A core reset alone:
 
 * empties the pipeline, the input and output buffers, the fill buffer, the
-  interlocks and the credit count,
+  interlocks and the credit count, and drops any disagreement that no
+  snapshot has reported and any snapshot that has not reached the fabric,
 * holds ``blk_ready``, ``side_ready``, ``out_valid`` and ``ref_credit`` low while
   it lasts, and ``ref_credit`` for 64 cycles after it,
 * discards the active set and any pending commit, returns both halves of the

@@ -10,7 +10,8 @@ eight 256x128 single-port SRAMs and the vectors of the block row above in two
 256x32 SRAMs. The block is implemented on ASAP7 with the project's own
 OpenROAD flow, which is meant to be reused by the next ASAP7 blocks.
 
-The block is **signed off** on run r8: `make signoff` on its final
+The block is **signed off** on run r8 (estimate: typical-only SRAM views,
+see the integration notes, section 10): `make signoff` on its final
 database ends SIGNOFF PASS, lock included. Run r8 is run r6's routed block
 (stages of commit 0c81075) with the ECO stage of commit 7a30500. Setup
 meets at SS by +15.2 ps and hold at FF by +2.0 ps, in both modes and at
@@ -71,9 +72,9 @@ measured again.
 | Block time with a left predictor on every block | 16 cycles | 16 cycles at `NUM_PRED` 2, 3, 4 | 45bde7d, `make bench`, `make bench-np` | met in simulation |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench (16 items), coverage and mutants pass on r5 as on r3; 28 of 30 and 17 of 20 mutants caught on r3 | c65778a, runs r3 and r5 | met |
 | Size | the plan's estimate, corrected to the measured size of about 81,500 cells; 100,000 in the limits | 82,177 cells (77,355 logic), 16,887 flip-flops, 10 macros at `NUM_PRED` 3, sign-off `size` passes | 8efb743, run r5 | met |
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | setup +15.2 ps at SS (sign-off `slack`, 42 of 42 items, both modes, every corner) | 7a30500, run r8 | met |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | setup +15.2 ps at SS (sign-off `slack`, 42 of 42 items, both modes, every corner; estimate: typical-only SRAM views, see the integration notes, section 10) | 7a30500, run r8 | met |
 | Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | setup +273.7 ps at SS, hold +2.2 ps at FF (flow's final report); sign-off `slack` passes | 8efb743, run r5 | met |
-| Hold | every mode, every corner | +2.0 ps at FF in func and shift mode (sign-off), after the ECO stage's swaps and 17 hold buffers in five passes | 7a30500, run r8 | met |
+| Hold | every mode, every corner | +2.0 ps at FF in func and shift mode (sign-off), after the ECO stage's swaps and 17 hold buffers in five passes (estimate: typical-only SRAM views, see the integration notes, section 10) | 7a30500, run r8 | met |
 | Port budgets | block and side 400 ps, reference 550, output 450, AHB 1.25 ns | sign-off sdc, constrained and exceptions pass; the port registers' clock spread is 32.9 ps at FF against 50 | 8efb743, run r5 | met |
 | Outline | 1.6:1 at 52% starting utilization, fixed at RTL freeze | die 276.048 x 173.340 um (locked goal, sign-off `goals` passes), 52.53% at the start, 58.11% final | 7a30500, run r8 | met |
 | Pin edges | blocks west, output east, reference and AHB north | floorplan check passes | facc163, CI run | met |
