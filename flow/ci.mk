@@ -19,6 +19,7 @@ ci-function:
 	$(MAKE) own-checks-pending-test
 	$(MAKE) own-checks-margin-test
 	$(MAKE) views-sdc-test
+	$(MAKE) views-conditions-test
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 ci-layout:

@@ -23,7 +23,7 @@ VIEWS_ENV = PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) \
             QT_QPA_PLATFORM=offscreen
 VIEWS_INPUTS = $(PNR_DIR)/final.odb flow/views.tcl $(PLATFORM_TCL)
 
-.PHONY: views views-build views-check views-diff views-check-test views-compare views-sdc-test
+.PHONY: views views-build views-check views-diff views-check-test views-compare views-sdc-test views-conditions-test
 
 # ----------------------------------------------------------------------
 # Views
@@ -175,3 +175,8 @@ views-sdc-test:
 	    --arrivals $(VIEWS_SDC_TEST)/arrival_ss_spoiled.txt \
 	    $(foreach corner,tt ff,$(VIEWS_SDC_TEST)/arrival_$(corner).txt) > $(VIEWS_SDC_TEST)/spoiled.log 2>&1
 	@echo "views-sdc-test: the writer's text matches the committed SDC, and a missing arrival stops it"
+
+# The corner conditions of the hand-off tables must be the committed models'
+# own (CI)
+views-conditions-test:
+	$(PYTHON) tests/views/conditions_test.py $(VIEWS_COMMITTED) $(VIEWS_COMMITTED)/README.rst doc/integration.rst doc/flow.rst
