@@ -86,6 +86,8 @@ and the flow hand-off is the Frevo-TNR ASAP7 Flow.
 The views in ``views/`` and the figures of the README now belong to run r8,
 which the sign-off command passed (SIGNOFF PASS) after this release. No
 release run has been made on run r8, so release 1.0 remains the last
-release, with the items of section 3 open in it. Run r9, the build of
-release 1.1 from an empty folder, has run through detailed routing, and
-its sign-off and release runs are still to come.
+release, with the items of section 3 open in it. Run r9, a build of
+release 1.1 from an empty folder, was stopped in its ECO stage. Run r8 was
+built from the RTL before commit 069c5da, whose change to the input buffer
+after a core reset no layout has been signed off with yet. Run r10 builds
+it, and its sign-off and release runs are still to come.

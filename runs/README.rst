@@ -25,7 +25,8 @@ ECO stage of commit 44a8542 (SIGNOFF PASS); the design area is the flow's
 final report. Run r8 is run r6's routed block with the ECO stage of commit
 7a30500 and gives the sign-off command's figures. Run r9, the build of
 release 1.1, gives the flow's global-route estimates and the router's
-result until its sign-off has run.
+result; it was stopped in its ECO stage. Run r10 gives the flow's
+global-route estimates until its sign-off has run.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -50,7 +51,9 @@ r6      44a8542     sign-off after      +15.6 ps   0 ps       +2.0 ps /    0    
 r8      7a30500     sign-off, ECO       +15.2 ps   0 ps       +2.0 ps /    0         0      27,421 (58%)
                     on r6's route                             +2.0 ps
 r9      e3a65f2     detailed route,     +35.0 ps   0 ps       -3.9 ps      0         0      27,418 (58%)
-                    ECO running
+                    ECO stopped
+r10     80e05a4     global route,       +35.0 ps   0 ps       +24.7 ps     0         n/a    28,752 (61%)
+                    routing
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -91,10 +94,15 @@ given as the one it preceded.
 - ``r8_build.rst``: run r6's routed block with the ECO stage that feeds a
   late clock leaf behind a reach buffer one level up, in up to six passes;
   the sign-off run (SIGNOFF PASS), the own checks and the drop maps.
-- ``r9_build.rst``: the build of release 1.1 from an empty folder, so far
-  through detailed routing; its stage times and memory, the figures that
-  repeat run r6 and r8, the clock tree's delay and reach buffers, and the
-  tests of the views, stamps and own-check verdicts.
+- ``r9_build.rst``: the build of release 1.1 from an empty folder, through
+  detailed routing and the first three ECO passes, after which it was
+  stopped; its stage times and memory, the figures that repeat run r6 and
+  r8, the clock tree's delay and reach buffers, and the tests of the views,
+  stamps and own-check verdicts.
+- ``r10_build.rst``: the build of the RTL that lets blocks outside a frame
+  pass after a core reset, with 25 ps hold margins at the tree and
+  global-route stages, against the former margins up to global route; so
+  far through global route.
 - ``r9_placement.png``, ``r9_congestion.png`` and ``r9_drc_first.png``: the
   pictures of run r9 (``make records``), byte for byte those of run r6.
 - ``r8_ir_vdd.png``, ``r8_ir_vss.png`` and ``r8_paths.txt``: the drop maps

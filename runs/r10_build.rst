@@ -1,0 +1,109 @@
+.. ----------------------------------------------------------------------
+.. r10_build.rst
+.. Record of run r10
+.. ----------------------------------------------------------------------
+
+==========================
+Run r10: Build of 80e05a4
+==========================
+
+1. Run
+======
+
+Run r10 builds from an empty folder the RTL in which blocks without a
+frame-start flag pass at once after a core reset (commit 069c5da), with
+corner conditions read from the cells' Liberty (9edd6fe), hold margins of
+25 ps at the clock tree and global-route stages (b287747) and a second hold
+repair at the tree stage after legalization (80e05a4). It ran in a clean
+clone with ``build`` linked to an empty folder under ``/var/cache``:
+``make grt`` at b287747 from synthesis, then, after the tree stage's trial
+of section 3, ``make grt`` again at 80e05a4, which ran the tree and
+global-route stages only, and ``make signoff SIGNOFF_ARGS=--record`` from
+detailed routing on, at 80e05a4.
+
+A second clean clone at 9edd6fe, with the former hold margins of 1 ps at
+the tree and 0 at global routing, ran ``make grt`` beside it from
+synthesis, as the comparison of section 3 (called r10b below). The two
+builds' stages up to detailed placement have the same inputs but for the
+margins file, whose placement margins are the same, and their placements
+are the same (97,104 cells other than hold buffers after the tree stage in
+both).
+
+2. Stage times
+==============
+
+The table below gives the stage times of run r10 at four threads, with
+r10b's placement beside it, so each ran with the other.
+
+==================  ==============  ==============
+Stage               Run r10         Run r9
+==================  ==============  ==============
+Synthesis           2 min 36 s      1 min 46 s
+Power grid          2 min 15 s      2 min 9 s
+Global placement    16 min 51 s     11 min 59 s
+Detailed placement  25 min 12 s     15 min 43 s
+Scan stitching      2 min 16 s      1 min 18 s
+Clock tree          20 min 36 s     6 min 55 s
+Global route        16 min 25 s     11 min 56 s
+==================  ==============  ==============
+
+The clock tree stage's time is that of 80e05a4, whose hold repair inserts
+18,215 buffers (section 3). Detailed routing started at 22:01 UTC.
+
+3. Hold margins at the tree and global-route stages
+===================================================
+
+Run r6's routed block before its ECO stage read -25.5 ps of hold at FF,
+against -2.3 ps after the tree stage and -3.9 ps after global routing, so
+both estimates were more than 20 ps optimistic and the stage margin check
+missed by 22.2 ps (flow document, section 6). The margins were raised to
+that optimism rounded up to 25 ps. The table below gives the stage figures
+of r10b (former margins), of the first tree stage at 25 ps (b287747) and of
+run r10 (80e05a4), from ``reports/cts.rpt``, ``reports/grt.rpt``, the
+stage logs and a count of the ``hold*`` instances of each database.
+
+============================  ================  =================  ================
+Figure                        r10b, 1 and 0 ps  25 ps, one repair  Run r10
+============================  ================  =================  ================
+Synthesized cells             81,969            81,969             81,969
+Design area, placement        25,278 um2 (54%)  25,278 um2 (54%)   25,278 um2 (54%)
+Tree endpoints under margin   4,668             21,575             21,575, then 196
+Hold buffers, tree stage      4,250             not counted        18,215
+Tree stage, setup and hold    +18.7, -3.9 ps    +18.7, -6.1 ps     +19.4, +24.4 ps
+Hold buffers, both stages     4,875             18,846             18,863
+Global route, setup and hold  +35.1, -0.9 ps    +33.9, +25.0 ps    +35.0, +24.7 ps
+Design area, global route     27,324 um2 (58%)  28,750 um2 (61%)   28,752 um2 (61%)
+Global-route overflow         0                 0                  0
+M2 usage, global route        47.14%            47.23%             47.85%
+============================  ================  =================  ================
+
+The margin costs about 14,000 hold buffers (``HB4xp67``, every one of
+them) and 1,430 um2, three points of utilization, with no overflow and the
+same setup. The tree stage's repair reports fewer insertions than the
+database holds (6,628 reported against 18,215 counted with the second
+repair's 196), so the count of instances stands in the table.
+
+With one repair, the tree stage ended its repair with a shift path
+(``u_refwin.g_pair[1].coarse_select[0]_reg/SI``, launched at a clock
+arrival of 188.3 ps and captured at 255.0 ps) at +17.4 ps, and its report
+read it at -6.1 ps after detailed placement and mirroring. With the former
+margins the repair left every endpoint at +2.0 ps or more, and the report
+read an input path (``ref_data[204]``) at -3.9 ps the same way. The stage margin check reads the report, so a post-CTS
+slack under the margin that repair had reached would make it judge a
+prediction that the stage never made. The tree stage now repairs hold once
+more on its final placement (80e05a4): 196 endpoints, and the report reads
++24.4 ps.
+
+With the present margins the check predicts +24.4 less 25 = -0.6 ps of
+hold for the routed block before its ECO stage, and passes if that block
+reads -0.6 to +29.4 ps at FF.
+
+4. Open
+=======
+
+- Detailed routing, the ECO stage, finish, views, sign-off, own checks and
+  the release run of run r10 had not ended when this record was written.
+- The 25 ps margin is applied to every hold endpoint, while run r6's
+  optimism was measured on scan inputs: a margin on the port paths alone
+  would need far fewer than the 14,000 extra buffers, and their power is
+  not yet measured.

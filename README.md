@@ -10,9 +10,10 @@ eight 256x128 single-port SRAMs and the vectors of the block row above in two
 256x32 SRAMs. The block is implemented on ASAP7 with the project's own
 OpenROAD flow, which is meant to be reused by the next ASAP7 blocks.
 
-The block is **signed off** on run r8 (estimate: typical-only SRAM views,
-see the integration notes, section 10): `make signoff` on its final
-database ends SIGNOFF PASS, lock included. Run r8 is run r6's routed block
+Run r8 is **signed off** (estimate: typical-only SRAM views, see the
+integration notes, section 10): `make signoff` on its final database ends
+SIGNOFF PASS, lock included. It was built from the RTL before commit
+069c5da, and the present RTL is not signed off (run r10, below). Run r8 is run r6's routed block
 (stages of commit 0c81075) with the ECO stage of commit 7a30500. Setup
 meets at SS by +15.2 ps and hold at FF by +2.0 ps, in both modes and at
 every corner; slew, capacitance, DRC, LVS, routing, equivalence, the
@@ -23,12 +24,16 @@ their reach buffers stood next to, repaired hold with 17 buffers, and
 routed its changes with every other net held, in five passes until no new
 wire lay within a corner spacing of a held one.
 
-Run r9 is the build of release 1.1 from an empty folder at one commit
-(e3a65f2, started at 7c7fb28, whose stage inputs are the same). Through
-detailed routing it repeats run r6, and so run r8, to the digit: the same
-83,029 cells, placement, congestion and 25,201 first-iteration violations
-(`runs/r9_build.rst`). Its ECO stage, sign-off and release run have not run
-yet, so every figure below is still run r8's.
+Run r9 was the build of release 1.1 from an empty folder (e3a65f2).
+Through detailed routing it repeated run r6, and so run r8, to the digit
+(`runs/r9_build.rst`); it was stopped in its ECO stage, and its build folder
+did not survive. Run r10 builds the present commit from an empty folder:
+the RTL in which blocks without a frame-start flag pass at once after a core
+reset (commit 069c5da, Block Specification, section 7.1), hold margins of
+25 ps at the tree and global-route stages (flow document, section 6) and
+corner conditions read from the cells' Liberty (`runs/r10_build.rst`). Its
+routing, ECO stage and sign-off have not ended, so the layout figures below
+are still run r8's, of the earlier RTL.
 
 The register clock insertion is 333.5 ps at SS (238.2 at FF, 269.3 at TT),
 which keeps 16.5 ps of the 350 ps cap, more than the 10 ps of the clock
@@ -49,11 +54,13 @@ global-route congestion and the router's first-iteration violations, and
 
 ## RTL freeze
 
-The RTL is frozen at commit fdbb148, the last one that changed `rtl/` or
-`design.json`. From there on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. None has been needed: the
-registers that the sign-off `rtl` check of run r2 found merged are now kept
-by synthesis (commit 4b132b6). The outline is fixed at the die of run r2
+The RTL was frozen at commit fdbb148. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. One
+has been made: commit 069c5da lets side words without a frame-start flag in
+after a core reset before any commit, as the Block Specification, section
+7.1, requires, which the testbench's `core_reset` run shows (it fails on the
+RTL before). The registers that the sign-off `rtl` check of run r2 found
+merged are kept by synthesis (commit 4b132b6). The outline is fixed at the die of run r2
 (276.048 x 173.340 um), which the locked limits hold as a goal.
 
 ## Targets and results
@@ -70,7 +77,7 @@ measured again.
 |---|---|---|---|---|
 | Sustained workload | 20.0 cycles/block or fewer | 16.35 cycles/block | facc163, CI run; same in r3's sign-off bench | met in simulation |
 | Block time with a left predictor on every block | 16 cycles | 16 cycles at `NUM_PRED` 2, 3, 4 | 45bde7d, `make bench`, `make bench-np` | met in simulation |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench (16 items), coverage and mutants pass on r5 as on r3; 28 of 30 and 17 of 20 mutants caught on r3 | c65778a, runs r3 and r5 | met |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off bench 16 of 16 items, 99.8% lines, 98.6% branches, 28 of 30 and 17 of 20 mutants caught (`signoff --only lock,design,bench,coverage,mutants` in CI) | aa60916, CI run | met |
 | Size | the plan's estimate, corrected to the measured size of about 81,500 cells; 100,000 in the limits | 82,177 cells (77,355 logic), 16,887 flip-flops, 10 macros at `NUM_PRED` 3, sign-off `size` passes | 8efb743, run r5 | met |
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | setup +15.2 ps at SS (sign-off `slack`, 42 of 42 items, both modes, every corner; estimate: typical-only SRAM views, see the integration notes, section 10) | 7a30500, run r8 | met |
 | Fabric clock | 400 MHz, 75 ps and 10 ps uncertainty | setup +273.7 ps at SS, hold +2.2 ps at FF (flow's final report); sign-off `slack` passes | 8efb743, run r5 | met |
@@ -197,8 +204,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `make bench`, the own checks' verdicts under the pending list
-(`make own-checks-pending-test`), the integration SDC writer on made-up
-arrivals (`make views-sdc-test`), `signoff run signoff/frevo_tnr.toml --only
+(`make own-checks-pending-test`), the stage margin check on made-up reports
+(`make own-checks-margin-test`), the integration SDC writer on made-up
+arrivals (`make views-sdc-test`), the corner conditions of the hand-off
+tables against the models (`make views-conditions-test`), `signoff run signoff/frevo_tnr.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement,
 `signoff run --early` on the placed database, the project's floorplan check
 and the four-state reset simulation with its failure test. Other targets:
