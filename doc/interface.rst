@@ -191,47 +191,43 @@ dropped by that reset, and ``CORE_RESET`` is set.
 The table below gives the outcome wherever two requests can meet on one
 address or resource.
 
-=================================================  ===============================================
-Requests                                           Outcome
-=================================================  ===============================================
-Window read and fill write on one bank in one      Never meet: fill writes only in cycles
-cycle                                              without window reads.
-Fill write of a ring slot and the last read of     The write waits until the column it replaces
-the column it replaces                             is released (Block Specification, 5.4).
-Window read of a column and its fill write         The slot waits until the column is written
-                                                   (read interlock).
-Vector buffer read and write on one macro          The read goes first, the write waits for the
-                                                   next cycle without a read.
-Vector buffer write of word ``bx`` and the read    The read is always earlier (Block
-of the same word for the next row                  Specification, section 6).
-Two predictors with the same vector                Both are searched, and the tie goes to the
-                                                   earlier engine. The result is the same.
-AHB write of a shadow register and a commit in     Impossible on one bus. A commit takes the
-flight                                             shadow values of the cycle of its write, and
-                                                   later shadow writes do not reach the core.
-AHB write and the core's copy of the committed     The committed set changes only when no
-set                                                request is in flight, so the core copies a
-                                                   stable set.
-Commit while ``BUSY``                              Refused, ``COMMIT_REFUSED`` set.
-Status event and a write of 1 clearing the same    The event wins, and the bit stays set.
-sticky bit in one cycle
-AHB read of a register written by the previous     The read returns the new value.
-transfer
-``STATUS`` read in the transfer after a commit     Shows its ``PENDING`` and ``BUSY``, or
-                                                   ``COMMIT_REFUSED``.
-Fabric reset and a request not yet taken           The request is dropped. Only a core that
-                                                   waits at a frame start before the drop
-                                                   reaches it (three ``clk`` cycles) can still
-                                                   take it.
-Core reset and a pending commit                    The commit is dropped, ``CORE_RESET`` set.
-Frame-start flag before the block count ends       Frame cut (Block Specification, 4.3).
-Block count ends and no flag follows               Blocks outside a frame (Block Specification,
-                                                   4.3).
-Side-info word of a frame-start block and an       The word waits until a set applies, and the
-empty active set                                   core holds both readies low.
-Output backpressure and the blend                  A block's blend starts only with room for its
-                                                   four beats, and the search waits for the blend.
-=================================================  ===============================================
+=================================================================================  ===============================================
+Requests                                                                           Outcome
+=================================================================================  ===============================================
+Window read and fill write on one bank in one cycle                                Never meet: fill writes only in cycles without
+                                                                                   window reads.
+Fill write of a ring slot and the last read of the column it replaces              The write waits until the column it replaces is
+                                                                                   released (Block Specification, 5.4).
+Window read of a column and its fill write                                         The slot waits until the column is written
+                                                                                   (read interlock).
+Vector buffer read and write on one macro                                          The read goes first, the write waits for the
+                                                                                   next cycle without a read.
+Vector buffer write of word ``bx`` and the read of the same word for the next row  The read is always earlier (Block
+                                                                                   Specification, section 6).
+Two predictors with the same vector                                                Both are searched, and the tie goes to the
+                                                                                   earlier engine. The result is the same.
+AHB write of a shadow register and a commit in flight                              Impossible on one bus. A commit takes the
+                                                                                   shadow values of the cycle of its write, and
+                                                                                   later shadow writes do not reach the core.
+AHB write and the core's copy of the committed set                                 The committed set changes only when no request
+                                                                                   is in flight, so the core copies a stable set.
+Commit while ``BUSY``                                                              Refused, ``COMMIT_REFUSED`` set.
+Status event and a write of 1 clearing the same sticky bit in one cycle            The event wins, and the bit stays set.
+AHB read of a register written by the previous transfer                            The read returns the new value.
+``STATUS`` read in the transfer after a commit                                     Shows its ``PENDING`` and ``BUSY``, or
+                                                                                   ``COMMIT_REFUSED``.
+Fabric reset and a request not yet taken                                           The request is dropped. Only a core that waits
+                                                                                   at a frame start before the drop reaches it
+                                                                                   (three ``clk`` cycles) can still take it.
+Core reset and a pending commit                                                    The commit is dropped, ``CORE_RESET`` set.
+Frame-start flag before the block count ends                                       Frame cut (Block Specification, 4.3).
+Block count ends and no flag follows                                               Blocks outside a frame (Block Specification,
+                                                                                   4.3).
+Side-info word of a frame-start block and an empty active set                      The word waits until a set applies, and the
+                                                                                   core holds both readies low.
+Output backpressure and the blend                                                  A block's blend starts only with room for its
+                                                                                   four beats, and the search waits for the blend.
+=================================================================================  ===============================================
 
 5. Reset and timing at the ports
 ================================

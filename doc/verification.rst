@@ -97,44 +97,43 @@ while the frame's first side-info word is offered.
 Every check below is made in every run. A failed check prints a line that
 starts with ``BENCH ERROR``, with the time and the frame, block, beat and pixel
 where they apply, and the run ends with ``BENCH FAIL``. The table below gives
-the checks and the rules that they hold the design to.
+the rules that the checks hold the design to, and the checks.
 
-=====================================================  ===============================
-Check                                                  Rule
-=====================================================  ===============================
-Every output beat equals the model's, in order         Block Spec. 2.4 to 2.7
-``FRAME_COUNT`` and ``VECTOR_SIGNATURE`` reach the     Block Spec. 2.8, 4.4
-model's values within 2,000 cycles after the last
-output beat of each frame (of a cut frame, after
-the first beat of the next frame)
-``FRAME_MISMATCH`` is set once a frame with a flag     Block Spec. 4.3
-error has ended, and clear while no frame up to the
-next one has one
-``blk_ready``, ``side_ready``, ``out_valid`` and       Interface Spec. 2.1
-``ref_credit`` are 0 at every edge after one that
-saw ``rst_n`` low
-``ref_credit`` stays low for 64 cycles after the       Block Spec. 5.5
-release of ``rst_n``, and never rises while the
-fetcher is still in reset
-Exactly 12 credits arrive after a core reset before    Block Spec. 5.5
-the first set is committed, no more than 12 are
-ever outstanding, and exactly 12 are outstanding at
-the end of the run with every beat sent
-``out_data`` holds and ``out_valid`` stays high until  Interface Spec. 2.1
-the beat is taken
-No frame's first side-info word is accepted before     Block Spec. 4.2, 7.1
-its set is committed, and no frame-start word after
-a core reset before the new commit
-A commit is accepted when ``BUSY`` is 0, and refused   Interface Spec. 3, 4
-with ``COMMIT_REFUSED`` while the core is in reset
-Commits of a width of 32 or 3872, or of a height of    Interface Spec. 3
-2168, are refused at the start of every run, and
-leave ``PENDING`` at 0
-``ID`` reads 0x464E5452, every access has no wait      Interface Spec. 3
-state and an OKAY response
-No transfer on any stream for 20,000 cycles, or a run  Watchdog
-longer than 64 cycles a block plus 5,000 a frame
-=====================================================  ===============================
+======================  ============================================================
+Rule                    Check
+======================  ============================================================
+Block Spec. 2.4 to 2.7  Every output beat equals the model's, in order
+Block Spec. 2.8, 4.4    ``FRAME_COUNT`` and ``VECTOR_SIGNATURE`` reach the model's
+                        values within 2,000 cycles after the last output beat of
+                        each frame (of a cut frame, after the first beat of the next
+                        frame)
+Block Spec. 4.3         ``FRAME_MISMATCH`` is set once a frame with a flag error has
+                        ended, and clear while no frame up to the next one has one
+Interface Spec. 2.1     ``blk_ready``, ``side_ready``, ``out_valid`` and
+                        ``ref_credit`` are 0 at every edge after one that saw
+                        ``rst_n`` low
+Block Spec. 5.5         ``ref_credit`` stays low for 64 cycles after the release of
+                        ``rst_n``, and never rises while the fetcher is still in
+                        reset
+Block Spec. 5.5         Exactly 12 credits arrive after a core reset before the
+                        first set is committed, no more than 12 are ever
+                        outstanding, and exactly 12 are outstanding at the end of
+                        the run with every beat sent
+Interface Spec. 2.1     ``out_data`` holds and ``out_valid`` stays high until the
+                        beat is taken
+Block Spec. 4.2, 7.1    No frame's first side-info word is accepted before its set
+                        is committed, and no frame-start word after a core reset
+                        before the new commit
+Interface Spec. 3, 4    A commit is accepted when ``BUSY`` is 0, and refused with
+                        ``COMMIT_REFUSED`` while the core is in reset
+Interface Spec. 3       Commits of a width of 32 or 3872, or of a height of 2168,
+                        are refused at the start of every run, and leave ``PENDING``
+                        at 0
+Interface Spec. 3       ``ID`` reads 0x464E5452, every access has no wait state and
+                        an OKAY response
+Watchdog                No transfer on any stream for 20,000 cycles, or a run longer
+                        than 64 cycles a block plus 5,000 a frame
+======================  ============================================================
 
 The case data are built to make small faults visible. Every quantizer level
 0 to 63 is used in filtered blocks of every run but the counter run, the
