@@ -234,7 +234,8 @@ loads after global-route repair. A ``BUFx24`` SLVT root buffer stands at the
 SRAM clock pin then gets a leaf buffer of its own, fed from the net above the
 leaf buffer of the nearest register on its branch. Electrical repair (20% slew
 margin) and setup and hold repair with the clock tree margins follow, with the
-SDC read again on the built tree.
+SDC read again on the built tree. Hold is repaired once more after the
+repaired cells have been legalized and mirrored (section 6).
 
 The tree builder takes every clock gate's ``CLK`` pin for a macro sink. On
 ``clk`` it builds one tree for the 960 gate pins (the gates and their
@@ -568,7 +569,11 @@ Hold takes the largest optimism of the three runs, rounded up to the next
 global-route estimate 21.6 ps, both on scan inputs (``scan_in[6]`` and
 ``scan_in[7]``) whose first flops the routed tree clocked about 46 ps after
 the mean arrival that the port delays count from, while the estimates saw
-less of that lag. Both stages therefore repair hold to 25 ps. The route
+less of that lag. Both stages therefore repair hold to 25 ps, on every
+endpoint, which on run r10 took about 14,000 hold buffers more than the
+former margins and three points of utilization. The tree stage repairs hold
+a second time after legalizing and mirroring its cells, which had moved
+repaired endpoints by up to 24 ps on its estimate. The route
 margins cover the ECO's OpenRCX parasitics against the sign-off command's
 own extraction, which read the worst hold 0.3 ps better than the flow's in
 r3. Placement repairs no hold, and no stage reads the floorplan margins.

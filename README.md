@@ -163,7 +163,11 @@ core reset lasts at least two clock edges and the flag only matters in the
 first, and bit 14 of the frame counter, which the counter run kills. The RC
 table was calibrated on the same 1,000 paths on which it was first judged.
 The ECO stage repairs hold in functional mode only, and shift mode is met
-on r5 because its hold paths are the same scan links.
+on r5 because its hold paths are the same scan links. The 25 ps hold margins
+of the tree and global-route stages apply to every endpoint, though run r6's
+optimism was measured on scan-input paths, and cost about 14,000 hold
+buffers and three points of utilization on run r10 (`runs/r10_build.rst`),
+whose power has not been measured.
 
 ## Documents
 
