@@ -234,7 +234,8 @@ loads after global-route repair. A ``BUFx24`` SLVT root buffer stands at the
 SRAM clock pin then gets a leaf buffer of its own, fed from the net above the
 leaf buffer of the nearest register on its branch. Electrical repair (20% slew
 margin) and setup and hold repair with the clock tree margins follow, with the
-SDC read again on the built tree.
+SDC read again on the built tree. Hold is repaired once more after the
+repaired cells have been legalized and mirrored (section 6).
 
 The tree builder takes every clock gate's ``CLK`` pin for a macro sink. On
 ``clk`` it builds one tree for the 960 gate pins (the gates and their
@@ -542,14 +543,14 @@ stage's estimate against the extracted routed block before its ECO stage.
 (``STAGE_PARASITICS`` of ``placement``, ``global_routing`` or a SPEF), with
 the present RC table. It has no make target. The hold figures of run r6 come
 from its stage reports and its ECO stage's figures before repair. The table
-below gives those slacks and the margins in use, in ps.
+below gives those slacks and the margins set from them, in ps.
 
 =====  =======================  ===========  ==========  ===========  ==========  ==========  ======  ======
 Stage  Estimate                 r2 setup SS  r2 hold FF  r3 setup SS  r3 hold FF  r6 hold FF  Setup   Hold
 =====  =======================  ===========  ==========  ===========  ==========  ==========  ======  ======
 place  placement, ideal clocks  +5.1         -14.2       +15.5        -14.2       -           15      0
-cts    placement                -5.6         -1.5        +16.6        -4.6        -2.3        20      1
-grt    global route             +1.1         -2.5        +1.5         -31.7       -3.9        35      0
+cts    placement                -5.6         -1.5        +16.6        -4.6        -2.3        20      25
+grt    global route             +1.1         -2.5        +1.5         -31.7       -3.9        35      25
 route  extracted                -6.8         +2.1        -32.7        -5.4        -25.5       5       2
 =====  =======================  ===========  ==========  ===========  ==========  ==========  ======  ======
 
@@ -563,26 +564,27 @@ placement stages take their optimism up to the global-route estimate, 15.1
 and 14.0 ps in r3 (1.2 and 11.9 ps against extraction in r2), likewise
 rounded up.
 
-Hold takes no margin where the estimate was pessimistic in runs r2 and r3,
-and 1 ps at the tree stage, where r3's estimate was 0.8 ps optimistic. In
-run r6 the tree stage's estimate was 23.2 ps optimistic and the global-route
-estimate 21.6 ps, both on scan inputs (``scan_in[6]`` and ``scan_in[7]``)
-whose first flops the routed tree clocked about 46 ps after the mean arrival
-that the port delays count from, so the stage margin check misses
-(``signoff/pending``). A trial with 25 ps at both stages added about 14,000
-hold buffers and three points of utilization, and the detailed router's
-first iteration took more than twice as long as run r9's, so the margins
-were kept (record of run r10, section 3). The route margins cover the ECO's
-OpenRCX parasitics against the sign-off command's own extraction, which read
-the worst hold 0.3 ps better than the flow's in r3. Placement repairs no
-hold, and no stage reads the floorplan margins.
+Hold takes the largest optimism of the three runs, rounded up to the next
+5 ps. In run r6 the tree stage's estimate was 23.2 ps optimistic and the
+global-route estimate 21.6 ps, both on scan inputs (``scan_in[6]`` and
+``scan_in[7]``) whose first flops the routed tree clocked about 46 ps after
+the mean arrival that the port delays count from, while the estimates saw
+less of that lag. Both stages therefore repair hold to 25 ps, on every
+endpoint, which on run r10 took about 14,000 hold buffers more than the
+former margins and three points of utilization (record of run r10, section
+3). The tree stage repairs hold
+a second time after legalizing and mirroring its cells, which had moved
+repaired endpoints by up to 24 ps on its estimate. The route
+margins cover the ECO's OpenRCX parasitics against the sign-off command's
+own extraction, which read the worst hold 0.3 ps better than the flow's in
+r3. Placement repairs no hold, and no stage reads the floorplan margins.
 
 The own check judges the clock tree stage. The worst post-CTS slack of both
 clocks (``reports/cts.rpt``) less its margin must be no better than the
 worst slack of the routed block before its ECO stage (``8_route.odb``, timed
 on ``8_route.spef``, the extraction that the ECO stage makes of it) and
 within 30 ps of it. ``make own-checks-margin-test`` judges made-up reports
-with run r6's slacks: at the tree hold margin of 1 ps the check reads
+with run r6's slacks: at the former tree hold margin of 1 ps the check reads
 -22.2 ps and fails, and it fails on a routed-block report timed on another
 SPEF or database, or missing.
 
@@ -623,8 +625,8 @@ was timed only after the ECO stage's threshold-voltage swaps, which repair
 the hold that the margin has to predict, so r5 has no stage margin figure.
 On run r6 (whose routed block run r8 reused) the tree stage gave -2.3 ps of
 hold and the routed block before the ECO stage -25.5 ps, 22.2 ps under the
--3.3 ps that the tree hold margin of 1 ps predicted, which misses the
-target (section 6). Run r5's RC figures are
+-3.3 ps that the former tree hold margin of 1 ps predicted, which misses the
+target and set the present hold margins (section 6). Run r5's RC figures are
 nearer than r3's and still miss, so the RC target stays open after the
 three attempts of section 5 (``signoff/pending``).
 

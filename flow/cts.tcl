@@ -489,6 +489,13 @@ repair_timing -setup -setup_margin $setup_margin(cts)
 repair_timing -hold -hold_margin $hold_margin(cts) -setup_margin $setup_margin(cts)
 detailed_placement
 optimize_mirroring
+
+# Legalizing and mirroring the repaired block moved hold endpoints by up to
+# 24 ps on its estimate (run r10: a shift path repaired to +17.4 ps read
+# -6.1 ps after them), so hold is repaired once more on the final placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin(cts) -setup_margin $setup_margin(cts)
+detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------

@@ -25,8 +25,8 @@ ECO stage of commit 44a8542 (SIGNOFF PASS); the design area is the flow's
 final report. Run r8 is run r6's routed block with the ECO stage of commit
 7a30500 and gives the sign-off command's figures. Run r9, the build of
 release 1.1, gives the flow's global-route estimates and the router's
-result; it was stopped in its ECO stage. Run r10 and its trial r10a, with
-25 ps hold margins, give the flow's global-route estimates.
+result; it was stopped in its ECO stage. Run r10, and r10b with the former
+hold margins, give the flow's global-route estimates.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -52,10 +52,8 @@ r8      7a30500     sign-off, ECO       +15.2 ps   0 ps       +2.0 ps /    0    
                     on r6's route                             +2.0 ps
 r9      e3a65f2     detailed route,     +35.0 ps   0 ps       -3.9 ps      0         0      27,418 (58%)
                     ECO stopped
-r10     a81d4a5     global route,       +35.1 ps   0 ps       -0.9 ps      0         n/a    27,324 (58%)
-                    routing
-r10a    80e05a4     global route,       +35.0 ps   0 ps       +24.7 ps     0         n/a    28,752 (61%)
-                    route stopped
+r10     80e05a4     global route        +35.0 ps   0 ps       +24.7 ps     0         n/a    28,752 (61%)
+r10b    9edd6fe     global route        +35.1 ps   0 ps       -0.9 ps      0         n/a    27,324 (58%)
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -102,9 +100,9 @@ given as the one it preceded.
   r8, the clock tree's delay and reach buffers, and the tests of the views,
   stamps and own-check verdicts.
 - ``r10_build.rst``: the build of the RTL that lets blocks outside a frame
-  pass after a core reset, so far through global route, and the trial of
-  25 ps hold margins at the tree and global-route stages, stopped in its
-  router's first iteration.
+  pass after a core reset, with 25 ps hold margins at the tree and
+  global-route stages, against the former margins (r10b), through global
+  route, and the first iteration of both routes, which did not end.
 - ``r9_placement.png``, ``r9_congestion.png`` and ``r9_drc_first.png``: the
   pictures of run r9 (``make records``), byte for byte those of run r6.
 - ``r8_ir_vdd.png``, ``r8_ir_vss.png`` and ``r8_paths.txt``: the drop maps

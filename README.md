@@ -29,13 +29,13 @@ Through detailed routing it repeated run r6, and so run r8, to the digit
 (`runs/r9_build.rst`); it was stopped in its ECO stage, and its build folder
 did not survive. Run r10 builds the present commit from an empty folder:
 the RTL in which blocks without a frame-start flag pass at once after a core
-reset (commit 069c5da, Block Specification, section 7.1) and corner
-conditions read from the cells' Liberty (`runs/r10_build.rst`). Its
-routing, ECO stage and sign-off have not ended, so the layout figures below
-are still run r8's, of the earlier RTL. A trial beside it with hold margins
-of 25 ps at the tree and global-route stages, to meet the stage margin
-target, added about 14,000 hold buffers and more than doubled the router's
-first iteration, and was stopped (flow document, section 6).
+reset (commit 069c5da, Block Specification, section 7.1), hold margins of
+25 ps at the tree and global-route stages (flow document, section 6) and
+corner conditions read from the cells' Liberty (`runs/r10_build.rst`). It
+has been built through global routing (no overflow, setup +35.0 ps and hold
++24.7 ps on the estimate); its detailed routing, ECO stage and sign-off
+have not run to their end, so the layout figures below are still run r8's,
+of the earlier RTL.
 
 The register clock insertion is 333.5 ps at SS (238.2 at FF, 269.3 at TT),
 which keeps 16.5 ps of the 350 ps cap, more than the 10 ps of the clock
@@ -92,7 +92,7 @@ measured again.
 | Core insertion delay | 350 ps or less, macro clock pins included; the clock item keeps 10 ps | 333.5 ps at SS (gated 331.1, SRAM pins 327.7), 269.3 at TT, 238.2 at FF, extracted; 16.5 ps of reserve (run r6: 344.4, 5.6 ps) | 7a30500, run r8 | met |
 | Static IR drop | 3% per rail or less | VDD 1.14%, VSS 1.38% (sign-off `ir`; maps in `runs/r8_build.rst`) | 7a30500, run r8 | met |
 | RC correlation | path delay within +/-5%, mean within 2% | worst 9.86%, 7 of 1,000 paths outside; mean -0.52% (r6: 9.86%, 8 outside; r5: 8.90%, 12 outside; r3: 18.47%; on r2, where the table was fitted: +4.67%, 0 outside) | 7a30500, run r8 | open after three attempts: the estimate cannot follow those nets |
-| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | against the routed block before its ECO stage: setup 2.6 ps under it (+20.9 less 20 against +3.5 ps), hold 22.2 ps over it (-2.3 less 1 against -25.5 ps) | run r6's routed block, reused by run r8 (7a30500) | setup met; hold missed (`signoff/pending`); a 25 ps hold margin trial was stopped in routing (run r10 record, section 3) |
+| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | against the routed block before its ECO stage: setup 2.6 ps under it (+20.9 less 20 against +3.5 ps), hold 22.2 ps over it (-2.3 less 1 against -25.5 ps) | run r6's routed block, reused by run r8 (7a30500) | setup met; hold missed (`signoff/pending`); the tree and global-route hold margins are now 25 ps, and run r10, built with them, is not yet routed |
 | DRC, LVS, antennas | no error | sign-off drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 7a30500, run r8 | met |
 | Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 8efb743, run r5 | met |
 | Slew and capacitance | 320 ps and the cells' limits | sign-off `electrical` passes 13 of 13: worst slew 314.1 ps at SS after the ECO stage split the one net over the limit | 7a30500, run r8 | met |
@@ -165,10 +165,11 @@ core reset lasts at least two clock edges and the flag only matters in the
 first, and bit 14 of the frame counter, which the counter run kills. The RC
 table was calibrated on the same 1,000 paths on which it was first judged.
 The ECO stage repairs hold in functional mode only, and shift mode is met
-on r5 because its hold paths are the same scan links. The tree and
-global-route hold margins (1 and 0 ps) do not cover the 23.2 and 21.6 ps by
-which run r6's estimates were optimistic on scan-input paths, and a margin
-on those paths alone is not built.
+on r5 because its hold paths are the same scan links. The 25 ps hold margins
+of the tree and global-route stages apply to every endpoint, though run r6's
+optimism was measured on scan-input paths, and cost about 14,000 hold
+buffers and three points of utilization on run r10 (`runs/r10_build.rst`),
+whose power has not been measured.
 
 ## Documents
 
