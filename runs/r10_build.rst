@@ -104,19 +104,22 @@ The comparison showed the machine, not the margin: the table below gives
 the router's own elapsed time at each tenth of the first iteration, the
 first half of each with CI running beside it.
 
-==========  ==============  ==============
-Completed   Run r10         r10b
-==========  ==============  ==============
-10%         5 min 29 s      3 min 8 s
-30%         16 min 40 s     11 min 7 s
-50%         29 min 43 s     21 min 48 s
-70%         54 min 20 s     48 min 46 s
-90%         1 h 30 min 11 s __R10B_90__
-==========  ==============  ==============
+=========  ===============  ==============
+Completed  Run r10          r10b
+=========  ===============  ==============
+10%        5 min 29 s       3 min 8 s
+30%        16 min 40 s      11 min 7 s
+50%        29 min 43 s      21 min 48 s
+70%        54 min 20 s      48 min 46 s
+80%        1 h 10 min 29 s  1 h 4 min 54 s
+=========  ===============  ==============
 
-At 70% run r10 took 11% longer than r10b, and both ran far slower than
-run r9 on a machine of the same kind. Neither route could end, with the
-ECO stage and sign-off after it, within this session.
+At 80% run r10 had taken 9% longer than r10b, and both ran far slower than
+run r9 on a machine of the same kind. The margin was therefore kept
+(commit a81d4a5 had withdrawn it on the first comparison, and the present
+commit restores it). Neither route could end, with the ECO stage and
+sign-off after it, before this record was written, and r10b's route was
+still in its first iteration.
 
 5. Open
 =======
