@@ -121,12 +121,60 @@ commit restores it). Neither route could end, with the ECO stage and
 sign-off after it, before this record was written, and r10b's route was
 still in its first iteration.
 
-5. Open
+5. Clock insertion estimate
+===========================
+
+The tree stage's report (``reports/cts_insertion.rpt``) puts the latest
+``clk`` register at 355.0 ps at SS (mean 307.5 ps, skew 72.0 ps), and that
+of r10b at 349.6 ps, against 336.7 ps on run r6, whose routed block then
+read 352.6 ps extracted before its ECO stage, 15.9 ps later. The
+requirements cap the core insertion at 350 ps, and the clock item keeps
+10 ps of it (340 ps).
+
+An OpenSTA session outside the flow timed run r10's ``7_grt.odb`` at SS with
+the global-route estimate and the SDC helper's clock arrivals, midway
+between early and late, which are the figures that the own checks and the
+ECO stage read. It found 4,156 ``clk`` pins later than 335 ps, the latest at
+365.4 ps. The latest lie on the register tree (``clk_root18930_regs``),
+whose root the tree builder padded with five delay buffers
+(``delaybuf_91_clk`` to ``delaybuf_95_clk``, about 100 ps at SS) to match
+the gated branches:
+
+=======================================  ==========  ========================
+Leaf buffer                              Latest pin  Distance from its driver
+=======================================  ==========  ========================
+``clkbuf_leaf_2_clk_root18930_regs``     365.4 ps    53.9 um
+``clkbuf_leaf_14_clk_root18930_regs``    364.8 ps    50.3 um
+``clkbuf_leaf_3_clk_root18930_regs``     362.4 ps    48.9 um
+``clkbuf_leaf_15_clk_root18930_regs``    361.6 ps    57.9 um
+``clkbuf_leaf_4_clk_root18930_regs``     357.6 ps    36.9 um
+``clkbuf_leaf_13_clk_root18930_regs``    356.2 ps    38.3 um
+=======================================  ==========  ========================
+
+All six hang on ``clkbuf_5_10_0_clk_root18930_regs``, which drives ten
+leaves. The latest gated pins, behind the write clock gates of the reference
+bank pairs, read up to 349.3 ps. The ECO stage feeds only a leaf buffer
+farther than 60 um from its driver (flow document, section 4.8), so it would
+feed none of these. If extraction adds to this tree what it added on run r6,
+the routed block misses the 350 ps limit by about 21 ps before its ECO stage
+(355.0 ps and 15.9), and the ECO stage as it stands does not mend that. The
+measurement on the extracted block is still to come.
+
+The padding follows from the gated branches. Of the 995 clock gates,
+clones included, 982 drive a single buffer that drives two leaf buffers,
+for 24 registers at most (a count on ``7_grt.odb``), so each gated
+branch has two buffer levels below its gate, and the register tree's root
+is padded to match; 99 delay buffers stand in the tree.
+
+6. Open
 =======
 
 - Detailed routing, the ECO stage, finish, views, sign-off, own checks and
   the release run of run r10. The folder holds its databases through
   global routing.
+- The core clock insertion on the extracted block, which the estimates of
+  section 5 put over the 350 ps limit, on leaves that the ECO stage does
+  not feed.
 - The 25 ps margin acts on every hold endpoint, while run r6's optimism was
   measured on scan inputs only: a margin on the port paths alone would need
   far fewer than the 14,000 extra buffers, and their power is not measured.

@@ -35,7 +35,10 @@ corner conditions read from the cells' Liberty (`runs/r10_build.rst`). It
 has been built through global routing (no overflow, setup +35.0 ps and hold
 +24.7 ps on the estimate); its detailed routing, ECO stage and sign-off
 have not run to their end, so the layout figures below are still run r8's,
-of the earlier RTL.
+of the earlier RTL. Its clock tree stage puts the latest register at
+355.0 ps at SS, over the 350 ps limit, on leaf buffers within 60 um of
+their driver, which the ECO stage does not feed (`runs/r10_build.rst`,
+section 5).
 
 The register clock insertion is 333.5 ps at SS (238.2 at FF, 269.3 at TT),
 which keeps 16.5 ps of the 350 ps cap, more than the 10 ps of the clock
@@ -169,7 +172,11 @@ on r5 because its hold paths are the same scan links. The 25 ps hold margins
 of the tree and global-route stages apply to every endpoint, though run r6's
 optimism was measured on scan-input paths, and cost about 14,000 hold
 buffers and three points of utilization on run r10 (`runs/r10_build.rst`),
-whose power has not been measured.
+whose power has not been measured. On run r10 the clock tree came out later than on
+run r6 (355.0 ps at SS at the tree stage against 336.7, and 365.4 ps on the
+global-route estimate, on the register tree behind five delay buffers),
+so its routed block is likely to miss the insertion limit, which the ECO
+stage mends only for leaf buffers farther than 60 um from their driver.
 
 ## Documents
 
