@@ -102,7 +102,10 @@ given as the one it preceded.
 - ``r10_build.rst``: the build of the RTL that lets blocks outside a frame
   pass after a core reset, with 25 ps hold margins at the tree and
   global-route stages, against the former margins (r10b), through global
-  route, and the first iteration of both routes, which did not end.
+  route; the routes of both, the third of which had ended three iterations
+  when the record was written; the clock insertion estimate over the
+  350 ps limit, and a trial of the tree stage in which the clock gates
+  drive their registers.
 - ``r9_placement.png``, ``r9_congestion.png`` and ``r9_drc_first.png``: the
   pictures of run r9 (``make records``), byte for byte those of run r6.
 - ``r8_ir_vdd.png``, ``r8_ir_vss.png`` and ``r8_paths.txt``: the drop maps

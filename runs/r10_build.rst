@@ -117,9 +117,34 @@ Completed  Run r10          r10b
 At 80% run r10 had taken 9% longer than r10b, and both ran far slower than
 run r9 on a machine of the same kind. The margin was therefore kept
 (commit a81d4a5 had withdrawn it on the first comparison, and the present
-commit restores it). Neither route could end, with the ECO stage and
-sign-off after it, before this record was written, and r10b's route was
-still in its first iteration.
+commit restores it). Neither of those routes ended.
+
+A third route of run r10 started at 02:34 UTC on 26 December in a new clean
+clone of commit 3f798b8, whose flow files equal those of 80e05a4: ``make
+signoff SIGNOFF_ARGS=--record`` found every stage through global routing
+current by its content stamps and began at detailed routing. Beside it
+ran only the timing sessions of section 5 and the trial of section 6, at
+two or three threads. The table below gives its iterations against run r9's
+(router's own elapsed time and violation count at the end of each).
+
+=========  ==========  ===============  ==========  =========
+Iteration  Run r10                      Run r9
+---------  ---------------------------  ---------------------
+           Violations  Time             Violations  Time
+=========  ==========  ===============  ==========  =========
+0          26,759      1 h 22 min 14 s  25,201      41:18
+1          4,166       2 h 7 min 17 s   3,735       64:49
+2          2,658       1 h 37 min 35 s  2,424       47:04
+=========  ==========  ===============  ==========  =========
+
+Each iteration took about twice as long as run r9's, on similar counts, and
+the router's peak was 43.3 GB. When this record was written (07:55 UTC), the
+router had begun iteration 3. Run r9 needed 49 minutes more from there,
+about 1 h 40 min at this pace, which is more than the time left to this
+build on this machine. The route was therefore stopped at 08:00 UTC, in
+iteration 3, so that CI could run on the records. The router writes
+nothing before its last iteration, so the three iterations are lost and
+no routed database of run r10 exists.
 
 5. Clock insertion estimate
 ===========================
@@ -166,15 +191,57 @@ for 24 registers at most (a count on ``7_grt.odb``), so each gated
 branch has two buffer levels below its gate, and the register tree's root
 is padded to match; 99 delay buffers stand in the tree.
 
-6. Open
+6. Trial: the clock gates drive their registers
+===============================================
+
+One change to the tree stage was tried on run r10's ``5_scan.odb``, on a
+copy of the stage in a folder of its own at three threads, beside the
+route; it is not in the flow. After the tree builder and the reach
+buffers, each clock gate that drives a single buffer (982 of 995) drives
+its registers itself: that buffer and the two leaf buffers below it go
+(2,946 buffers), and two of the five delay buffers at the register tree's
+root go with them, so that the ungated registers move as far as the gated
+ones. The rest of the stage ran unchanged. Made in the same session as the
+repairs, the change stopped ``repair_design`` with a segmentation fault, so
+the trial saved the database after the change and ran the rest of the
+stage in a second session. The table below gives the stage's own reports.
+
+================================  ================  ================
+Figure (tree stage, estimate)     Run r10           Trial
+================================  ================  ================
+``clk`` insertion at SS, max      355.0 ps          328.4 ps
+``clk`` insertion at SS, mean     307.5 ps          281.0 ps
+``clk`` skew at SS                72.0 ps           70.9 ps
+``clk`` insertion at FF, max      247.4 ps          227.9 ps
+``hclk`` skew at SS               10.6 ps           25.6 ps
+Before repair, setup and hold     -187.3, -60.8 ps  -157.4, -61.7 ps
+After repair, setup and hold      +19.4, +24.4 ps   +19.2, +23.8 ps
+Hold buffers in the database      18,215            18,144
+Instances                         115,319           112,298
+================================  ================  ================
+
+The change takes 26.6 ps off the latest register at SS with the same
+setup, hold and hold buffers, and no slew or capacitance violation in the
+stage's report. The ``hclk`` gates lost their levels too, while the
+``hclk`` register tree kept its padding, so its skew grew from 10.6 to
+25.6 ps; a change for the flow would trim each clock's register tree by
+the levels that its own gates lose. The clock slew at TT, which sign-off
+bounds at 60 ps with up to 24 registers on a gate, was not measured.
+Global routing of the trial was started twice beside the route and
+stopped both times by a memory guard, which ends such side jobs when less
+than 1.8 GB is free, so the trial has no global-route figures.
+
+7. Open
 =======
 
 - Detailed routing, the ECO stage, finish, views, sign-off, own checks and
   the release run of run r10. The folder holds its databases through
-  global routing.
+  global routing. On this machine the route alone takes about seven hours
+  and writes nothing until it ends.
 - The core clock insertion on the extracted block, which the estimates of
   section 5 put over the 350 ps limit, on leaves that the ECO stage does
-  not feed.
+  not feed. The trial of section 6 is the candidate for the tree stage; it
+  needs a new route.
 - The 25 ps margin acts on every hold endpoint, while run r6's optimism was
   measured on scan inputs only: a margin on the port paths alone would need
   far fewer than the 14,000 extra buffers, and their power is not measured.

@@ -33,12 +33,17 @@ reset (commit 069c5da, Block Specification, section 7.1), hold margins of
 25 ps at the tree and global-route stages (flow document, section 6) and
 corner conditions read from the cells' Liberty (`runs/r10_build.rst`). It
 has been built through global routing (no overflow, setup +35.0 ps and hold
-+24.7 ps on the estimate); its detailed routing, ECO stage and sign-off
++24.7 ps on the estimate), and its detailed routing, about twice as slow on
+this machine as run r9's, had ended three of its iterations when this was
+written (section 4 of that record); the route, its ECO stage and sign-off
 have not run to their end, so the layout figures below are still run r8's,
 of the earlier RTL. Its clock tree stage puts the latest register at
 355.0 ps at SS, over the 350 ps limit, on leaf buffers within 60 um of
 their driver, which the ECO stage does not feed (`runs/r10_build.rst`,
-section 5).
+section 5). A trial of the tree stage in which each clock gate drives its
+registers without buffer levels below it put the latest register at
+328.4 ps with the same setup and hold (section 6 of that record); it is not
+in the flow, since it needs a new route.
 
 The register clock insertion is 333.5 ps at SS (238.2 at FF, 269.3 at TT),
 which keeps 16.5 ps of the 350 ps cap, more than the 10 ps of the clock
