@@ -124,7 +124,8 @@ Scan swap           ``scan_swap``     ``flow/scan_swap.py``                   ``
 Global placement    ``place_global``  ``flow/place.tcl``                      ``4_1_place_global.odb``       4
 Detailed placement  ``place``         ``flow/place.tcl``                      ``4_place.odb``                4
 Scan stitching      ``scan``          ``flow/scan_stitch.py``                 ``5_scan.odb``, ``5_scan.v``   8
-Clock tree          ``cts``           ``flow/cts.tcl``                        ``6_cts.odb``                  8
+Clock tree          ``cts_tree``      ``flow/cts.tcl``                        ``6_1_cts_tree.odb``           8
+Post-tree repair    ``cts``           ``flow/cts_repair.tcl``                 ``6_cts.odb``                  8
 Global route        ``grt``           ``flow/grt.tcl``                        ``7_grt.odb``                  8
 Detailed route      ``route``         ``flow/route.tcl``                      ``8_route.odb``                12
 ECO                 ``eco``           ``flow/eco.tcl``, ``flow/extract.tcl``  ``9_eco.odb``                  8
@@ -144,7 +145,8 @@ is sourced by), so a build folder that is moved, or copied with its dates
 (``cp -a``), redoes nothing. The platform stamp hashes the platform's
 ``config.mk``, ``lib`` and ``lef``, and synthesis its script, ``design.json``,
 the RTL, ``platform.tcl``, ``NUM_PRED``, ``ABC_SCRIPT`` and the Yosys version.
-Each later stage hashes its script and ``platform.tcl``, from placement on also
+Each later stage hashes its script and ``platform.tcl`` (both clock tree
+stages also ``flow/cts_setup.tcl``), from placement on also
 ``constraints/func.sdc``, ``flow/rc.tcl``, ``flow/rc_table.tcl``,
 ``flow/margins.tcl`` and ``/opt/signoff/sdc.tcl``, and the detailed route and
 ECO their thread count, on which their result depends. The views follow make's
@@ -283,6 +285,19 @@ two. The latest ungated register of the stage's estimate,
 hung behind the same buffer until the ECO stage fed their leaf one level
 up (section 4.8).
 
+The tree builder hangs one buffer under most gate clones and one or two
+leaf buffers under that, for at most 24 registers, and the delay buffers at
+the top of the ungated tree match those levels. On run r10 this put the
+latest ``clk`` register at 355.0 ps at SS on the stage's estimate, over the
+350 ps requirement. The tree stage therefore connects the registers of each
+such gate to the gate itself, removes the buffers between them, and takes
+two delay buffers off the chain at the top of the ungated tree, so that
+both trees lose about the same delay. A clock without such a chain
+(``hclk``) keeps its gated branches. The stage then saves its database
+(``6_1_cts_tree.odb``), and the repairs run in a session of their own,
+because in a trial on run r10 the repair that followed the same change in
+one session crashed (signal 11).
+
 4.7 Routing
 -----------
 
@@ -293,6 +308,18 @@ hold with the global-route margins, and routes again incrementally after each
 repair. ``detailed_route`` runs at most 64 iterations with 12 threads and about
 40 GB, so it runs alone. Run r2 converged in six iterations at a peak of 40.2 GB
 (the record of run r2, section 4).
+
+After each iteration the router writes a snapshot database into
+``build/pnr/route_snapshots``, in a folder for each part of the route. When
+the stage starts again on the same ``7_grt.odb`` with the same stamp, it
+reads the latest snapshot and routes on from there. Nets that have wires
+keep them, since the router's three rip-up iterations then pass them by,
+and its repair iterations take over. A snapshot folder of other inputs is
+removed, and the whole folder goes once ``8_route.odb`` is written.
+``reports/route_parts.txt`` gives each part and where it started, and make
+keeps the log of a stopped part beside the new one. A resumed route counts
+its iterations from zero again and is not the same as a route in one piece,
+so the run record says how its database was made.
 
 4.8 ECO
 -------

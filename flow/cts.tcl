@@ -1,96 +1,19 @@
 # ----------------------------------------------------------------------
 # cts.tcl
-# Clock tree, SRAM clocks and post-tree repair
+# Clock gates, scan enable and clock tree
 # ----------------------------------------------------------------------
 
-set pnr_dir $::env(PNR_DIR)
-set reports $pnr_dir/reports
-set flow_dir [file dirname [info script]]
-file mkdir $reports
-
-set_thread_count $::env(THREADS)
-source $::env(PLATFORM_TCL)
-
-# ----------------------------------------------------------------------
-# Corners and design
-# ----------------------------------------------------------------------
-
-define_corners ss ff
-foreach lib $libs_ss {
-  read_liberty -corner ss $lib
-}
-foreach lib $libs_ff {
-  read_liberty -corner ff $lib
-}
-
-read_db $pnr_dir/5_scan.odb
-read_sdc $::env(FUNC_SDC)
-
-source $flow_dir/rc.tcl
-source $::env(MARGINS)
-set_dont_use $dont_use
-
-# ----------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------
-
-# Latency of every register and SRAM clock pin, midway between early and
-# late, from the helper that the SDC sources
-proc report_insertion {file} {
-  set out [open $file w]
-  puts $out [format "%-6s %-6s %6s %9s %9s %9s %9s" clock corner sinks min_ps mean_ps max_ps skew_ps]
-  dict for {clock pins} [::clock_arrival::latencies] {
-    set times {}
-    dict for {pin corners} $pins {
-      dict for {corner seconds} $corners {
-        dict lappend times $corner [expr {$seconds * 1e12}]
-      }
-    }
-    dict for {corner values} $times {
-      set low  [tcl::mathfunc::min {*}$values]
-      set high [tcl::mathfunc::max {*}$values]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      puts $out [format "%-6s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $values] \
-        $low $mean $high [expr {$high - $low}]]
-    }
-  }
-  close $out
-  puts [exec cat $file]
-}
-
-proc worst_slack {clock corner side} {
-  set paths [find_timing_paths -path_group $clock -corner $corner -path_delay $side -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return "none"
-  }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
-}
-
-proc report_stage {name} {
-  set file $::reports/$name.rpt
-  set out [open $file w]
-  foreach clock $::env(CLOCKS) {
-    puts $out [format "%-6s setup ss %8s ps   hold ff %8s ps" $clock \
-      [worst_slack $clock ss max] [worst_slack $clock ff min]]
-  }
-  close $out
-  report_tns -max >> $file
-  report_tns -min >> $file
-  report_design_area >> $file
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $::reports/${name}_setup_ss.rpt
-  report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $::reports/${name}_hold_ff.rpt
-  puts [exec cat $file]
-}
+set cts_input 5_scan.odb
+source [file dirname [info script]]/cts_setup.tcl
 
 # ----------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the registers, so their clock pins wait until the tree is built
-set sram_clocks {}
+# well before the registers, so their clock pins wait until the tree is built.
+# Each pin keeps the name of its net as a property of its SRAM.
+set sram_clocks 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -99,11 +22,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+    incr sram_clocks
+    odb::dbStringProperty_create $inst "cts_clock_[[$iterm getMTerm] getName]" [[$iterm getNet] getName]
     $iterm disconnect
   }
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off"
+puts "cts: $sram_clocks SRAM clock pins taken off"
 
 # ----------------------------------------------------------------------
 # Clock gates beside their registers
@@ -280,14 +204,6 @@ while {[llength $old_nets]} {
 }
 puts "cts: [llength $se_pins] gate SE pins on $se_buffers buffers, $removed unloaded buffers removed"
 
-# The test inputs are held by case analysis, which electrical repair would
-# skip, and they switch in shift mode
-proc free_test_inputs {} {
-  if {[llength $::env(TEST_INPUTS)]} {
-    unset_case_analysis [get_ports $::env(TEST_INPUTS)]
-  }
-}
-
 # One tie cell for each constant pin, beside it. Synthesis maps each
 # constant to a single tie cell, and on run r4 the constant-0 net ran
 # 156 um from the north-east corner to scan flops on the south edge, with
@@ -389,122 +305,145 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------
-# SRAM clock pins onto the register tree
+# Gated branches without buffer levels
 # ----------------------------------------------------------------------
 
-# Whether a leaf net hangs below the named net through buffers only
-proc below_through_buffers {leaf root} {
-  set net $leaf
-  while {[$net getName] ne $root} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
+# The tree builder hangs one buffer under most gate clones and two leaf
+# buffers under that, two levels for at most gate_sinks registers, and pads
+# the register tree of the same clock with delay buffers at its root to
+# match. On run r10 this put the latest clk register at 355.0 ps at SS on
+# the tree estimate, over the 350 ps requirement. Each such gate therefore
+# drives its registers itself, and the register root loses as many delay
+# buffers as the levels its clock's gates lose. A clock without delay
+# buffers at its register root keeps its gated branches as built.
+set gate_levels 2
+
+# The clock port above a net, through buffers only, or "" for none
+proc clock_above {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
+      return ""
     }
     set net [[$inst findITerm A] getNet]
   }
-  return 1
+  if {[lsearch -exact $::env(CLOCKS) [$net getName]] < 0} {
+    return ""
+  }
+  return [$net getName]
 }
 
-# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
-# the net that feeds the leaf buffer of the nearest register on its branch,
-# so it is clocked as late as that register
-set registers {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
-    lappend registers $inst
-  }
-}
-set count 0
-foreach entry $sram_clocks {
-  lassign $entry iterm root
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set ranked {}
-  foreach register $registers {
-    lassign [$register getLocation] rx ry
-    lappend ranked [list [expr {abs($rx - $x) + abs($ry - $y)}] $register]
-  }
-  set leaf ""
-  foreach pair [lsort -integer -index 0 $ranked] {
-    set candidate [[[lindex $pair 1] findITerm CLK] getNet]
-    if {[below_through_buffers $candidate $root]} {
-      set leaf $candidate
-      break
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
     }
   }
-  if {$leaf eq ""} {
-    error "cts: no leaf of $root for [[$iterm getInst] getName]"
+  return $loads
+}
+
+proc is_buffer {iterm} {
+  string match BUF* [[[$iterm getInst] getMaster] getName]
+}
+
+# Gates whose output drives one buffer, which drives registers and leaf
+# buffers of registers only, with those buffers and registers
+proc gated_branches {block} {
+  set gates [dict create]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set loads [input_loads [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]]} {
+      continue
+    }
+    set buffers $loads
+    set sinks {}
+    set shallow 1
+    foreach load [input_loads [[[[lindex $loads 0] getInst] findITerm Y] getNet]] {
+      if {![is_buffer $load]} {
+        lappend sinks $load
+        continue
+      }
+      lappend buffers $load
+      foreach sink [input_loads [[[$load getInst] findITerm Y] getNet]] {
+        if {[is_buffer $sink]} {
+          set shallow 0
+        }
+        lappend sinks $sink
+      }
+    }
+    set clock [clock_above [[$gate findITerm CLK] getNet]]
+    if {$shallow && $clock ne ""} {
+      dict lappend gates $clock [list $gate $buffers $sinks]
+    }
   }
-  if {[$leaf getName] eq $root} {
-    $iterm connect $leaf
-    puts "cts: [[$iterm getInst] getName] joins [$leaf getName]"
+  return $gates
+}
+
+# Delay buffers in a chain above the register root, nearest first
+proc root_delay_buffers {block clock} {
+  set root [$block findInst clkbuf_regs_0_$clock]
+  if {$root eq "NULL"} {
+    return {}
+  }
+  set chain {}
+  set inst $root
+  while {[set driver [[[$inst findITerm A] getNet] getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match delaybuf_* [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+  }
+  return $chain
+}
+
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [input_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set gates_by_clock [gated_branches $block]
+foreach clock $::env(CLOCKS) {
+  set chain [root_delay_buffers $block $clock]
+  if {![dict exists $gates_by_clock $clock] || [llength $chain] < $gate_levels} {
+    puts "cts: $clock keeps its gated branches, [llength $chain] delay buffers at its register root"
     continue
   }
-  set leaf_buffer [[$leaf getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$count]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_sram_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts "cts: [[$iterm getInst] getName] on [$buffer getName] from [$parent getName]"
-  incr count
+  set gates [dict get $gates_by_clock $clock]
+  foreach entry $gates {
+    lassign $entry gate buffers sinks
+    set output [[$gate findITerm GCLK] getNet]
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $output
+    }
+    foreach buffer [lreverse $buffers] {
+      set inst [$buffer getInst]
+      odb::dbNet_destroy [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach inst [lrange $chain 0 [expr {$gate_levels - 1}]] {
+    remove_buffer $inst
+  }
+  puts "cts: $clock: [llength $gates] gates drive their registers, $gate_levels of [llength $chain] delay buffers off its register root"
 }
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+# Repair in the session that edited the tree crashed on run r10's trial
+# (signal 11), so the repairs run in a session of their own
 global_connect
-
-# ----------------------------------------------------------------------
-# Constraints with the built tree
-# ----------------------------------------------------------------------
-
-# Port delays now count from the registers' mean clock arrival
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-
-# Electrical repair of the nets that the tree and the SRAM leaves changed,
-# with the test inputs free, as they switch in shift mode
-detailed_placement
-estimate_parasitics -placement
-free_test_inputs
-repair_design -slew_margin 20 -cap_margin 10
-read_sdc $::env(FUNC_SDC)
-
-detailed_placement
-estimate_parasitics -placement
-report_insertion $reports/cts_insertion_before_repair.rpt
-report_stage cts_before_repair
-
-# ----------------------------------------------------------------------
-# Timing repair at SS and FF
-# ----------------------------------------------------------------------
-
-repair_timing -setup -setup_margin $setup_margin(cts)
-repair_timing -hold -hold_margin $hold_margin(cts) -setup_margin $setup_margin(cts)
-detailed_placement
-optimize_mirroring
-
-# Legalizing and mirroring the repaired block moved hold endpoints by up to
-# 24 ps on its estimate (run r10: a shift path repaired to +17.4 ps read
-# -6.1 ps after them), so hold is repaired once more on the final placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin(cts) -setup_margin $setup_margin(cts)
-detailed_placement
-check_placement -verbose
-
-# ----------------------------------------------------------------------
-# Save and report
-# ----------------------------------------------------------------------
-
-global_connect
-write_db $pnr_dir/6_cts.odb
-
-estimate_parasitics -placement
-report_insertion $reports/cts_insertion.rpt
-report_stage cts
+write_db $pnr_dir/6_1_cts_tree.odb

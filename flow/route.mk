@@ -42,7 +42,7 @@ define route_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(PNR_DIR)/reports/$(1).seconds
 endef
 
-.PHONY: scan cts grt route eco finish signoff-flow scan-sim scan-sim-test FORCE
+.PHONY: scan cts_tree cts grt route eco finish signoff-flow scan-sim scan-sim-test FORCE
 
 FORCE:
 
@@ -58,9 +58,13 @@ $(PNR_DIR)/5_scan.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
 	@$(PYTHON) scripts/hashstamp.py $@ flow/scan_stitch.py $(ROUTE_COMMON)
 
+$(PNR_DIR)/6_1_cts_tree.stamp: FORCE
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/cts.tcl flow/cts_setup.tcl $(ROUTE_COMMON)
+
 $(PNR_DIR)/6_cts.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) scripts/hashstamp.py $@ flow/cts.tcl $(ROUTE_COMMON)
+	@$(PYTHON) scripts/hashstamp.py $@ flow/cts_repair.tcl flow/cts_setup.tcl $(ROUTE_COMMON)
 
 $(PNR_DIR)/7_grt.stamp: FORCE
 	@mkdir -p $(PNR_DIR)
@@ -92,15 +96,23 @@ $(PNR_DIR)/final_gds.stamp: FORCE
 $(PNR_DIR)/5_scan.odb: $(PNR_DIR)/4_place.odb $(PNR_DIR)/5_scan.stamp
 	$(call route_stage,5_scan,$(OPENROAD) -python -exit -no_init flow/scan_stitch.py)
 
-$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_scan.odb $(PNR_DIR)/6_cts.stamp
-	$(call route_stage,6_cts,$(OPENROAD) -exit -no_init flow/cts.tcl)
+$(PNR_DIR)/6_1_cts_tree.odb: $(PNR_DIR)/5_scan.odb $(PNR_DIR)/6_1_cts_tree.stamp
+	$(call route_stage,6_1_cts_tree,$(OPENROAD) -exit -no_init flow/cts.tcl)
+
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/6_1_cts_tree.odb $(PNR_DIR)/6_cts.stamp
+	$(call route_stage,6_cts,$(OPENROAD) -exit -no_init flow/cts_repair.tcl)
 
 $(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(PNR_DIR)/7_grt.stamp
 	$(call route_stage,7_grt,$(OPENROAD) -exit -no_init flow/grt.tcl)
 
 # The detailed router runs alone and takes most of the machine. Its result
-# depends on the thread count, which is therefore part of its stamp.
+# depends on the thread count, which is therefore part of its stamp. A
+# route that was stopped resumes from its last snapshot (route.tcl), and
+# the log of the stopped part is kept.
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(PNR_DIR)/8_route.stamp
+	@if [ -d $(PNR_DIR)/route_snapshots ] && [ -f $(PNR_DIR)/logs/8_route.log ]; then \
+	    mv $(PNR_DIR)/logs/8_route.log $(PNR_DIR)/logs/8_route_stopped_$$(date -u +%Y%m%dT%H%M).log; \
+	fi
 	$(call route_stage,8_route,THREADS=$(DRT_THREADS) $(OPENROAD) -exit -no_init flow/route.tcl)
 
 # Repair on extracted parasitics, with an incremental route
@@ -113,12 +125,13 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/final.stamp
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(PNR_DIR)/final_gds.stamp
 	$(call route_stage,final_gds,$(PYTHON_EXE) flow/stream_gds.py $(PLATFORM_TCL) $(PNR_DIR)/final.def $(TOP) $@)
 
-scan:   $(PNR_DIR)/5_scan.odb
-cts:    $(PNR_DIR)/6_cts.odb
-grt:    $(PNR_DIR)/7_grt.odb
-route:  $(PNR_DIR)/8_route.odb
-eco:    $(PNR_DIR)/9_eco.odb
-finish: $(PNR_DIR)/final.gds
+scan:     $(PNR_DIR)/5_scan.odb
+cts_tree: $(PNR_DIR)/6_1_cts_tree.odb
+cts:      $(PNR_DIR)/6_cts.odb
+grt:      $(PNR_DIR)/7_grt.odb
+route:    $(PNR_DIR)/8_route.odb
+eco:      $(PNR_DIR)/9_eco.odb
+finish:   $(PNR_DIR)/final.gds
 
 signoff-flow: finish
 
