@@ -17,12 +17,12 @@ set-up, cell list, RC table and stage margins are meant for the next ASAP7
 blocks, and the floorplan, power grid, constraints and sign-off configuration
 belong to this block (section 8).
 
-Run r3 (stages of commit 66af5d7) is the first run of the present flow: the
-RC table fitted on run r2, the margins measured on it, a planned scan enable
-level for the clock gates and register keeping in synthesis. It was signed off
-on its routed block before the ECO stage, which has not yet run on a full
-block. A figure of run r2 describes the flow before these changes. The
-correlation figures (section 7) give both runs.
+The last signed-off block is run r8, run r6's route with the ECO stage of
+commit 7a30500, built from the RTL before commit 069c5da. Run r11 builds
+the present RTL with the present flow, in which the clock gates drive their
+registers (section 4.6) and the route resumes from its snapshots (section
+4.7); it had not ended its detailed routing when this was written. Each
+figure below names the run that made it.
 
 2. Technology set-up
 ====================
@@ -762,17 +762,16 @@ and CI does not run it, because the repository holds one design.
 The open items of ``signoff/pending`` and the open list of the README bear on
 the flow as follows:
 
-- The ECO stage keeps threshold-voltage swaps only (section 4.8). A slew miss
-  on a routed wire, or a hold miss that no slower flavour closes, goes to
-  sign-off as it is. On run r4's first build one 64-load net reached 347 ps
-  at its far loads against 320 ps, which the global-route estimate had read
-  as met.
-- Detailed routing takes 2 h 40 min at twelve threads and 41.5 GB on the
-  machine of run r4's first build, and 5 h 02 min and 42.1 GB on the
-  machine of its rebuild. Nothing that needs memory can run beside it. Its
-  first iteration leaves about 33,900 violations, and the AO221 cells carry
-  44% of the M2 ones (the record of run r4, section 6). Removing AO221 from
-  synthesis is the next change and has not been routed.
+- The ECO stage routes its repairs with every untouched net held, and the
+  router does not keep the corner spacing against held shapes, so the stage
+  routes the near pairs again in further passes, up to six (section 4.8).
+  It feeds only clock leaves farther than 60 um from their driver.
+- Detailed routing took 2 h 46 min at twelve threads and 41.7 GB on run r6.
+  On the machine of runs r10 and r11 each iteration takes about twice as
+  long (first three iterations of run r10: 5 h 7 min), so a route can
+  outlast a working window and resumes from its snapshots (section 4.7).
+  Nothing that needs memory can run beside it. Its first iteration leaves
+  25,201 violations on run r6 and 26,759 on run r10.
 - The router's result is not repeated exactly on another machine at the same
   thread count (33,713 and 33,933 violations after the first iteration of the
   same database), so a run rebuilt there is a new run and is judged again.

@@ -312,7 +312,8 @@ at SS and the model's figure less the flat one at each corner for run r8, in
 ps, first without and then with the 5% on-chip variation of sign-off (OCV).
 The figures come from ``python3 scripts/compare_views.py --pnr build/r8/pnr
 --views build/r8/views --platform build/r8/tech/platform.tcl --sdc
-constraints/func.sdc``, the command of ``make views-compare``. For setup, hold
+constraints/func.sdc --out build/r8/views/compare.txt``, the command of
+``make views-compare``. For setup, hold
 and the latest output a negative difference means that the model is
 optimistic, and for the earliest output a positive one does.
 

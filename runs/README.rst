@@ -25,8 +25,8 @@ ECO stage of commit 44a8542 (SIGNOFF PASS); the design area is the flow's
 final report. Run r8 is run r6's routed block with the ECO stage of commit
 7a30500 and gives the sign-off command's figures. Run r9, the build of
 release 1.1, gives the flow's global-route estimates and the router's
-result; it was stopped in its ECO stage. Run r10, and r10b with the former
-hold margins, give the flow's global-route estimates.
+result; it was stopped in its ECO stage. Runs r10, r10b (with the former
+hold margins) and r11 give the flow's global-route estimates.
 
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 Run     Commit      Stage reached       WNS clk    TNS clk    Hold clk     Overflow  DRC    Area um2
@@ -54,6 +54,7 @@ r9      e3a65f2     detailed route,     +35.0 ps   0 ps       -3.9 ps      0    
                     ECO stopped
 r10     80e05a4     global route        +35.0 ps   0 ps       +24.7 ps     0         n/a    28,752 (61%)
 r10b    9edd6fe     global route        +35.1 ps   0 ps       -0.9 ps      0         n/a    27,324 (58%)
+r11     5ba487d     global route        +35.1 ps   0 ps       +6.3 ps      0         n/a    27,832 (59%)
 ======  ==========  ==================  =========  =========  ===========  ========  =====  =============
 
 The area column gives the cell area for synthesis and the design area
@@ -106,6 +107,11 @@ given as the one it preceded.
   when the record was written; the clock insertion estimate over the
   350 ps limit, and a trial of the tree stage in which the clock gates
   drive their registers.
+- ``r11_build.rst``: the build with the tree stage in which the clock gates
+  drive their registers, from run r10's scan-stitched database; the tree
+  stage and global-route figures against run r10, the insertion estimate of
+  the global route, and the detailed route that resumes from its
+  snapshots.
 - ``r9_placement.png``, ``r9_congestion.png`` and ``r9_drc_first.png``: the
   pictures of run r9 (``make records``), byte for byte those of run r6.
 - ``r8_ir_vdd.png``, ``r8_ir_vss.png`` and ``r8_paths.txt``: the drop maps

@@ -13,7 +13,7 @@ OpenROAD flow, which is meant to be reused by the next ASAP7 blocks.
 Run r8 is **signed off** (estimate: typical-only SRAM views, see the
 integration notes, section 10): `make signoff` on its final database ends
 SIGNOFF PASS, lock included. It was built from the RTL before commit
-069c5da, and the present RTL is not signed off (run r10, below). Run r8 is run r6's routed block
+069c5da, and the present RTL is not signed off (run r11, below). Run r8 is run r6's routed block
 (stages of commit 0c81075) with the ECO stage of commit 7a30500. Setup
 meets at SS by +15.2 ps and hold at FF by +2.0 ps, in both modes and at
 every corner; slew, capacitance, DRC, LVS, routing, equivalence, the
@@ -27,23 +27,25 @@ wire lay within a corner spacing of a held one.
 Run r9 was the build of release 1.1 from an empty folder (e3a65f2).
 Through detailed routing it repeated run r6, and so run r8, to the digit
 (`runs/r9_build.rst`); it was stopped in its ECO stage, and its build folder
-did not survive. Run r10 builds the present commit from an empty folder:
-the RTL in which blocks without a frame-start flag pass at once after a core
-reset (commit 069c5da, Block Specification, section 7.1), hold margins of
-25 ps at the tree and global-route stages (flow document, section 6) and
-corner conditions read from the cells' Liberty (`runs/r10_build.rst`). It
-has been built through global routing (no overflow, setup +35.0 ps and hold
-+24.7 ps on the estimate), and its detailed routing, about twice as slow on
-this machine as run r9's, had ended three of its iterations when this was
+did not survive. Run r10 built the present RTL from an empty folder:
+blocks without a frame-start flag pass at once after a core reset (commit
+069c5da, Block Specification, section 7.1), with hold margins of 25 ps at
+the tree and global-route stages (flow document, section 6) and corner
+conditions read from the cells' Liberty (`runs/r10_build.rst`). Its tree
+stage put the latest register at 355.0 ps at SS, over the 350 ps limit, and
+none of its routes ended. Run r11 builds the same with the tree stage of
+commit 5ba487d, in which 936 clock gates drive their registers without the
+two buffer levels below them and the ungated tree loses two of the five
+delay buffers at its root (flow document, section 4.6): the tree stage puts
+the latest register at 328.4 ps and the global-route estimate at 353.2 ps
+(run r10: 365.4 ps), with no overflow, setup +35.1 ps and hold +6.3 ps on
+the estimate (`runs/r11_build.rst`). Its detailed routing, which takes about
+seven hours on this machine, now writes a snapshot after every iteration and
+resumes from the latest one when started again (flow document, section 4.7).
+It started at 09:25 UTC on 26 December and had not ended when this was
 written (section 4 of that record); the route, its ECO stage and sign-off
 have not run to their end, so the layout figures below are still run r8's,
-of the earlier RTL. Its clock tree stage puts the latest register at
-355.0 ps at SS, over the 350 ps limit, on leaf buffers within 60 um of
-their driver, which the ECO stage does not feed (`runs/r10_build.rst`,
-section 5). A trial of the tree stage in which each clock gate drives its
-registers without buffer levels below it put the latest register at
-328.4 ps with the same setup and hold (section 6 of that record); it is not
-in the flow, since it needs a new route.
+of the earlier RTL.
 
 The register clock insertion is 333.5 ps at SS (238.2 at FF, 269.3 at TT),
 which keeps 16.5 ps of the 350 ps cap, more than the 10 ps of the clock
@@ -100,7 +102,7 @@ measured again.
 | Core insertion delay | 350 ps or less, macro clock pins included; the clock item keeps 10 ps | 333.5 ps at SS (gated 331.1, SRAM pins 327.7), 269.3 at TT, 238.2 at FF, extracted; 16.5 ps of reserve (run r6: 344.4, 5.6 ps) | 7a30500, run r8 | met |
 | Static IR drop | 3% per rail or less | VDD 1.14%, VSS 1.38% (sign-off `ir`; maps in `runs/r8_build.rst`) | 7a30500, run r8 | met |
 | RC correlation | path delay within +/-5%, mean within 2% | worst 9.86%, 7 of 1,000 paths outside; mean -0.52% (r6: 9.86%, 8 outside; r5: 8.90%, 12 outside; r3: 18.47%; on r2, where the table was fitted: +4.67%, 0 outside) | 7a30500, run r8 | open after three attempts: the estimate cannot follow those nets |
-| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | against the routed block before its ECO stage: setup 2.6 ps under it (+20.9 less 20 against +3.5 ps), hold 22.2 ps over it (-2.3 less 1 against -25.5 ps) | run r6's routed block, reused by run r8 (7a30500) | setup met; hold missed (`signoff/pending`); the tree and global-route hold margins are now 25 ps, and run r10, built with them, is not yet routed |
+| Stage margins | post-CTS slack less its margin never more optimistic than extracted, and within 30 ps | against the routed block before its ECO stage: setup 2.6 ps under it (+20.9 less 20 against +3.5 ps), hold 22.2 ps over it (-2.3 less 1 against -25.5 ps) | run r6's routed block, reused by run r8 (7a30500) | setup met; hold missed (`signoff/pending`); the tree and global-route hold margins are now 25 ps, and run r11, built with them, is not yet routed |
 | DRC, LVS, antennas | no error | sign-off drc, lvs and routing pass; antenna n/a (the kit has no antenna rules) | 7a30500, run r8 | met |
 | Four-state reset | no control output unknown after reset | passes on RTL and the final netlist | 8efb743, run r5 | met |
 | Slew and capacitance | 320 ps and the cells' limits | sign-off `electrical` passes 13 of 13: worst slew 314.1 ps at SS after the ECO stage split the one net over the limit | 7a30500, run r8 | met |
@@ -147,9 +149,11 @@ that the tree stage predicted, 22.2 ps optimistic (flow document, section
 stages up to detailed routing, and its ECO stage feeds two clock leaves
 that the clock tree stage left late behind reach buffers; the tree stage
 itself is unchanged. The router's first iteration leaves
-25,201 violations on run r6 (34,002 on r5, with AO221 cells), and routing
-takes 2 h 46 min at twelve threads and 42 GB, so a full rebuild with
-sign-off takes about five hours. The ECO stage routes its repairs with
+25,201 violations on run r6 (34,002 on r5, with AO221 cells). Routing took
+2 h 46 min at twelve threads and 42 GB on run r6, and its first three
+iterations took about five hours on the machine of runs r10 and r11, so
+the route stage resumes from a snapshot of its last iteration when it is
+started again. The ECO stage routes its repairs with
 every untouched net held; the router does not keep the corner spacing
 against held shapes, so the stage lists the pairs that come within it and
 routes them again in a further pass, up to six passes (flow document,
@@ -177,11 +181,10 @@ on r5 because its hold paths are the same scan links. The 25 ps hold margins
 of the tree and global-route stages apply to every endpoint, though run r6's
 optimism was measured on scan-input paths, and cost about 14,000 hold
 buffers and three points of utilization on run r10 (`runs/r10_build.rst`),
-whose power has not been measured. On run r10 the clock tree came out later than on
-run r6 (355.0 ps at SS at the tree stage against 336.7, and 365.4 ps on the
-global-route estimate, on the register tree behind five delay buffers),
-so its routed block is likely to miss the insertion limit, which the ECO
-stage mends only for leaf buffers farther than 60 um from their driver.
+whose power has not been measured. On run r11 the global-route estimate puts the
+latest register at 353.2 ps at SS, over the 350 ps limit, on a leaf behind
+a reach buffer and on two gate clones behind five delay buffers; the
+extracted figure is not yet measured.
 
 ## Documents
 
