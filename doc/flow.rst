@@ -377,7 +377,12 @@ or a hold endpoint lies under the route margin, in three steps:
    r8) they came to about 313 ps. The leaf is left if its registers have
    less than 40 ps of setup at SS as capturing flops, or, in the last
    pass, of hold at FF as launching flops. In earlier passes the next pass
-   repairs that hold.
+   repairs that hold. A late clock gate whose driver is a delay buffer that
+   drives nothing else is fed from the net above that buffer, which goes,
+   with the same allowances. The delay buffers above the gates balance
+   them against one another, and on run r11's global-route estimate two
+   gate clones behind five of them clocked the latest gated registers
+   (351.6 ps, record of run r11, section 3).
 
 Steps 2 to 4 are on by default (``ECO_ELECTRICAL``, ``ECO_BUFFERS`` and
 ``ECO_CLOCK`` in ``flow/route.mk``), since the route that they need ended
@@ -765,7 +770,8 @@ the flow as follows:
 - The ECO stage routes its repairs with every untouched net held, and the
   router does not keep the corner spacing against held shapes, so the stage
   routes the near pairs again in further passes, up to six (section 4.8).
-  It feeds only clock leaves farther than 60 um from their driver.
+  It feeds only clock leaves farther than 60 um from their driver and
+  clock gates behind a delay buffer of their own.
 - Detailed routing took 2 h 46 min at twelve threads and 41.7 GB on run r6.
   On the machine of runs r10 and r11 each iteration takes about twice as
   long (first three iterations of run r10: 5 h 7 min), so a route can

@@ -398,9 +398,18 @@ proc late_leaves {target} {
   return $leaves
 }
 
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getNet]
+    }
+  }
+  error "eco: [$inst getName] has no output"
+}
+
 proc leaf_slack {inst corner side} {
   set sinks {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+  foreach iterm [[output_net $inst] getITerms] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
       lappend sinks [get_cells [[$iterm getInst] getName]]
     }
@@ -413,19 +422,55 @@ proc leaf_slack {inst corner side} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# A late clock gate whose driver is a delay buffer of its own loses that
+# buffer and is fed from the net above it, about 19 ps earlier at SS. The
+# delay buffers above the gates balance them against one another, and on
+# run r11's global-route estimate two gate clones behind five of them
+# were the latest gated sinks (351.6 ps).
+proc feed_gate {gate delay_buffer note} {
+  global clock_allowance pass passes
+  set output [[$delay_buffer findITerm Y] getNet]
+  if {[llength [$output getITerms]] != 2} {
+    puts "$note: delay buffer drives other loads, left"
+    return 0
+  }
+  set setup [leaf_slack $gate ss max]
+  set hold  [leaf_slack $gate ff min]
+  if {$setup < $clock_allowance || ($pass == $passes && $hold < $clock_allowance)} {
+    puts [format "%s: setup %.1f ps, hold %.1f ps under the allowance, left" $note $setup $hold]
+    return 0
+  }
+  set parent [[$delay_buffer findITerm A] getNet]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $parent
+  odb::dbNet_destroy $output
+  odb::dbInst_destroy $delay_buffer
+  puts [format "%s: fed from %s, delay buffer removed (setup %.1f ps, hold %.1f ps)" $note \
+    [$parent getName] $setup $hold]
+  return 1
+}
+
 proc feed_late_leaves {target} {
   global block leaf_reach leaf_beside clock_allowance clock_master pass passes
   set fed 0
   dict for {name ps} [late_leaves $target] {
     set leaf [$block findInst $name]
     set master [[$leaf getMaster] getName]
-    set driver_iterm [[[$leaf findITerm A] getNet] getFirstOutput]
-    set driver [$driver_iterm getInst]
+    set input [$leaf findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      puts [format "eco: clock leaf %s at %.1f ps: %s, not a buffer or gate with a driver, left" $name $ps $master]
+      continue
+    }
+    set driver [[[$input getNet] getFirstOutput] getInst]
     lassign [$leaf getLocation] lx ly
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
     set note [format "eco: clock leaf %s at %.1f ps, %.1f um from %s" $name $ps \
       [expr {$distance / double([$block getDbUnitsPerMicron])}] [$driver getName]]
+    if {[string match ICG* $master] && [string match delaybuf_* [$driver getName]]} {
+      set fed [expr {$fed + [feed_gate $leaf $driver $note]}]
+      continue
+    }
     if {![string match BUF* $master] || ![string match BUF* [[$driver getMaster] getName]]} {
       puts "$note: not a buffer pair, left"
       continue
