@@ -95,9 +95,20 @@ the same session on ``6_cts.odb`` with the placement estimate puts the
 pin 24.3 ps earlier. Ten of its twelve buffers are slower on the
 global-route estimate, by up to 8.9 ps on ``clkbuf_leaf_17`` (41.4 against
 50.3 ps) and 4.3 ps on ``clkbuf_2_1_0``, so the difference is spread over
-the tree's wires and lies in no single net. Whether the extracted block meets the 350 ps limit, and whether
-the ECO stage's clock feed (flow document, section 4.8) is needed, is
+the tree's wires and lies in no single net. Whether the extracted block meets the 350 ps limit is
 therefore still open.
+
+The ECO stage's clock feed read every late leaf as a buffer, so a gate
+among the late leaves would have stopped it. Since commit 08d3fc6 a late
+gate whose driver is a delay buffer with no other load is fed from the net
+above that buffer, which goes (flow document, section 4.8). The stage's
+procedures were run in a timing session on ``7_grt.odb`` with the
+global-route estimate and a 340 ps target, outside the flow: they fed six
+gates and three leaf buffers behind reach buffers, all within the setup
+and hold allowances, and left two gates at 345.1 and 346.4 ps whose delay
+buffer also drives the other. The database of that session was not
+saved, and no timing after the feeds was taken from it, since the new
+wires have no estimate.
 
 4. Detailed routing
 ===================
@@ -110,11 +121,51 @@ design, outside the project: a route stopped after its second iteration
 violations, and ended with none after three more iterations (763 um of
 wire, against 758 um for the same design routed in one piece).
 
+Run r11's route started at 09:25 UTC. Beside it ran only the short
+timing and picture sessions of sections 3 and 4, at one or two threads. Its first iteration took 1 h 39 min 38 s and
+left 39,141 violations, against run r10's 26,759 in 1 h 22 min 14 s, at a
+peak of 39.1 GB. The extra violations are M2 and M3 spacing, end-of-line
+and shorts in the west half of the block, below the reference banks
+(``runs/r11_drc_first.png``, from ``scripts/drc_png.py``
+on ``reports/route_drc.rpt-0.rpt`` and ``4_place.odb``; its counts stop at
+10,000 a type, as the report does). The table below gives both runs'
+first iteration by type.
+
+===============  ================  ================
+Type             Run r10           Run r11
+===============  ================  ================
+End of line      7,736 keep-out,   10,000 keep-out,
+                 1,326 spacing     1,542 spacing
+Metal spacing    5,096             10,000
+Short            3,616             5,926
+Recheck          7,926             7,349
+Cut spacing      865               922
+Cut short        194               220
+Total (router)   26,759            39,141
+===============  ================  ================
+
+The cause lies in the tree stage's change. The tree builder gives each
+net that it builds above a buffer a non-default rule of twice the spacing
+on every layer, M1 to M9 (``CTS_NDR_*``), and none to a net that drives
+registers: on run r10's ``7_grt.odb`` 1,990 clock nets with the rule
+drive buffers only, and none of the 2,294 nets that drive registers has
+it. The gate outputs kept their rule when the registers moved onto them,
+so 936 nets of up to 24 registers reach their clock pins on M1 to M3 at
+twice the spacing. The route was kept, since its second iteration cut the
+count at the same rate as run r10's (29,853 at 30%, against 20,074 of
+26,759), and a new tree stage would have cost the block a route started
+again from its first iteration. The wider spacing on these nets also
+lowers their coupling, which the extraction will show.
+
 5. Open
 =======
 
 - Detailed routing, the ECO stage, finish, views, sign-off, own checks and
   the release run of run r11.
+- The non-default rule that the 936 gate outputs keep down to their
+  registers (section 4). A tree stage that clears it on nets that drive
+  registers would match the tree builder's own leaf nets; it has not been
+  made, since it needs a new route.
 - The core clock insertion on the extracted block, which the global-route
   estimate puts at 353.2 ps.
 - The 25 ps margin acts on every hold endpoint, while run r6's optimism was

@@ -184,7 +184,11 @@ buffers and three points of utilization on run r10 (`runs/r10_build.rst`),
 whose power has not been measured. On run r11 the global-route estimate puts the
 latest register at 353.2 ps at SS, over the 350 ps limit, on a leaf behind
 a reach buffer and on two gate clones behind five delay buffers; the
-extracted figure is not yet measured.
+extracted figure is not yet measured. The 936 gate outputs that drive
+their registers on run r11 keep the tree builder's non-default rule of
+twice the spacing down to the registers' clock pins, which the builder
+gives none of its own register nets; its router's first iteration left
+39,141 violations against run r10's 26,759.
 
 ## Documents
 
