@@ -110,8 +110,11 @@ given as the one it preceded.
 - ``r11_build.rst``: the build with the tree stage in which the clock gates
   drive their registers, from run r10's scan-stitched database; the tree
   stage and global-route figures against run r10, the insertion estimate of
-  the global route, and the detailed route that resumes from its
-  snapshots.
+  the global route, the ECO stage's feed of late clock gates, and the
+  detailed route that resumes from its snapshots, with the gate outputs'
+  non-default rule behind its first iteration's violations.
+- ``r11_drc_first.png``: the first-iteration violations of run r11
+  (``scripts/drc_png.py``).
 - ``r9_placement.png``, ``r9_congestion.png`` and ``r9_drc_first.png``: the
   pictures of run r9 (``make records``), byte for byte those of run r6.
 - ``r8_ir_vdd.png``, ``r8_ir_vss.png`` and ``r8_paths.txt``: the drop maps
