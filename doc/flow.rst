@@ -319,7 +319,9 @@ removed, and the whole folder goes once ``8_route.odb`` is written.
 ``reports/route_parts.txt`` gives each part and where it started, and make
 keeps the log of a stopped part beside the new one. A resumed route counts
 its iterations from zero again and is not the same as a route in one piece,
-so the run record says how its database was made.
+so the run record says how its database was made. Its three incremental
+iterations route nothing, yet each builds and checks every tile, at about
+the cost of a routing iteration (record of run r11, section 4).
 
 4.8 ECO
 -------

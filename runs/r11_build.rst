@@ -157,6 +157,43 @@ count at the same rate as run r10's (29,853 at 30%, against 20,074 of
 again from its first iteration. The wider spacing on these nets also
 lowers their coupling, which the extraction will show.
 
+The table below gives the router's iterations against run r10's (router's
+own elapsed time and violation count at the end of each).
+
+=========  ==========  ===============  ==========  ===============
+Iteration  Run r11                      Run r10
+---------  ---------------------------  ---------------------------
+           Violations  Time             Violations  Time
+=========  ==========  ===============  ==========  ===============
+0          39,141      1 h 39 min 38 s  26,759      1 h 22 min 14 s
+1          7,383       2 h 34 min 24 s  4,166       2 h 7 min 17 s
+=========  ==========  ===============  ==========  ===============
+
+The router's peak was 42.5 GB. Its snapshot of iteration 1
+(``route_snapshots/part1/drt_iter1.odb``, 170 MB) was written at 13:48
+UTC, and the route was stopped at 13:49, since its next iteration could
+not end before this build's working window closed and CI needed the
+memory. The stage was started again at once (part 2 in
+``reports/route_parts.txt``) from that snapshot. A route resumed there
+runs the router's first three iterations incrementally, so that nets
+with wires keep them, and then its repair iterations. It therefore skips
+the third rip-up iteration of a route in one piece, and the record of the
+finished route will say how its database was made.
+
+Part 2 read the snapshot, found its pin access in 9 min 11 s (CI ran
+beside it) and began its first incremental iteration at 14:02 UTC. That
+iteration routes nothing new, yet it reached only 10% of its work units
+after 12 min 31 s, at 18.4 GB: it builds and checks every tile as a
+routing iteration does. On the small example design the three incremental
+iterations took 19, 18 and 12 s against 25 s for a routing iteration. A
+resume therefore costs up to three such passes before the router repairs
+anything, of which only the first is needed to find the violations. Part
+2 was stopped at 14:17 UTC, before its first pass ended and before it
+wrote a snapshot, so that this build could be recorded; the route resumes
+from the snapshot of iteration 1 of part 1. A resume that checks once and
+then repairs would need the router's single-step mode, which has not been
+tried.
+
 5. Open
 =======
 

@@ -42,10 +42,12 @@ the latest register at 328.4 ps and the global-route estimate at 353.2 ps
 the estimate (`runs/r11_build.rst`). Its detailed routing, which takes about
 seven hours on this machine, now writes a snapshot after every iteration and
 resumes from the latest one when started again (flow document, section 4.7).
-It started at 09:25 UTC on 26 December and had not ended when this was
-written (section 4 of that record); the route, its ECO stage and sign-off
-have not run to their end, so the layout figures below are still run r8's,
-of the earlier RTL.
+It started at 09:25 UTC on 26 December, and its first two iterations
+ended with 39,141 and 7,383 violations (run r10: 26,759 and 4,166); it
+was stopped after the snapshot of the second and resumes from there
+(section 4 of that record). The route, its ECO stage and sign-off have not
+run to their end, so the layout figures below are still run r8's, of the
+earlier RTL.
 
 The register clock insertion is 333.5 ps at SS (238.2 at FF, 269.3 at TT),
 which keeps 16.5 ps of the 350 ps cap, more than the 10 ps of the clock
@@ -188,7 +190,9 @@ extracted figure is not yet measured. The 936 gate outputs that drive
 their registers on run r11 keep the tree builder's non-default rule of
 twice the spacing down to the registers' clock pins, which the builder
 gives none of its own register nets; its router's first iteration left
-39,141 violations against run r10's 26,759.
+39,141 violations against run r10's 26,759. A resumed route first runs
+three incremental iterations that route nothing but cost about as much as
+routing ones (`runs/r11_build.rst`, section 4).
 
 ## Documents
 
